@@ -1,0 +1,20 @@
+// ============================================================================
+// ecr_sync.sv : two-flop synchronizer without reset
+// ============================================================================
+
+module ecr_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
