@@ -1,0 +1,211 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+==========================
+Blustery-ECR design review
+==========================
+
+.. sectnum::
+   :suffix: .
+
+The architecture of Blustery-ECR was reviewed before any design work by reviewers
+who had no part in it and worked from the requirements and the plan alone. Each
+finding gives a failing case worked through the plan. The plan was then fixed, and
+the specification carries the fixes. A second review of the plan added five cases.
+Each row below names the failing case, its severity, the fix or the reason for
+none, and the test or run in this repository that covers it.
+
+Review of the architecture
+==========================
+
+The findings of the first review are listed below. Severity is serious where the
+case breaks a requirement in normal use, and minor where it breaks one only in a
+corner or in the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 30 22
+
+   * - ID
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - Reads had priority over writes. A pass fill reads a ring every cycle for
+       about 50 cycles, the write stage stalls, about 21 samples arrive meanwhile,
+       and a FIFO sized for one stall overflows.
+     - Writes win. A ring takes at most one write in four cycles, so a read waits
+       at most one cycle, and the FIFO depth follows from the clock ratio
+       (specification, sections 5.1 and 13.2).
+     - workload run: four channels replayed during full-rate capture,
+       ``FIFO_OVERFLOW`` 0, wake assertion at most 9 cycles
+   * - O2, L4
+     - serious
+     - Ring read-back and counter clears at idle go through the read side, whose
+       gate is closed, so no result is registered, ``csr_ack`` never rises and the
+       register port hangs.
+     - The read-side gate opens for read-back and read-side counter access until
+       the result is registered (specification, section 9.3).
+     - register run at idle: read-back of all eight rings, clear of the read-side
+       counters, data and ``csr_ack`` checked
+   * - O3, L1
+     - serious
+     - The tag was ``count[7:0]`` and the address ``count[10:0]``, so a word whole
+       laps old carried the expected tag. The two rings froze different ranges,
+       and a report right after a release or a one-stream reset took stale words.
+     - 19-bit count, tag from bits 18 to 11 of the aligned count, one address range
+       in both rings, a per-channel bound of present words, tag check on every
+       replayed word (specification, sections 4.4, 5.2 and 6.2).
+     - freeze run: reports right after a release and after a ds or us reset
+       dropped and counted; read-back of a frozen window with equal tags;
+       ``TAG_MISMATCH`` 0 in the workload run
+   * - L2
+     - serious
+     - Each stream started at its own first channel-0 sample, so the pairing of the
+       two streams moved by one sample from start to start, and with it the offset.
+     - The upstream stream starts from the downstream start event, the interval
+       is reported in ``START_DELTA``, and the one-sample uncertainty is stated
+       (specification, section 4.2).
+     - capture start run at several ds and us phases: ``START_DELTA`` and the
+       pairing checked against the reference model
+   * - L3
+     - serious
+     - A release 2 us into a pass let writes resume at 4.9 times the read rate, so
+       window words 205 to 558 were overwritten before the pass read them.
+     - A release during a pass takes effect when the pass ends, and reports for
+       the channel are dropped until then (specification, section 6.4).
+     - release run: release in mid-pass, every output checked, window still read
+       back correctly after the pass
+   * - L5
+     - serious
+     - ``core_rst_n`` during a read cleared the read data while the acknowledge was
+       crossing, and ``reg_rst_n`` during a long access left a stale acknowledge
+       that completed the next request with old data.
+     - Read-data holding register without reset, the core side discards a result
+       that a register reset cut, no request served while either side is in reset
+       (specification, section 10.2).
+     - reset run: each reset in each cycle of a register transfer, and an access
+       in the first cycle after each reset ends
+   * - B2
+     - serious
+     - A partition at 78 ps of internal skew and a trunk at 24 ps of spread gave
+       102 ps between regions, over the 100 ps block-wide limit.
+     - 100 ps shared as 25 ps of trunk spread, 5 ps of mean mismatch and 70 ps
+       inside a region (specification, section 13.5).
+     - clock report on the routed top with the partitions: each region and
+       block-wide
+   * - B3
+     - serious
+     - A stage of 800 ps of logic misses. After uncertainty, skew, variation,
+       clock-to-output and setup, 722 ps are left inside a partition and 675 ps
+       between regions.
+     - Targets of 700 ps of logic inside a partition and 650 ps of logic and wire
+       between regions, multipliers in at least two stages (specification,
+       section 13.4).
+     - placed timing of the trial netlist at SS within 5% of the period, then
+       sign-off slack at both levels
+   * - O5
+     - minor
+     - The kit's model of ``fakeram7_2048x39`` ORs each write into the stored word,
+       so after one lap every word read back decodes as an ECC error.
+     - The project's own model of the macro is used in every simulation
+       (specification, section 14).
+     - workload run longer than one ring lap, with read-back and ECC counters
+       checked
+   * - L6
+     - minor
+     - Words that had passed the suppression check were written after the freeze,
+       so a window whose oldest word was near overwrite lost it.
+     - Freeze and suppression act in the same cycle, and a report whose oldest word
+       is within the write pipeline of overwrite is dropped (specification,
+       sections 5.3 and 6.2).
+     - freeze run: report at the overwrite boundary; pipeline model
+   * - B4
+     - minor
+     - The plan held every gap between a macro and the die edge to 12 um, but the
+       ring bank leaves a band of 67 to 79 um above the south edge.
+     - The 12 um rule holds for channels between macros. The band is a declared
+       placement region, and the bank sits against the west edge (specification,
+       section 14).
+     - floorplan check in CI: channel widths and regions
+   * - O4, B1
+     - none
+     - The full tree latency of about 600 ps was charged against the 500 ps
+       budget of the replay link, giving -180 to -290 ps.
+     - No fault. Port budgets count from the mean clock arrival at the port
+       registers, so the latency cancels. Each port group's registers arrive
+       within 30 ps of their mean on one leaf near their pins.
+     - sign-off timing of port budgets and port register skew at both corners
+
+The top's share of the IR drop could not be checked in the first review, because
+the plan gave no supply feed. The top's supply pins are now its M9 straps, fed on a
+50 um grid (specification, section 14).
+
+Second review
+=============
+
+A second review of the plan added the cases below. Each held for the plan, and each
+fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 30 22
+
+   * - ID
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The count from which words are present was compared as a plain number. Once
+       the 19-bit count wraps, after 5.12 ms, nearly every valid report looks older
+       than it and is dropped, and a signed compare fails for half of each lap.
+     - The bound is compared modulo 2^19 and retires after 2048 further words in
+       its stream, when every address has been rewritten (specification, section
+       5.2).
+     - message model with a scaled count that wraps; wrap run near the end of the
+       count
+   * - R2
+     - serious
+     - The demodulator knows only raw upstream counts, while the controller froze
+       aligned ones. With an offset of +200 the last 200 samples of the burst were
+       missing, with no error counted. No port showed which sample was count 0.
+     - Reports carry the raw count and the controller adds the channel's applied
+       offset. ``usin_zero`` marks upstream sample 0 at a fixed latency
+       (specification, sections 4.5 and 6.1).
+     - offset run: reports from counts taken at ``usin_zero`` with a non-zero
+       offset, outputs checked, ``usin_zero`` timing checked
+   * - R3
+     - serious
+     - With a large offset, a report arrived before the lagging stream had written
+       the window. The freeze suppressed those words at once, so the window kept
+       the previous lap and the burst was cancelled against the wrong reference.
+     - Each stream closes the window once it has written count ``N``, suppression
+       in a stream covers only newer words until then, and the pass waits until
+       both streams close (specification, sections 5.3 and 6.5).
+     - offset run: offset +600 with an early report; message and pipeline models
+   * - R4
+     - serious
+     - An offset set after the start left words aligned under the old value in the
+       ring. A report reaching across the change was accepted, and the canceller
+       adapted on pairs 40 samples apart with correct tags.
+     - The offset crosses to ``us_clk`` as one word, applies between two samples
+       and travels with every word. A changed offset sets the upstream bound at
+       its first word (specification, sections 4.3 and 5.2).
+     - offset run: offset changed during capture, a report across the change
+       dropped as stale and a later one accepted
+   * - R5
+     - serious
+     - The reset synchronizer's asynchronous clear reached the handshake flops in
+       mid-cycle, so some took the reset at one edge and some at the next. The
+       unreset read-data register could then load unrelated data that the
+       register port returned as a completed read.
+     - Two plain flops follow each reset synchronizer, every functional reset comes
+       from the second, and the minimum reset lengths count them (specification,
+       section 10).
+     - reset run: ``core_rst_n`` asserted in each cycle of a register read, read
+       data checked

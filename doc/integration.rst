@@ -1,0 +1,282 @@
+.. ============================================================================
+.. integration.rst : integration notes for the chip
+.. ============================================================================
+
+===============================
+Blustery-ECR integration notes
+===============================
+
+.. sectnum::
+   :suffix: .
+
+Blustery-ECR is delivered as one hardened block, ``ecr_top``, which contains its
+four canceller partitions and eight ring macros. The chip provides four clocks,
+four resets, the sample, report and replay interfaces, a register master, a supply
+on the block's M9 straps and the scan ports. This note gives what the chip must
+provide and what it receives. The ports and registers are specified in the
+interface description, and the design in the specification.
+
+Clocks
+======
+
+The four clocks are mutually asynchronous, and the block needs no phase relation
+between them. Their periods, uncertainties and the block's own insertion and skew
+limits are given in the specification, section 9.1. Their sources and pins are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 36
+
+   * - Clock
+     - Source
+     - Pin
+     - Inside the block
+   * - ``core_clk``
+     - node PLL
+     - middle of the south edge
+     - regionally gated trunk to five gates, always-on branch
+   * - ``ds_clk``
+     - downstream DSP
+     - west
+     - one tree at the west edge
+   * - ``us_clk``
+     - upstream ADC front end, on its own PLL
+     - west
+     - one tree at the west edge
+   * - ``reg_clk``
+     - register master
+     - west
+     - one tree at the west edge
+
+The chip delivers each clock to its pin. ``core_clk`` is distributed inside the
+block by its own trunk, which reaches the five regional gates (four partitions and
+the top's read side) within 200 ps of the pin and within 25 ps of each other, and
+the always-on region on a sixth branch. The gates close the partitions and the read
+side when they are idle, so the load on ``core_clk`` changes with the activity. The
+hand-over includes a clock report with the arrival at each regional gate and each
+region's insertion and skew.
+
+In scan shift every clock is driven at 100 MHz through its own pin, and
+``scan_en`` holds every regional gate open.
+
+Resets
+======
+
+The four resets are active low and asynchronous. Each may be asserted at any time,
+from any clock or none, and released in any order, alone or together. Each must
+be held low for at least the length below, which the specification derives in
+section 10.3 from the clocks, pipelines and handshakes that it must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 40 ns
+     - all core state, windows, taps and configuration
+   * - ``ds_rst_n``
+     - 10 ns
+     - the downstream capture and its FIFO
+   * - ``us_rst_n``
+     - 10 ns
+     - the upstream capture, its FIFO and its offsets
+   * - ``reg_rst_n``
+     - 40 ns
+     - the register port handshake
+
+The wire from each reset pin to its synchronizers is bounded at one ``core_clk``
+period, so that the assertion reaches every domain within one cycle. The effect of
+each reset alone is given in the specification, section 10.2, and the behaviour of
+the ports during and after reset in the interface description, section 6.
+
+After ``core_rst_n`` the taps are 0, every update shift is 16 and capture is off.
+Software loads the taps and shifts it needs, sets ``CTRL.capture_en``, and writes
+each channel's offset once ``START_DELTA`` is valid.
+
+Port budgets
+============
+
+The port budgets below bind in functional mode. Each is the part of the clock
+period taken outside the block, counted from the mean clock arrival at the block's
+registers of that port group. The tree latency inside the block therefore does not
+consume the budget. The registers of one port group sit on one leaf of their tree
+near their pins and arrive within 30 ps of their mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Period
+   * - ``dsin_valid``, ``dsin_chan``, ``dsin_data``
+     - ``ds_clk``
+     - 1,100 ps
+     -
+     - 2,441 ps
+   * - ``usin_valid``, ``usin_chan``, ``usin_data``
+     - ``us_clk``
+     - 1,100 ps
+     -
+     - 2,441 ps
+   * - ``usin_zero``
+     - ``us_clk``
+     -
+     - 1,100 ps
+     - 2,441 ps
+   * - ``bf_valid``, ``bf_report``
+     - ``core_clk``
+     - 450 ps
+     -
+     - 1,000 ps
+   * - ``rp_ready``, ``rp_valid``, ``rp_data``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+     - 1,000 ps
+   * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``, ``csr_ack``,
+       ``csr_rdata``
+     - ``reg_clk``
+     - 4 ns
+     - 4 ns
+     - 10 ns
+   * - ``scan_in``, ``scan_out``
+     - chain clock
+     - 40% of period
+     - 40% of period
+     - 10 ns in shift
+
+``usin_zero`` is sampled by the demodulator beside the upstream samples, so it has
+the sample bus's budget as output budget. The replay link's ``rp_valid`` does not
+depend on ``rp_ready`` in the same cycle, so no path runs from the one port to the
+other.
+
+Drivers and loads
+=================
+
+The block is timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and every
+output loading 5 fF. A chip net with a weaker driver or a larger load must be
+buffered outside the block.
+
+Pins
+====
+
+The pins are placed by interface on the block's edges, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Side
+     - Pins
+   * - west
+     - ``dsin_*``, ``usin_*``, ``usin_zero``, ``csr_*``, ``ds_clk``, ``us_clk``,
+       ``reg_clk`` and their resets
+   * - east
+     - ``bf_valid``, ``bf_report``, ``rp_valid``, ``rp_data``, ``rp_ready``
+   * - south, middle
+     - ``core_clk``, ``core_rst_n``
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+Supply
+======
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are
+its M9 straps, and the chip must feed them at points on a 50 um grid, which stand
+for the bumps in sign-off. The top's mesh runs on M8 and M9 over the partitions and
+comes down onto the partitions' supply pins on M6. The static IR drop limit of 3%
+per rail is shared as 2.0% from the M9 straps to the partitions and the top's
+cells, and 1.0% inside a partition. A chip feed coarser than the 50 um grid must
+be checked against the top's 2.0% again. The eight rings draw 4 mW each while
+capture runs, 32 mW at the ring bank in the north-west.
+
+Scan ports
+==========
+
+The block has 20 scan chains, shifted at 100 MHz with ``scan_en`` high. They map
+onto ``scan_in`` and ``scan_out`` as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bit
+     - Chain
+   * - ``4p + i`` (0 to 15)
+     - partition ``p`` (0 to 3), chain ``i`` (0 to 3), on ``core_clk``
+   * - 16
+     - top flops on ``core_clk``, always-on region and read side
+   * - 17
+     - ``ds_clk`` flops
+   * - 18
+     - ``us_clk`` flops
+   * - 19
+     - ``reg_clk`` flops
+
+In functional mode ``scan_en`` must be held low. The reset synchronizers, the first
+stages of the data synchronizers and the rings are not on any chain. Chain lengths
+are reported from the stitched netlist in the run records.
+
+Views handed over
+=================
+
+The block is handed over with the views listed below, each built by the Makefile
+from a clean checkout. Figures that rest on the rings' abstract or typical-only
+models are marked as estimates in the reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Content
+   * - LEF
+     - outline, pins and blockages of ``ecr_top``, and of ``ecr_canceller`` as used
+       inside it
+   * - Liberty
+     - one timing model per corner (SS 0.63 V 100 C, and FF), each written in a
+       session of its own from an SDC without driving cells, so that the fast view
+       keeps the fast clock-to-output
+   * - netlist
+     - routed Verilog netlist of the top, with the partitions and rings as
+       instances, and that of the partition
+   * - SPEF
+     - extracted parasitics per corner, of the top and of the partition
+   * - SDC
+     - constraints for mode ``func`` and mode ``shift``
+   * - GDS
+     - the top with the partitions and the rings merged
+   * - reports
+     - the clock report (arrival at each regional gate, each region's insertion
+       and skew) and the ratio of idle to full-load standard-cell power from the
+       testbench's activity
+
+Using the block
+===============
+
+The demodulator reports a failed burst with the raw upstream count of its last
+sample, counted from ``usin_zero``. The report must reach the block within about
+14.5 us of that sample at 48 taps (the specification, section 13.1), or its window
+is partly overwritten and the report is dropped.
+
+A typical sequence after reset is:
+
+1. write the taps and ``MU[c]`` where the defaults do not serve,
+2. set ``CTRL.capture_en``, and wait for ``START_DELTA.valid``,
+3. write ``OFFSET[c]`` for the pairing that occurred, and wait for
+   ``STATUS.offset_busy`` to clear,
+4. on a report, read ``STATUS.frozen``, then write ``CMD.replay`` for the frozen
+   channels,
+5. take the 512 cancelled samples of each channel from the replay link, then write
+   ``CMD.release``.
+
+A report that reaches words aligned before the offset was applied is dropped as
+stale. The first window that lies wholly after that point, about 5.5 us after step
+3, is accepted.

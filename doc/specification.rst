@@ -1,0 +1,1179 @@
+.. ============================================================================
+.. specification.rst : plan and specification of the block
+.. ============================================================================
+
+==========================
+Blustery-ECR specification
+==========================
+
+.. sectnum::
+   :suffix: .
+
+Blustery-ECR is the echo capture and replay engine of a full-duplex cable node
+receiver. It captures the downstream reference and the upstream receive samples
+of the four upstream channels into rings protected by SEC-DED. When the
+demodulator reports a failed burst, the block freezes the window of samples that
+ends at the burst's last sample in both rings of that channel. On command it
+replays the window through a delayed-LMS echo canceller, one per channel, and
+sends the cancelled samples out on one replay link. The block is built in ASAP7
+at 1.0 GHz.
+
+The ports and registers are specified in the interface description. The clocks,
+resets, port budgets, supply and views seen by the chip are given in the
+integration notes.
+
+Main figures
+============
+
+The figures below are the block's targets. Every later section derives from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Core clock
+     - ``core_clk``, 1.0 GHz, from the node PLL
+   * - Stream clocks
+     - ``ds_clk`` (downstream DSP) and ``us_clk`` (upstream ADC front end, its
+       own PLL), 409.6 MHz each, four channels time-multiplexed
+   * - Register clock
+     - ``reg_clk``, 100 MHz
+   * - Channels
+     - four upstream OFDMA channels of 96 MHz, 102.4 Msps each
+   * - Rings
+     - eight, one per channel and stream, 2048 words of 39 bits, 20 us each
+   * - Window
+     - 512 outputs from ``511 + TAPS`` words (559 at 48 taps)
+   * - Canceller
+     - ``TAPS`` complex taps per channel, planned 48, accepted 40 to 56
+   * - Pass
+     - ``512 * TAPS`` cycles plus fill, four channels in parallel
+   * - Cells
+     - about 124,000: 27,000 per partition and 16,000 in the top
+   * - Corners
+     - setup at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+   * - Idle power
+     - standard-cell power with capture running and no pass at most 15% of
+       full load
+
+The block keeps two invariants. Words at one ring address carry the same
+timestamp once the channel's alignment offset applies. A frozen window survives
+until it is released.
+
+Units and data flow
+===================
+
+The design has two levels. The top ``ecr_top`` holds capture, the rings and their
+control, and four instances (``u_canceller_0`` to ``u_canceller_3``) of the
+partition ``ecr_canceller``, which is hardened once. The sizes and word widths
+are set in the package ``ecr_pkg``.
+
+The units of the top are listed below in the order of the data flow, from west
+to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``ecr_capture`` x2
+     - ``ds_clk`` or ``us_clk``, then ``core_clk``
+     - input register, per-channel 19-bit count, upstream alignment, Gray-pointer
+       FIFO into ``core_clk``
+   * - ``ecr_secded_enc`` x2
+     - ``core_clk``
+     - (39,32) SEC-DED over ``{tag, I, Q}``
+   * - ``ecr_ring_write``
+     - ``core_clk``
+     - ring address and tag, write suppression in frozen windows, ring port
+       arbitration
+   * - ``ecr_ring`` x8
+     - ``core_clk``
+     - wrapper of ``fakeram7_2048x39``, one per channel and stream
+   * - ``ecr_secded_dec`` x8
+     - ``core_clk``, read side
+     - correction of one bit, detection of two
+   * - ``ecr_replay_ctrl``
+     - ``core_clk``
+     - burst reports, freeze, release, replay, the five regional gate enables,
+       read sequencing, tag check
+   * - ``ecr_regs``
+     - ``reg_clk`` and ``core_clk``
+     - register port handshake, configuration, status, counters, tap access, ring
+       read-back, ECC error injection, offset transfer
+   * - ``ecr_replay_out``
+     - ``core_clk``, read side
+     - round-robin merge of the four canceller outputs onto the replay link
+   * - ``ecr_canceller`` x4
+     - ``core_clk``, gated per partition
+     - delayed-LMS canceller of one channel
+   * - ``ecr_reset_sync``, ``ecr_sync``, ``ecr_clock_gate``
+     - each domain
+     - reset synchronizers, data synchronizers, regional clock gates
+
+Each stream arrives on its own clock with the four channels interleaved. The
+capture unit counts every channel's samples and passes each sample with its count
+through an asynchronous FIFO into ``core_clk``. The upstream unit first adds the
+channel's alignment offset to the count. In ``core_clk`` the word is encoded,
+given its ring address and tag from the aligned count, and written into the ring
+of its channel and stream. Both streams write without stopping.
+
+A burst-fail report names a channel and the raw upstream count of the burst's last
+sample. The controller turns it into a window of aligned counts and freezes that
+address range in both rings of the channel. A replay command starts a pass, which
+reads the window from both rings in order, decodes and checks every word, and
+feeds the pairs to the channel's canceller. The canceller's outputs from the four
+channels are merged onto the replay link.
+
+Word formats
+============
+
+Sample
+------
+
+A sample is ``{I[11:0], Q[11:0]}``, 24 bits, each part in two's complement. The
+same format is used on ``dsin_data``, ``usin_data`` and in every word below.
+
+FIFO words
+----------
+
+Each capture FIFO holds eight words. The downstream word has 46 bits and the
+upstream word 57, laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Field
+     - Downstream bits
+     - Upstream bits
+     - Meaning
+   * - ``data``
+     - 23:0
+     - 23:0
+     - sample
+   * - ``count``
+     - 42:24
+     - 42:24
+     - count of the sample, aligned in the upstream word
+   * - ``chan``
+     - 44:43
+     - 44:43
+     - channel
+   * - ``offset``
+     - none
+     - 55:45
+     - offset that aligned this word
+   * - ``first``
+     - 45
+     - 56
+     - 1 on the first word of the channel after a capture start
+
+Inside ``core_clk`` both words are handled in the upstream layout, with the
+downstream word's ``offset`` field zero.
+
+Ring word
+---------
+
+A ring word has 39 bits. Its low 32 bits (``data32``) are the data that the code
+protects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``Q``
+     - 11:0
+     - sample, quadrature part
+   * - ``I``
+     - 23:12
+     - sample, in-phase part
+   * - ``tag``
+     - 31:24
+     - bits 18 to 11 of the aligned count
+   * - ``check``
+     - 38:32
+     - SEC-DED check bits ``c[6:0]``
+
+SEC-DED code
+------------
+
+The code is an extended Hamming (39,32) code over ``d[31:0] = data32``. Data bit
+``j`` (0 to 31) takes Hamming position ``pos(j)``, the ``(j+1)``-th integer from
+3 upward that is not a power of two. The positions are therefore 3, 5, 6, 7, 9 to
+15, 17 to 31 and 33 to 38.
+
+Check bit ``c[i]``, for ``i`` from 0 to 5, is the XOR of every ``d[j]`` whose
+position has bit ``i`` set. Check bit ``c[6]`` is the XOR of ``d[31:0]`` and
+``c[5:0]``, so the whole 39-bit word has even parity. The data bits in each check
+bit are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Check bit
+     - Data bits
+   * - ``c[0]``
+     - 0, 1, 3, 4, 6, 8, 10, 11, 13, 15, 17, 19, 21, 23, 25, 26, 28, 30
+   * - ``c[1]``
+     - 0, 2, 3, 5, 6, 9, 10, 12, 13, 16, 17, 20, 21, 24, 25, 27, 28, 31
+   * - ``c[2]``
+     - 1, 2, 3, 7, 8, 9, 10, 14, 15, 16, 17, 22, 23, 24, 25, 29, 30, 31
+   * - ``c[3]``
+     - 4, 5, 6, 7, 8, 9, 10, 18, 19, 20, 21, 22, 23, 24, 25
+   * - ``c[4]``
+     - 11 to 25
+   * - ``c[5]``
+     - 26 to 31
+   * - ``c[6]``
+     - all 32 data bits and ``c[5:0]``
+
+A word ``{c', d'}`` read from a ring is decoded with the syndrome
+``s[5:0] = c'[5:0] XOR check(d')`` and the parity ``p``, the XOR of all 39 bits.
+The outcomes are given in the next table. Single errors, including those in a
+check bit, count in ``ECC_CORR``, and double errors in ``ECC_UNCORR``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - ``p``
+     - ``s``
+     - Outcome
+   * - 0
+     - 0
+     - clean, data passed as read
+   * - 1
+     - 0
+     - single error in ``c[6]``, data passed as read
+   * - 1
+     - 1, 2, 4, 8, 16 or 32
+     - single error in check bit ``c[log2 s]``, data passed as read
+   * - 1
+     - ``pos(j)`` for some ``j``
+     - single error in ``d[j]``, which is inverted
+   * - 1
+     - 39 to 63
+     - double error, data passed as read
+   * - 0
+     - not 0
+     - double error, data passed as read
+
+Burst report and replay word
+----------------------------
+
+A burst-fail report on ``bf_report`` is ``{chan[1:0], 11'b0, raw_count[18:0]}``,
+with the channel in bits 31:30. The count is the raw upstream count of the burst's
+last sample, the count that the demodulator sees from ``usin_zero`` onward (section
+4.5).
+
+A word on the replay link, ``rp_data``, is ``{chan[1:0], I[11:0], Q[11:0]}`` of one
+cancelled sample.
+
+Capture
+=======
+
+Sample order and counts
+-----------------------
+
+Each stream carries one sample per valid cycle, with the channels in the order 0,
+1, 2, 3, 0 and so on. At full rate the valid is high in every cycle of
+``ds_clk`` or ``us_clk``, and idle cycles may come between samples. The order is
+assumed and not checked.
+
+Each stream keeps a raw 19-bit count per channel, the number of that channel's
+samples since the stream's capture start. The first sample of channel ``c`` after
+the start has count 0. The count wraps modulo 2^19, every 5.12 ms.
+
+Capture start and pairing
+-------------------------
+
+Capture is enabled by ``CTRL.capture_en`` in ``core_clk``. The downstream stream
+runs while its synchronized copies of ``capture_en``, of the upstream domain's
+reset state and of the core's reset state all allow it. It starts at the first
+channel-0 sample that it accepts while running. That sample is count 0 of channel
+0, and channels 1 to 3 start at their next sample.
+
+The downstream stream signals its start by the level ``ds_started``, which is
+synchronized into ``us_clk``. The upstream stream starts at its first channel-0
+sample after it sees ``ds_started`` and stops as soon as the level falls. Either
+stream stops when its run condition drops. A later start counts from 0 again.
+
+The two streams are asynchronous, and ``ds_started`` reaches ``us_clk`` through a
+two-flop synchronizer whose delay varies by one ``us_clk`` period with the phase
+of the clocks. An upstream channel-0 sample that arrives near that boundary is
+count 0 after one start and is skipped after another. The upstream sample paired
+with downstream count 0 is therefore uncertain by one channel sample (9.77 ns)
+from one capture start to the next. The alignment offset is set after the start,
+for the pairing that occurred. Two figures show that pairing. ``START_DELTA`` holds
+the ``core_clk`` interval between the two streams' first words at the write stage,
+and ``usin_zero`` marks upstream count 0 at the port.
+
+Alignment offset
+----------------
+
+Each channel has a signed 11-bit offset in ``OFFSET[c]``, held in ``core_clk``. The
+upstream stream adds it to the raw count: ``aligned = raw + sext(offset)`` modulo
+2^19. The downstream aligned count is its raw count. A downstream sample with
+count ``m`` is then paired with the upstream sample of raw count ``m - offset``.
+
+A write to ``OFFSET[c]`` marks the channel dirty. A transfer unit sends
+``{chan, value}`` to ``us_clk`` by a toggle request and acknowledge, one channel
+at a time, and holds the channel and value stable while the transfer is in flight.
+The upstream side applies the 11-bit value as one word at one edge, between two
+samples of that channel, so every word before that edge carries the old offset and
+every word after it the new one. Every upstream FIFO word carries the offset that
+aligned it.
+
+A channel written again while its transfer is in flight stays dirty and is sent
+again with the newest value. After a reset of ``us_clk`` or of ``core_clk`` every
+channel is marked dirty, so the upstream side receives the values held in
+``OFFSET`` again. ``core_rst_n`` sets every ``OFFSET`` to 0.
+
+Tag and address
+---------------
+
+Every word goes to the ring of its channel and stream at address
+``aligned[10:0]``, with tag ``aligned[18:11]``. Two words at one address carry
+the same tag exactly when they belong to the same lap of the ring, so a word one
+or more laps old shows a wrong tag unless it is a multiple of 256 laps (5.12 ms)
+old. Because the upstream count is aligned before it is split, the downstream and
+upstream words at one address carry the same timestamp within a lap.
+
+Upstream count zero
+-------------------
+
+``usin_zero`` is a registered pulse of one ``us_clk`` cycle. It is high from edge
+``k + 3`` to edge ``k + 4``, where edge ``k`` is the ``us_clk`` edge that took
+upstream sample 0 (the first channel-0 sample of a capture start) from
+``usin_data``. The demodulator counts the raw upstream count of every later sample
+from it, and reports bursts in those counts.
+
+Ring write
+==========
+
+Write pipeline and arbitration
+------------------------------
+
+The core side of each FIFO is popped whenever it holds a word, because the write
+pipeline never stalls. A popped word passes the SEC-DED encoder and reaches the
+write stage, where the suppression rule of section 5.3 is applied and the ring is
+written. The count of the word is then complete in both places that the controller
+reads: ``H`` at the pop and ``W`` at the write stage.
+
+Each ring has one port. A write has priority over a read in the same cycle, and
+the read waits. Because the channels arrive interleaved and a FIFO releases at most
+one word per ``core_clk`` cycle, one ring receives at most one write in four
+cycles. A read therefore waits at most one cycle for its own ring. A pass reads the
+two rings of its channel independently, each waiting only for its own writes, and
+forms each pair behind the decoders. The two rings' writes therefore never add up
+to a wait of two cycles.
+
+A pass read has priority over a read-back read of the register port. A read-back
+waits for a cycle in which its ring is neither written nor read by a pass.
+
+Per-channel state
+-----------------
+
+For each stream ``s`` (downstream or upstream) and channel ``c`` the write side
+keeps the following state. All counts are aligned counts, compared modulo 2^19,
+and ``signed(a - b)`` is the 19-bit difference read in two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - ``H_s``
+     - count of the newest word of the channel that entered the write pipeline
+   * - ``W_s``
+     - count of the newest word of the channel that passed the write stage,
+       written or dropped
+   * - ``present_s``
+     - the stream's ``first`` word of the channel has reached the write stage
+       since capture started. Cleared in both streams while capture is stopped,
+       that is while ``capture_en`` is clear or the core's copy of ``ds_rst_n``,
+       ``us_rst_n`` or ``core_rst_n`` is asserted.
+   * - ``B_s``
+     - bound, the count from which every later word of the channel is present,
+       with an active flag and a 12-bit count of words written since it was set
+   * - ``applied_offset``
+     - upstream only, the offset carried by the newest upstream word of the
+       channel that reached the write stage
+
+The bound is set, made active and its word count cleared in three cases:
+
+- when a stream's ``first`` word of the channel reaches the write stage, with
+  ``B_s`` equal to its count,
+- at a release of the channel, with ``B_s = W_s + 1`` for each stream,
+- upstream only, when a word's offset differs from that of the previous word of
+  the channel, with ``B_s`` equal to that word's aligned count.
+
+The word count counts the channel's words of that stream at the write stage. At
+2048 the bound retires and is no longer compared, because every address of the
+ring has then been rewritten since it was set. A bound is therefore never compared
+across the wrap of the count.
+
+Write suppression
+-----------------
+
+While channel ``c`` is frozen, a word of that channel with count ``X`` at the write
+stage of stream ``s`` is dropped, and the counts still advance, when both of the
+following hold:
+
+- ``X[10:0]`` lies in the window's address range, from ``O[10:0]`` up to
+  ``N[10:0]``, wrapping from 2047 to 0,
+- ``closed_s`` is set, or ``signed(X - N) > 0``.
+
+``closed_s`` is set when a word of the channel with ``signed(X - N) >= 0`` passes
+the write stage of stream ``s`` while the channel is frozen. A stream that has not
+yet written the window's own words therefore still writes them, and the words of
+the next lap are dropped. A stream's ``first`` word is written even past ``N``
+while ``closed_s`` is clear, because it cancels the window (section 6.3).
+
+The freeze is seen by the first word at the write stage after the cycle in which
+the report is accepted. ``W_s`` as used at acceptance includes the word at the
+write stage in that cycle. The freeze and the suppression thus act in the same
+cycle, and no word that passed the check before the freeze is written after it.
+
+Freeze, release and replay
+==========================
+
+Window
+------
+
+A report for channel ``c`` with raw count ``N_raw`` gives the aligned end count
+``N = N_raw + applied_offset`` of the channel. The window holds ``L = 511 + TAPS``
+words, from ``O = N - (L - 1)`` to ``N``, at ring addresses ``O[10:0]`` to
+``N[10:0]``. The range may wrap from address 2047 to 0. All arithmetic is modulo
+2^19. One window per channel can be held.
+
+Report acceptance
+-----------------
+
+At most one report is taken per ``core_clk`` cycle. It is checked in the cycle in
+which it is taken, against the state at the start of that cycle, by the rules
+below in this order. The word at the write stage in that cycle counts as passed,
+with the presence and bound that it sets, because the freeze reaches only the
+words after it. The first rule that matches drops the report and counts it in its
+counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Counter
+     - Report dropped when
+   * - ``DROP_HELD``
+     - the channel holds a window, or a release of the channel is pending
+   * - ``DROP_STALE``
+     - for either stream, ``present_s`` is clear, or the bound is active and
+       ``signed(O - B_s) < 0``
+   * - ``DROP_OVERRUN``
+     - for either stream, ``signed(H_s - O) >= 2048`` (the oldest word is within
+       the write pipeline of being overwritten), or ``signed(N - H_s) >= 2048``
+       (the end lies more than a ring ahead of the stream)
+
+A report that no rule drops freezes the channel. ``N`` and ``O`` are stored, and
+``closed_s = (signed(W_s - N) >= 0)`` is set for each stream. A stream whose write
+stage has not yet reached ``N`` goes on writing the window's words until it does
+(section 5.3).
+
+Window cancel
+-------------
+
+A stream's ``first`` word of channel ``c`` starts a new capture epoch. When it
+reaches the write stage of stream ``s`` while the channel is frozen and
+``closed_s`` is clear, the window can no longer fill. It is freed, any pending
+replay of the channel is dropped, and ``WINDOW_CANCEL`` counts it. A window closed
+in both streams survives a capture restart. A running pass is never cancelled,
+because a pass starts only on a window closed in both streams.
+
+Release
+-------
+
+``CMD.release[c]`` frees the window of channel ``c``. When no pass runs on the
+channel the window is freed at once and the bounds are set as in section 5.2.
+When a pass runs, ``release_pending[c]`` is set and the release takes effect in the
+cycle in which the pass ends. Until then reports for the channel are dropped as
+``DROP_HELD`` and replays of it are rejected. A release for a channel that holds no
+window is ignored and not counted. ``core_rst_n`` releases every window.
+
+Replay
+------
+
+``CMD.replay[c]`` asks for a pass on channel ``c``. It is accepted when the channel
+is frozen and has no pass running, no release pending and no replay pending.
+Otherwise ``REPLAY_REJECT`` counts one for each channel rejected. An accepted
+replay whose window is closed in both streams starts the pass at once. Otherwise
+``replay_pending[c]`` is set and the pass starts in the cycle after both
+``closed_s`` are set. In one write of ``CMD`` the releases are applied before the
+replays, so a replay of a channel released in the same write is rejected.
+
+The states of one channel are summed up below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - State
+     - Entered by
+     - Left by
+   * - free
+     - reset, release, cancel
+     - accepted report
+   * - frozen, open
+     - accepted report with a stream not closed
+     - both streams closed, cancel, release
+   * - frozen, closed
+     - both streams closed, pass end
+     - replay, release
+   * - replay pending
+     - replay accepted on an open window
+     - both streams closed (pass starts), cancel, release
+   * - pass running
+     - replay on a closed window, or from replay pending
+     - pass end
+   * - release pending
+     - release during a pass
+     - pass end, to free
+
+A release of a channel in replay pending frees it at once, because no pass runs,
+and drops the pending replay.
+
+Pass
+----
+
+A pass on channel ``c`` reads addresses ``O`` to ``N`` in order from both rings of
+the channel. Each word is decoded, and its tag is compared with the expected tag
+``(O + i)[18:11]`` of window word ``i``. Each mismatching word, downstream and
+upstream separately, counts in ``TAG_MISMATCH``. The pairs ``{ref, rx}``, the
+downstream sample as ``ref`` and the upstream sample as ``rx``, go in order to the
+channel's partition on ``smp_``, after a ``pass_start`` pulse. The partition
+accepts exactly ``L`` pairs and sends exactly 512 outputs on ``out_``. The pass
+ends when the partition pulses ``pass_done``, after its last output has been
+accepted. The window stays frozen after the pass. It can be read back or replayed
+again until it is released.
+
+The canceller
+=============
+
+Structure
+---------
+
+Each partition is a delayed-LMS canceller for one channel. It holds ``TAPS``
+complex taps of 2 x 18 bits in a register file with two read ports and one write
+port, one complex filter MAC and one complex update MAC, each at one tap per
+cycle, an error stage, and a register delay line of ``TAPS + 2`` reference samples.
+The update revisits a tap ``TAPS`` cycles after the filter read it, so the
+read-modify-write loop holds no hazard while the update pipeline is shorter than
+40 cycles. The filter reads tap ``k`` of slot ``j`` after the update of slot
+``j - 1`` has written it.
+
+The partition is pipelined to the stage budgets of section 13.4. The tap read
+mux takes one stage, each complex multiplier at least two, and the accumulator,
+rounding, error and saturation stages follow.
+
+Arithmetic
+----------
+
+The arithmetic below is exact to the bit. The reference model of the testbench
+implements it as written.
+
+Within a pass the window samples are ``i = 0`` to ``L - 1``, with ``x_i`` the
+reference and ``d_i`` the receive sample, complex, real part ``I`` and imaginary
+part ``Q``, 12 bits signed each. The taps ``w[k]``, ``k = 0`` to ``T - 1`` with
+``T = TAPS``, are complex with 18 bits signed per part. They persist from pass to
+pass, are 0 after reset, and can be read and written through the register port.
+Output slot ``j = 0`` to 511 uses ``n = j + T - 1``::
+
+    acc_j = sum over k = 0 .. T-1 of  w_j[k] * x_(n-k)      exact complex product and sum
+    y_j   = (acc_j + 2^15) >>> 16                            per part, arithmetic shift
+    e_j   = sat12(d_n - y_j)                                 per part, to [-2048, 2047]
+    output j = e_j
+
+The update uses the delay ``D = 2`` and the shift ``s`` of the partition's
+``MU`` register::
+
+    for j < D:   w_(j+1) = w_j
+    for j >= D:  for every k:
+                   g     = e_(j-D) * conj(x_(n-D-k))
+                           gre = er*xr + ei*xi,  gim = ei*xr - er*xi   (exact)
+                   delta = (g + (s > 0 ? 2^(s-1) : 0)) >>> s          per part
+                   w_(j+1)[k] = sat18(w_j[k] + delta)                  per part, to [-2^17, 2^17 - 1]
+
+The taps at the end of the pass are ``w_512``. The errors ``e_510`` and ``e_511``
+update nothing. A signed accumulator of 36 bits holds every sum exactly at 56 taps,
+because each complex part of a product is below 2^29 in magnitude.
+
+Tap and step-size access
+------------------------
+
+The register port reaches the taps and the step-size shift through the partition's
+``cfg_`` port. A partition serves a ``cfg_`` request only while no pass runs, and
+defers it until the pass ends otherwise. An access to a tap index of ``TAPS`` or
+more reads 0 and writes nothing. The shift resets to 16.
+
+Replay link
+===========
+
+The four partitions' outputs are merged round-robin onto the replay link. After
+each grant the priority moves to the channel after the one granted. Each channel's
+outputs appear in order, and the interleaving of the channels is not fixed. The
+merge has a registered output stage. ``rp_data`` and ``rp_valid`` hold while
+``rp_valid`` is high and ``rp_ready`` is low, and a partition stalls while its
+output is not taken. With ``rp_ready`` high the link carries four outputs in
+``TAPS`` cycles at most, so it never slows a pass.
+
+Clocks, gating and wake
+=======================
+
+Clocks
+------
+
+The four clocks are mutually asynchronous. Their periods and uncertainties are
+listed below. In mode ``shift`` every clock runs at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Clock
+     - Period
+     - Setup unc.
+     - Hold unc.
+     - Insertion
+     - Skew
+   * - ``core_clk``
+     - 1.000 ns
+     - 30 ps
+     - 8 ps
+     - 600 ps
+     - 80 ps in a partition, 100 ps block-wide
+   * - ``ds_clk``
+     - 2.441 ns
+     - 73.3 ps
+     - 8 ps
+     - 350 ps
+     - 80 ps
+   * - ``us_clk``
+     - 2.441 ns
+     - 73.3 ps
+     - 8 ps
+     - 350 ps
+     - 80 ps
+   * - ``reg_clk``
+     - 10.000 ns
+     - 300 ps
+     - 8 ps
+     -
+     -
+   * - all in ``shift``
+     - 10.000 ns
+     - 300 ps
+     - 8 ps
+     -
+     -
+
+Trunk and regions
+-----------------
+
+``core_clk`` enters at the middle of the south edge. A buffered trunk, built by
+the project's own script, runs from the pin to five regional clock gates, one at
+the entry of each partition and one for the top's read side (decoders, read
+sequencing, tag check and ``ecr_replay_out``). The trunk reaches every gate within
+200 ps, with at most 25 ps of spread between the gates. The always-on region
+(capture core sides, ring write, rings, controller, registers) is a sixth branch
+of the trunk, and the rings' clock pins hang on its register tree. The standard
+tree synthesis runs only below the gates and on the always-on branch, and is
+given the partitions' internal latency so that the block-wide skew holds.
+
+Each gate is an ``ICGx2_ASAP7_75t_R`` behind the wrapper ``ecr_clock_gate`` and is
+kept from optimization. Its test-enable pin is driven by ``scan_en``, so every gate
+is open in ``shift``. The always-on region gates its register banks by their
+write enables.
+
+Gate enables
+------------
+
+Each gate's enable comes from one register placed beside the gate, through at most
+four cells, within one cycle. The enables open as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Gate
+     - Open while
+   * - partition ``c``
+     - a pass on channel ``c`` runs or is about to start, a ``cfg_`` access to the
+       partition is in flight, or the core's synchronous reset is asserted
+   * - read side
+     - any pass runs or is about to start, a ring read-back or an access that
+       reads or clears a read-side counter is in flight until its result is
+       registered in ``ecr_regs``, or the core's synchronous reset is asserted
+
+Because the enable register lags the reset by one cycle, the gated flops see at
+least one gated edge with the reset released.
+
+Wake
+----
+
+Wake is the time from the ``core_clk`` edge at which a replay command is written
+in the core domain to the edge at which the partition registers the first pair
+(``smp_valid`` and ``smp_ready`` high at that edge), for a window already closed
+in both streams. It is at most nine ``core_clk`` cycles, and it is checked by an
+assertion in ``ecr_top``. The path takes the eight edges listed below, which leaves
+one cycle of the limit spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - 1
+     - gate enable register set
+   * - 2
+     - first gated edge of the read side and of the partition
+   * - 3
+     - first ring address registered
+   * - 4
+     - read waits one cycle for a ring write
+   * - 5
+     - SRAM read
+   * - 6
+     - read data registered
+   * - 7
+     - decoder output registered
+   * - 8
+     - first pair registered at the partition input
+
+Resets
+======
+
+Synchronizers
+-------------
+
+The resets ``core_rst_n``, ``ds_rst_n``, ``us_rst_n`` and ``reg_rst_n`` are active
+low and asserted asynchronously. Each is released in its own domain by
+``ecr_reset_sync``, two flops with asynchronous clear followed by two plain flops.
+The second plain flop drives ``srst_n``, the synchronous reset of every functional
+flop of the domain. No functional flop sees the asynchronous edge, so a reset
+asserted at any point of a cycle reaches all of a domain's state at one edge.
+``srst_n`` falls at most two edges after the reset input falls and rises four or
+five edges after it rises. A domain that must know that another domain is in reset
+has its own ``ecr_reset_sync`` of that reset. Functional flops have synchronous
+resets only, because no ASAP7 scan flop has an asynchronous reset.
+
+A reset of one domain alone
+---------------------------
+
+The effect of each reset asserted alone is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``ds_rst_n``
+     - Capture stops in both streams, because the upstream stream follows
+       ``ds_started``. Both sides of the downstream FIFO are flushed, the core side
+       from the core's copy of the reset. ``present`` is cleared in both streams
+       and every channel. Frozen windows survive, and a running pass
+       continues. When the reset ends with ``capture_en`` still set, capture
+       restarts with a new start event and counts from 0.
+   * - ``us_rst_n``
+     - Capture stops in both streams, because the downstream run condition
+       includes the upstream reset state. Both sides of the upstream FIFO are
+       flushed, ``present`` is cleared in both streams, and the upstream offsets
+       are lost. Every channel is marked dirty, and the offsets are sent
+       again. Frozen windows survive. Capture restarts as above.
+   * - ``reg_rst_n``
+     - The register handshake in flight is aborted. Configuration held in
+       ``core_clk`` survives. The core side discards the result of the request
+       that the reset cut, and never completes a later request with it. No request
+       is served while either side of the handshake is in reset.
+   * - ``core_rst_n``
+     - Every core register, counter, tap and step size takes its reset value, every
+       window is released and ``capture_en`` clears, so capture stops and both FIFOs
+       are flushed. The partitions are reset through their open gates. The register
+       read-data holding register has no reset, so a completed result survives
+       while its acknowledge is still crossing.
+
+Every port ignores transfers while the logic behind it is in reset. The outcome at
+each port is given in the interface description, section 6.
+
+Minimum reset lengths
+---------------------
+
+A reset must stay asserted until every domain that acts on it has its
+``srst_n`` asserted and has taken its reset state, so that the two sides of every
+FIFO and handshake are in reset together. Each observing domain needs four edges
+while the input is still low: two for the plain flops to take the asserted level,
+one at which its flops reset, and one for the recovery of the first synchronizer
+stage. The edges of the release are not counted, so the lengths hold even when the
+first stage resolves late. In ``core_clk`` the reset must also pass the gate enable
+register and the first gated edge to reach the partitions (six edges), and sixteen
+are asked to cover the partitions' reset distribution.
+
+The lengths follow in the table below. The binding term is the slowest clock that
+observes each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 18 18
+
+   * - Reset
+     - Edges needed in each observing domain
+     - Longest
+     - Minimum length
+   * - ``core_rst_n``
+     - ``core_clk`` 16 (16 ns), ``ds_clk`` 4 (9.8 ns), ``us_clk`` 4 (9.8 ns),
+       ``reg_clk`` 4 (40 ns)
+     - 40 ns
+     - 40 ns
+   * - ``ds_rst_n``
+     - ``ds_clk`` 4 (9.8 ns), ``core_clk`` 4 (4 ns), ``us_clk`` 4 (9.8 ns)
+     - 9.8 ns
+     - 10 ns
+   * - ``us_rst_n``
+     - ``us_clk`` 4 (9.8 ns), ``core_clk`` 4 (4 ns), ``ds_clk`` 4 (9.8 ns)
+     - 9.8 ns
+     - 10 ns
+   * - ``reg_rst_n``
+     - ``reg_clk`` 4 (40 ns), ``core_clk`` 4 (4 ns)
+     - 40 ns
+     - 40 ns
+
+The resets may be asserted and released in any order and may overlap. A reset
+shorter than its minimum still asserts every synchronizer, but the two sides of a
+crossing are then not guaranteed to be in reset together.
+
+Clock-domain crossings
+======================
+
+Every signal that crosses between two clocks is listed below. Each crossing is
+bounded in timing by ``set_max_delay -ignore_clock_latency`` at the shorter period
+of its two clocks, with ``set_false_path -hold``, and each is listed as a crossing
+in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Signal
+     - From, to
+     - Method
+   * - sample FIFO write pointer
+     - ``ds_clk``, ``us_clk`` to ``core_clk``
+     - Gray code, two-flop synchronizer
+   * - sample FIFO read pointer
+     - ``core_clk`` to ``ds_clk``, ``us_clk``
+     - Gray code, two-flop synchronizer
+   * - FIFO storage
+     - stream clock to ``core_clk``
+     - read only after its pointer has crossed
+   * - FIFO overflow
+     - stream clock to ``core_clk``
+     - toggle per dropped word, two-flop synchronizer. At the stream rate each
+       toggle lasts over two ``core_clk`` periods, so none is lost.
+   * - ``capture_en``
+     - ``core_clk`` to ``ds_clk``
+     - level, two-flop synchronizer
+   * - ``ds_started``
+     - ``ds_clk`` to ``us_clk``
+     - level, two-flop synchronizer
+   * - ``ds_running``, ``us_running``
+     - stream clocks to ``core_clk``
+     - levels, two-flop synchronizers, status only
+   * - offset transfer
+     - ``core_clk`` to ``us_clk`` and back
+     - toggle request and acknowledge, channel and value held while in flight
+   * - register request
+     - ``reg_clk`` to ``core_clk``
+     - four-phase level, address, write data and write flag held while high
+   * - register acknowledge
+     - ``core_clk`` to ``reg_clk``
+     - four-phase level, read data held in an unreset holding register
+   * - reset states
+     - each reset to each observing domain
+     - ``ecr_reset_sync`` in the observing domain
+
+Scan
+====
+
+The block has 20 scan chains at the top, stitched by clock domain and by location,
+and shifted at 100 MHz with every regional gate held open by ``scan_en``. Each
+partition has four chains of its own, balanced to within one flop. Every flop is on
+a chain except the reset synchronizers, the first stages of the data synchronizers
+and the ring macros. A lockup latch is placed where a chain passes from one clock
+region to another. The partitions' chains take ports 0 to 15 and the top's four
+domains ports 16 to 19, as mapped in the integration notes, section 7.
+
+``scan_out`` is tied low in the RTL until the chains are stitched.
+
+Sizes and margins
+=================
+
+Ring depth, count and offset
+----------------------------
+
+A ring of 2048 words holds 20.0 us of one channel at 102.4 Msps. The window of
+``511 + TAPS`` words (559 at 48 taps) takes 5.46 us of it. The count has 11 address
+bits and an 8-bit tag, 19 bits in all, and wraps every 5.12 ms. The 11-bit offset
+covers -1024 to +1023 samples, about 10 us either way.
+
+A report must reach the block before the window's oldest word is overwritten,
+that is within ``2048 - L`` samples of the burst's last sample, less the write
+pipeline, in whichever stream is further ahead. This gives the demodulator about
+14.5 us at 48 taps. A report may also arrive before a stream has written the
+window, by up to 2047 samples.
+
+FIFO depth
+----------
+
+The write pipeline pops every word at once, so a FIFO only has to cover the round
+trip of its pointers. The worst case, with one extra cycle in each synchronizer, is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Time
+   * - write pointer update, one stream cycle
+     - 2.44 ns
+   * - write pointer into ``core_clk``, three cycles
+     - 3.00 ns
+   * - pop and read pointer update, one cycle
+     - 1.00 ns
+   * - read pointer into the stream clock, three cycles
+     - 7.32 ns
+   * - total
+     - 13.76 ns
+
+At one word per 2.441 ns the write side sees at most six words in the FIFO, so a
+depth of eight leaves two words of margin. Overflow drops the word and counts it in
+``FIFO_OVERFLOW``, which must stay 0 in all normal traffic.
+
+Pass time
+---------
+
+A pass produces 512 outputs at ``TAPS`` cycles each, 24,576 cycles at 48 taps,
+plus a fill. The throughput goal allows the whole pass at most 1% over
+``512 * TAPS``, measured from the register request of the replay command to the
+last cancelled sample of the last channel on the link. The fill may thus take 204
+cycles at 40 taps, 245 at 48 and 286 at 56. The estimate below uses about one
+quarter of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of the fill
+     - Cycles at 48 taps
+   * - register request into ``core_clk`` and command write
+     - 5
+   * - wake
+     - 9
+   * - first ``TAPS`` pairs into the delay line, with waits for ring writes
+     - 60
+   * - filter, error and saturation pipeline
+     - 10
+   * - output register and merge onto the link
+     - 4
+   * - total
+     - 88
+
+Stage budgets
+-------------
+
+A register-to-register stage at the slow corner leaves the logic time below. The
+clock-to-output and setup times are those of an ASAP7 scan flop at SS. On-chip
+variation is 5% on each side of the clock path below the last common point, about
+300 ps inside a partition and 570 ps below the trunk split between regions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item (ps)
+     - Inside a partition
+     - Between regions
+   * - period
+     - 1000
+     - 1000
+   * - setup uncertainty
+     - -30
+     - -30
+   * - skew
+     - -80
+     - -100
+   * - on-chip variation
+     - -30
+     - -57
+   * - clock to output
+     - -118
+     - -118
+   * - setup
+     - -20
+     - -20
+   * - left for logic
+     - 722
+     - 675
+   * - target
+     - 700 logic
+     - 650 logic and wire
+
+Skew split
+----------
+
+Common-path credit ends where the trunk splits, so the trunk's spread is charged
+in full between regions. The block-wide skew of 100 ps is therefore shared as 25 ps
+of trunk spread, 5 ps of mismatch between the regions' mean latencies and 70 ps
+inside any region. Each partition is built to 70 ps of internal skew, tighter than
+its own 80 ps limit. With the trunk at most 200 ps, a region's tree below its gate
+has at most 400 ps of the 600 ps insertion.
+
+Gate enable path
+----------------
+
+The enable register hangs on the always-on tree at up to 600 ps, while its gate sits
+at about 200 ps. The path is timed with propagated clocks, launched late and
+captured early, so it loses that difference. Of the 1000 ps period, 400 ps go to
+the clock difference, 30 ps to uncertainty, about 40 ps to on-chip variation and
+118 ps to clock-to-output. About 400 ps remain for at most four cells, the wire and
+the gate's own setup.
+
+Static IR drop
+--------------
+
+The drop of 3% per rail is shared between the levels, because their drops add:
+1.0% inside a partition and 2.0% from the top's supply pins to the partition pins
+and the top's cells. At 0.63 V that is 6.3 mV and 12.6 mV. Each active ring counts
+4 mW, and during capture all eight rings are active, which puts 32 mW at the ring
+bank in the north-west of the top.
+
+Cells and area
+--------------
+
+The estimates use 0.135 um2 a cell, flops included, and 15% growth from synthesis
+to routing. The resulting areas are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Part
+     - Cells
+     - Cell area
+     - Utilization
+     - Area
+   * - partition, each
+     - 27,000
+     - 4,192 um2
+     - 60%
+     - about 7,000 um2
+   * - top logic
+     - 16,000
+     - 2,484 um2
+     - placement region
+     - about 2,500 um2 of cells
+   * - ring, each
+     - macro
+     -
+     -
+     - 20.33 x 166.6 = 3,387 um2
+   * - block
+     - 124,000
+     -
+     -
+     - 370 x 246 um first estimate
+
+``TAPS`` is set within 40 to 56 from the first cell count, so that the total comes
+nearest to 124,000 cells, and the pass time follows in proportion.
+
+Outline
+-------
+
+The rings stand upright in four facing pairs, each pair ``2 x 20.33`` um of macro
+and a channel of at most 12 um, so the ring bank measures about 211 x 167 um. Two
+partition columns and two channels of 12 um beside the bank give a width of about
+370 um, with partitions about 67 um wide. The height follows from the 3:2 aspect as
+246 um. A 7,000 um2 partition is then about 104 um tall, and two rows with their
+channel take 220 um of it. Below the ring bank a band of 211 x 79 um holds the top
+logic. The die is 370 x 246 um (91,020 um2) at first and is set again from the first
+synthesis. Macros and partitions take 61% of it.
+
+Floorplan and power grid
+========================
+
+The floorplan follows the data flow from west to east, as drawn below.
+
+::
+
+       north
+     +------------------------------------+------------------------+
+     | ds0|us0  ds1|us1  ds2|us2  ds3|us3 |   P0 (R0)  |  P2 (R0)  |
+     |  ring bank, 211 x 167 um           |            |           |
+     |                                    |--- channel, gates -----|
+     |                                    |   P1 (MX)  |  P3 (MX)  |
+     +------------------------------------+            |           |
+     | top logic band: capture, registers,|            |           |
+     | controller, clock root             |            |           |
+     +------------------------------------+------------------------+
+       west: samples, register port        east: reports, replay link
+                          core_clk: middle of the south edge
+
+The rings stand upright (R0 or MY), because their pins lie on M4 along one long
+edge. They form four facing pairs, ``ds_k`` with its pins east and ``us_k`` with
+its pins west, across a channel of at most 12 um that holds the ring write and
+read registers. The bank lies in the north-west against the west edge. The band of
+top logic under it is a declared placement region, with capture and the register
+port at its west end and the clock root, trunk start and controller near the middle
+of the south edge. The partitions form a 2 x 2 block east of the bank. P0 and P2
+are placed R0 in the top row and P1 and P3 MX in the bottom row, so that every
+partition's clock and control pins face the horizontal channel between the rows.
+The partition gates sit in that channel and the read-side gate at the bank's east
+edge. The replay link and the report input sit at the east edge. Every channel
+between two macros is at most 12 um. The band is a placement region, not a
+channel.
+
+Partitions route on M1 to M6 and have their supply pins on M6. The top routes
+signals on M1 to M7, and its supply mesh continues on M8 and M9 over the
+partitions. The top's supply pins are its M9 straps, fed at points on a 50 um grid
+that stand for the chip's bumps.
+
+The kit's simulation model of the ring ORs each write into the stored word. The
+project has its own model of ``fakeram7_2048x39``, which writes plainly and returns
+the old word on a write. It is named as the macro's model in every simulation.
+
+Protocol model results
+======================
+
+The freeze and replay rules of sections 5 and 6 are model-checked in Murphi before
+the controller's RTL is written. ``make model`` runs the models outside CI. Two
+models are used, at the smallest size at which requests collide:
+
+- a message model of reports, freeze, release, replay, pass end, capture writes and
+  resets of one domain, in which a message that a state does not expect is an
+  error,
+- a cycle model of the ring write pipeline, with its tables and only the stalls and
+  bypasses stated in section 5, because the pipeline reads the freeze state and
+  writes the ring later.
+
+Both check ownership of a window, the tag invariant at every address of a frozen
+window, that a frozen window survives until released, the order of reports,
+releases and replays, and freedom from deadlock.
