@@ -10,11 +10,13 @@ Blustery-ECR design review
    :suffix: .
 
 The architecture of Blustery-ECR was reviewed before any design work by reviewers
-who had no part in it and worked from the requirements and the plan alone. Each
-finding gives a failing case worked through the plan. The plan was then fixed, and
-the specification carries the fixes. A second review of the plan added five cases.
+who had no part in it and worked from the requirements and the architecture
+description alone. Each finding gives a failing case worked through that
+architecture. The architecture was then fixed, and the specification carries the
+fixes. A second review of the architecture added five cases.
 Each row below names the failing case, its severity, the fix or the reason for
-none, and the test or run in this repository that covers it.
+none, and the test or run in this repository that covers it. A testbench run is
+named by its arguments, such as ``test=workload``.
 
 Review of the architecture
 ==========================
@@ -40,8 +42,8 @@ corner or in the project's own checks.
      - Writes win. A ring takes at most one write in four cycles, so a read waits
        at most one cycle, and the FIFO depth follows from the clock ratio
        (specification, sections 5.1 and 13.2).
-     - workload run: four channels replayed during full-rate capture,
-       ``FIFO_OVERFLOW`` 0, wake assertion at most 9 cycles
+     - ``test=workload``: four channels replayed during full-rate capture,
+       ``FIFO_OVERFLOW`` 0, and the wake assertion of ``ecr_top``
    * - O2, L4
      - serious
      - Ring read-back and counter clears at idle go through the read side, whose
@@ -49,8 +51,8 @@ corner or in the project's own checks.
        register port hangs.
      - The read-side gate opens for read-back and read-side counter access until
        the result is registered (specification, section 9.3).
-     - register run at idle: read-back of all eight rings, clear of the read-side
-       counters, data and ``csr_ack`` checked
+     - ``test=registers``: read-back of all eight rings and clears of the
+       read-side counters at idle, data and ``csr_ack`` checked
    * - O3, L1
      - serious
      - The tag was ``count[7:0]`` and the address ``count[10:0]``, so a word whole
@@ -59,9 +61,9 @@ corner or in the project's own checks.
      - 19-bit count, tag from bits 18 to 11 of the aligned count, one address range
        in both rings, a per-channel bound of present words, tag check on every
        replayed word (specification, sections 4.4, 5.2 and 6.2).
-     - freeze run: reports right after a release and after a ds or us reset
-       dropped and counted; read-back of a frozen window with equal tags;
-       ``TAG_MISMATCH`` 0 in the workload run
+     - ``test=freeze`` and ``test=reset_alone``: reports just after a release
+       and after a ds or us reset dropped as stale. ``test=workload``: read-back
+       of each frozen window, ``TAG_MISMATCH`` 0
    * - L2
      - serious
      - Each stream started at its own first channel-0 sample, so the pairing of the
@@ -69,16 +71,16 @@ corner or in the project's own checks.
      - The upstream stream starts from the downstream start event, the interval
        is reported in ``START_DELTA``, and the one-sample uncertainty is stated
        (specification, section 4.2).
-     - capture start run at several ds and us phases: ``START_DELTA`` and the
-       pairing checked against the reference model
+     - ``test=alignment``: five capture starts at different ds and us phases,
+       ``START_DELTA`` and the pairing checked
    * - L3
      - serious
      - A release 2 us into a pass let writes resume at 4.9 times the read rate, so
        window words 205 to 558 were overwritten before the pass read them.
      - A release during a pass takes effect when the pass ends, and reports for
        the channel are dropped until then (specification, section 6.4).
-     - release run: release in mid-pass, every output checked, window still read
-       back correctly after the pass
+     - ``test=release``: release in mid-pass, every output checked, reports held
+       until the pass ends and stale after it
    * - L5
      - serious
      - ``core_rst_n`` during a read cleared the read data while the acknowledge was
@@ -87,8 +89,8 @@ corner or in the project's own checks.
      - Read-data holding register without reset, the core side discards a result
        that a register reset cut, no request served while either side is in reset
        (specification, section 10.2).
-     - reset run: each reset in each cycle of a register transfer, and an access
-       in the first cycle after each reset ends
+     - ``test=reset_handshake``: each reset in each cycle of a transfer between
+       clocks. ``test=reset_alone``: an access right after each reset ends
    * - B2
      - serious
      - A partition at 78 ps of internal skew and a trunk at 24 ps of spread gave
@@ -113,8 +115,8 @@ corner or in the project's own checks.
        so after one lap every word read back decodes as an ECC error.
      - The project's own model of the macro is used in every simulation
        (specification, section 14).
-     - workload run longer than one ring lap, with read-back and ECC counters
-       checked
+     - ``test=workload``: capture for more than one lap of every ring, then
+       read-back and ECC counters checked
    * - L6
      - minor
      - Words that had passed the suppression check were written after the freeze,
@@ -122,10 +124,11 @@ corner or in the project's own checks.
      - Freeze and suppression act in the same cycle, and a report whose oldest word
        is within the write pipeline of overwrite is dropped (specification,
        sections 5.3 and 6.2).
-     - freeze run: report at the overwrite boundary; pipeline model
+     - ``test=freeze`` and ``test=wrap``: reports one word either side of the
+       overwrite limit, with the streams idle and running
    * - B4
      - minor
-     - The plan held every gap between a macro and the die edge to 12 um, but the
+     - The architecture held every gap between a macro and the die edge to 12 um, but the
        ring bank leaves a band of 67 to 79 um above the south edge.
      - The 12 um rule holds for channels between macros. The band is a declared
        placement region, and the bank sits against the west edge (specification,
@@ -141,14 +144,14 @@ corner or in the project's own checks.
      - sign-off timing of port budgets and port register skew at both corners
 
 The top's share of the IR drop could not be checked in the first review, because
-the plan gave no supply feed. The top's supply pins are now its M9 straps, fed on a
+the architecture gave no supply feed. The top's supply pins are now its M9 straps, fed on a
 50 um grid (specification, section 14).
 
 Second review
 =============
 
-A second review of the plan added the cases below. Each held for the plan, and each
-fix is in the specification.
+A second review of the architecture added the cases below. Each held for it, and
+each fix is in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +170,8 @@ fix is in the specification.
      - The bound is compared modulo 2^19 and retires after 2048 further words in
        its stream, when every address has been rewritten (specification, section
        5.2).
-     - message model with a scaled count that wraps; wrap run near the end of the
-       count
+     - ``test=wrap``: upstream aligned count started 1000 below the wrap, an
+       active bound, then a retired one. The message model wraps a scaled count.
    * - R2
      - serious
      - The demodulator knows only raw upstream counts, while the controller froze
@@ -177,8 +180,8 @@ fix is in the specification.
      - Reports carry the raw count and the controller adds the channel's applied
        offset. ``usin_zero`` marks upstream sample 0 at a fixed latency
        (specification, sections 4.5 and 6.1).
-     - offset run: reports from counts taken at ``usin_zero`` with a non-zero
-       offset, outputs checked, ``usin_zero`` timing checked
+     - ``test=alignment``: raw report counts with offsets of -3 to +600, counts
+       taken from ``usin_zero``, every output checked
    * - R3
      - serious
      - With a large offset, a report arrived before the lagging stream had written
@@ -187,7 +190,8 @@ fix is in the specification.
      - Each stream closes the window once it has written count ``N``, suppression
        in a stream covers only newer words until then, and the pass waits until
        both streams close (specification, sections 5.3 and 6.5).
-     - offset run: offset +600 with an early report; message and pipeline models
+     - ``test=alignment``: offset +600 with a report 300 samples ahead of the
+       downstream stream. The message model closes each stream on its own.
    * - R4
      - serious
      - An offset set after the start left words aligned under the old value in the
@@ -196,8 +200,8 @@ fix is in the specification.
      - The offset crosses to ``us_clk`` as one word, applies between two samples
        and travels with every word. A changed offset sets the upstream bound at
        its first word (specification, sections 4.3 and 5.2).
-     - offset run: offset changed during capture, a report across the change
-       dropped as stale and a later one accepted
+     - ``test=alignment``: offset changed during capture, a report across the
+       change dropped as stale and the next one accepted
    * - R5
      - serious
      - The reset synchronizer's asynchronous clear reached the handshake flops in
@@ -207,5 +211,5 @@ fix is in the specification.
      - Two plain flops follow each reset synchronizer, every functional reset comes
        from the second, and the minimum reset lengths count them (specification,
        section 10).
-     - reset run: ``core_rst_n`` asserted in each cycle of a register read, read
-       data checked
+     - ``test=reset_handshake``: ``core_rst_n`` in each ``core_clk`` cycle of a
+       read, the acknowledge crossing included, read data checked

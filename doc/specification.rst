@@ -1,5 +1,5 @@
 .. ============================================================================
-.. specification.rst : plan and specification of the block
+.. specification.rst : design, floorplan and clocking of the block
 .. ============================================================================
 
 ==========================
@@ -99,21 +99,25 @@ to east.
      - correction of one bit, detection of two
    * - ``ecr_replay_ctrl``
      - ``core_clk``
-     - burst reports, freeze, release, replay, the five regional gate enables,
-       read sequencing, tag check
-   * - ``ecr_regs``
-     - ``reg_clk`` and ``core_clk``
-     - register port handshake, configuration, status, counters, tap access, ring
-       read-back, ECC error injection, offset transfer
+     - burst reports, freeze, release, replay, the five regional gate enables
+   * - ``ecr_read_seq``
+     - ``core_clk``, read side
+     - window reads, tag check, pairs to the partitions, ring read-back
+   * - ``ecr_regs``, ``ecr_regs_port``
+     - ``core_clk`` and ``reg_clk``
+     - register port handshake, configuration, status, counters, tap access, ECC
+       error injection, offset transfer
    * - ``ecr_replay_out``
      - ``core_clk``, read side
      - round-robin merge of the four canceller outputs onto the replay link
    * - ``ecr_canceller`` x4
      - ``core_clk``, gated per partition
      - delayed-LMS canceller of one channel
-   * - ``ecr_reset_sync``, ``ecr_sync``, ``ecr_clock_gate``
+   * - ``ecr_reset_sync``, ``ecr_sync``, ``ecr_clock_gate``,
+       ``ecr_ctrl_counter``
      - each domain
-     - reset synchronizers, data synchronizers, regional clock gates
+     - reset synchronizers, data synchronizers, regional clock gates, saturating
+       counters
 
 Each stream arrives on its own clock with the four channels interleaved. The
 capture unit counts every channel's samples and passes each sample with its count
@@ -342,11 +346,12 @@ Tag and address
 ---------------
 
 Every word goes to the ring of its channel and stream at address
-``aligned[10:0]``, with tag ``aligned[18:11]``. Two words at one address carry
-the same tag exactly when they belong to the same lap of the ring, so a word one
-or more laps old shows a wrong tag unless it is a multiple of 256 laps (5.12 ms)
-old. Because the upstream count is aligned before it is split, the downstream and
-upstream words at one address carry the same timestamp within a lap.
+``aligned[10:0]``, with tag ``aligned[18:11]``. Words at one address carry the
+same tag when they belong to the same lap of the ring. A word one or more laps old
+therefore shows a wrong tag, unless it is a multiple of 256 laps (5.12 ms) old,
+which the bound of section 5.2 rules out. Because the upstream count is aligned
+before it is split, the downstream and upstream words at one address carry the
+same timestamp within a lap.
 
 Upstream count zero
 -------------------
@@ -366,8 +371,8 @@ Write pipeline and arbitration
 The core side of each FIFO is popped whenever it holds a word, because the write
 pipeline never stalls. A popped word passes the SEC-DED encoder and reaches the
 write stage, where the suppression rule of section 5.3 is applied and the ring is
-written. The count of the word is then complete in both places that the controller
-reads: ``H`` at the pop and ``W`` at the write stage.
+written. The controller records the word's count twice, as ``H`` at the pop and as
+``W`` at the write stage.
 
 Each ring has one port. A write has priority over a read in the same cycle, and
 the read waits. Because the channels arrive interleaved and a FIFO releases at most
@@ -405,7 +410,7 @@ and ``signed(a - b)`` is the 19-bit difference read in two's complement.
        ``us_rst_n`` or ``core_rst_n`` is asserted.
    * - ``B_s``
      - bound, the count from which every later word of the channel is present,
-       with an active flag and a 12-bit count of words written since it was set
+       with an active flag and a count of the words passed since it was set
    * - ``applied_offset``
      - upstream only, the offset carried by the newest upstream word of the
        channel that reached the write stage
@@ -535,7 +540,7 @@ The states of one channel are summed up below.
      - accepted report with a stream not closed
      - both streams closed, cancel, release
    * - frozen, closed
-     - both streams closed, pass end
+     - accepted report with both streams closed, both streams closed, pass end
      - replay, release
    * - replay pending
      - replay accepted on an open window
