@@ -1,0 +1,411 @@
+// ============================================================================
+// ecr_replay_ctrl.sv : burst reports, freeze, release, replay and clock gates
+// ============================================================================
+
+module ecr_replay_ctrl
+  import ecr_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     srst_n,
+
+  // Burst-fail reports
+  input  logic                     bf_valid,
+  input  logic [1:0]               bf_chan,
+  input  logic [CNT_W-1:0]         bf_count,
+
+  // Write pipeline, index 0 downstream and 1 upstream
+  input  logic                     capture_live,
+  input  logic [1:0]               pop_valid,
+  input  logic [1:0][1:0]          pop_chan,
+  input  logic [1:0][CNT_W-1:0]    pop_count,
+  input  logic [1:0]               wr_valid,
+  input  logic [1:0]               wr_first,
+  input  logic [1:0][1:0]          wr_chan,
+  input  logic [1:0][CNT_W-1:0]    wr_count,
+  input  logic [OFFS_W-1:0]        wr_offset,
+  input  logic [1:0]               wr_reached_end,
+
+  // Commands and pass end
+  input  logic                     cmd_valid,
+  input  logic [3:0]               cmd_replay,
+  input  logic [3:0]               cmd_release,
+  input  logic [3:0]               pass_done,
+
+  // Window state
+  output logic [3:0]               frozen,
+  output logic [1:0][3:0]          closed,
+  output logic [3:0][CNT_W-1:0]    win_end,
+  output logic [3:0][CNT_W-1:0]    win_first,
+  output logic [3:0]               running,
+  output logic [3:0]               release_pending,
+  output logic [3:0]               replay_pending,
+  output logic [3:0]               pass_go,
+  output logic [3:0]               cmd_start,
+
+  // Events for the counters
+  output logic                     drop_held,
+  output logic                     drop_stale,
+  output logic                     drop_overrun,
+  output logic [1:0]               cancel_step,
+  output logic [2:0]               reject_step,
+
+  // Regional clock gates
+  input  logic [3:0]               cfg_wake,
+  input  logic                     read_wake,
+  input  logic                     read_busy,
+  input  logic                     link_busy,
+  output logic [3:0]               part_enable,
+  output logic                     read_enable
+);
+
+  localparam logic [CNT_W-1:0] WINDOW_BACK = CNT_W'(WIN_LEN - 1);
+
+  // Per stream and channel bookkeeping
+  logic [1:0][3:0][CNT_W-1:0]  head;
+  logic [1:0][3:0][CNT_W-1:0]  written;
+  logic [1:0][3:0]             present;
+  logic [1:0][3:0][CNT_W-1:0]  bound;
+  logic [1:0][3:0]             bound_active;
+  logic [1:0][3:0][10:0]       bound_age;
+  logic [3:0][OFFS_W-1:0]      offset;
+  logic                        offset_change;
+
+  // Report pipeline
+  logic                        rep_valid;
+  logic [1:0]                  rep_chan;
+  logic [CNT_W-1:0]            rep_raw;
+  logic [CNT_W-1:0]            rep_offset;
+  logic                        acc_valid;
+  logic [1:0]                  acc_chan;
+  logic [CNT_W-1:0]            acc_end;
+  logic [CNT_W-1:0]            acc_first;
+
+  // Acceptance
+  logic [1:0]                  acc_stale;
+  logic [1:0]                  acc_overrun;
+  logic [1:0]                  acc_closed;
+  logic                        held;
+  logic                        stale;
+  logic                        overrun;
+  logic                        accept;
+
+  // Window events
+  logic [3:0]                  freeze;
+  logic [3:0]                  cancel;
+  logic [3:0]                  finish;
+  logic [3:0]                  release_cmd;
+  logic [3:0]                  release_now;
+  logic [3:0]                  release_later;
+  logic [3:0]                  window_kept;
+  logic [3:0]                  replay_ok;
+  logic [3:0]                  replay_reject;
+  logic [3:0]                  pending_start;
+  logic [3:0]                  start;
+
+  // ==========================================================================
+  // Report input and window arithmetic
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      rep_valid <= 1'b0;
+    end else begin
+      rep_valid <= bf_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bf_valid) begin
+      rep_chan <= bf_chan;
+      rep_raw  <= bf_count;
+    end
+  end
+
+  // Reports carry raw upstream counts, so the applied offset is added here
+  assign rep_offset = {{(CNT_W - OFFS_W){offset[rep_chan][OFFS_W-1]}}, offset[rep_chan]};
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      acc_valid <= 1'b0;
+    end else begin
+      acc_valid <= rep_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rep_valid) begin
+      acc_chan  <= rep_chan;
+      acc_end   <= rep_raw + rep_offset;
+      acc_first <= rep_raw + rep_offset - WINDOW_BACK;
+    end
+  end
+
+  // ==========================================================================
+  // Acceptance
+  // ==========================================================================
+
+  assign offset_change = wr_valid[1] && (wr_offset != offset[wr_chan[1]]);
+
+  // The word at the write stage in this cycle counts as passed, with the
+  // bound that it sets, because the freeze reaches only the words after it.
+  for (genvar s = 0; s < 2; s++) begin : g_check
+
+    logic             hit;
+    logic             bound_set;
+    logic             word_present;
+    logic             word_active;
+    logic [CNT_W-1:0] word_bound;
+    logic [CNT_W-1:0] word_written;
+    logic [CNT_W-1:0] word_head;
+    logic [CNT_W-1:0] before_bound;
+    logic [CNT_W-1:0] head_past;
+    logic [CNT_W-1:0] end_ahead;
+    logic [CNT_W-1:0] written_past;
+
+    assign hit          = wr_valid[s] && (wr_chan[s] == acc_chan);
+    assign bound_set    = hit && (wr_first[s] || ((s == 1) && offset_change));
+    assign word_present = present[s][acc_chan] || (hit && wr_first[s]);
+    assign word_active  = bound_active[s][acc_chan] || bound_set;
+    assign word_bound   = bound_set ? wr_count[s] : bound[s][acc_chan];
+    assign word_written = hit ? wr_count[s] : written[s][acc_chan];
+    assign word_head    = head[s][acc_chan];
+
+    assign before_bound = acc_first - word_bound;
+    assign head_past    = word_head - acc_first;
+    assign end_ahead    = acc_end - word_head;
+    assign written_past = word_written - acc_end;
+
+    assign acc_stale[s]   = !word_present || (word_active && before_bound[CNT_W-1]);
+    assign acc_overrun[s] = (!head_past[CNT_W-1] && (head_past[CNT_W-2:RING_AW] != '0))
+                         || (!end_ahead[CNT_W-1] && (end_ahead[CNT_W-2:RING_AW] != '0));
+    assign acc_closed[s]  = !written_past[CNT_W-1];
+
+  end
+
+  assign held    = frozen[acc_chan] || release_pending[acc_chan];
+  assign stale   = |acc_stale;
+  assign overrun = |acc_overrun;
+  assign accept  = acc_valid && !held && !stale && !overrun;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      drop_held    <= 1'b0;
+      drop_stale   <= 1'b0;
+      drop_overrun <= 1'b0;
+    end else begin
+      drop_held    <= acc_valid && held;
+      drop_stale   <= acc_valid && !held && stale;
+      drop_overrun <= acc_valid && !held && !stale && overrun;
+    end
+  end
+
+  // ==========================================================================
+  // Stream bookkeeping
+  // ==========================================================================
+
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+    for (genvar c = 0; c < 4; c++) begin : g_chan
+
+      logic             popped;
+      logic             hit;
+      logic             bound_set;
+      logic [CNT_W-1:0] written_now;
+
+      assign popped      = pop_valid[s] && (pop_chan[s] == 2'(c));
+      assign hit         = wr_valid[s] && (wr_chan[s] == 2'(c));
+      assign bound_set   = hit && (wr_first[s] || ((s == 1) && offset_change));
+      assign written_now = hit ? wr_count[s] : written[s][c];
+
+      always_ff @(posedge clk) begin
+        if (popped) begin
+          head[s][c] <= pop_count[s];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (hit) begin
+          written[s][c] <= wr_count[s];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!srst_n || !capture_live) begin
+          present[s][c] <= 1'b0;
+        end else if (hit && wr_first[s]) begin
+          present[s][c] <= 1'b1;
+        end
+      end
+
+      // Bound from which every word of the channel is in the ring
+      always_ff @(posedge clk) begin
+        if (!srst_n) begin
+          bound_active[s][c] <= 1'b0;
+          bound_age[s][c]    <= '0;
+        end else if (release_now[c] || bound_set) begin
+          bound_active[s][c] <= 1'b1;
+          bound_age[s][c]    <= '0;
+        end else if (hit && bound_active[s][c]) begin
+          bound_active[s][c] <= (bound_age[s][c] != '1);
+          bound_age[s][c]    <= bound_age[s][c] + 11'd1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (release_now[c]) begin
+          bound[s][c] <= written_now + CNT_W'(1);
+        end else if (bound_set) begin
+          bound[s][c] <= wr_count[s];
+        end
+      end
+
+    end
+  end
+
+  // Offset that aligned the newest upstream word of each channel
+  for (genvar c = 0; c < 4; c++) begin : g_offset
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        offset[c] <= '0;
+      end else if (wr_valid[1] && (wr_chan[1] == 2'(c))) begin
+        offset[c] <= wr_offset;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Windows, release and replay
+  // ==========================================================================
+
+  for (genvar c = 0; c < 4; c++) begin : g_window
+
+    logic [1:0] hit;
+    logic [1:0] restart;
+
+    for (genvar s = 0; s < 2; s++) begin : g_stream
+      assign hit[s]     = wr_valid[s] && (wr_chan[s] == 2'(c));
+      assign restart[s] = hit[s] && wr_first[s] && !closed[s][c];
+    end
+
+    assign freeze[c]        = accept && (acc_chan == 2'(c));
+    assign cancel[c]        = frozen[c] && (|restart);
+    assign finish[c]        = running[c] && pass_done[c];
+    assign release_cmd[c]   = cmd_valid && cmd_release[c] && frozen[c];
+    assign release_later[c] = release_cmd[c] && running[c] && !pass_done[c];
+    assign release_now[c]   = (release_cmd[c] && !running[c])
+                           || (finish[c] && (release_pending[c] || release_cmd[c]));
+    assign window_kept[c]   = frozen[c] && !release_now[c] && !cancel[c];
+
+    // Releases of one command act before its replays
+    assign replay_ok[c]     = cmd_valid && cmd_replay[c] && window_kept[c]
+                           && !running[c] && !release_pending[c] && !replay_pending[c];
+    assign replay_reject[c] = cmd_valid && cmd_replay[c] && !replay_ok[c];
+    assign cmd_start[c]     = replay_ok[c] && closed[0][c] && closed[1][c];
+    assign pending_start[c] = replay_pending[c] && window_kept[c] && closed[0][c] && closed[1][c];
+    assign start[c]         = cmd_start[c] || pending_start[c];
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        frozen[c] <= 1'b0;
+      end else if (freeze[c]) begin
+        frozen[c] <= 1'b1;
+      end else if (release_now[c] || cancel[c]) begin
+        frozen[c] <= 1'b0;
+      end
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_closed
+      always_ff @(posedge clk) begin
+        if (!srst_n) begin
+          closed[s][c] <= 1'b0;
+        end else if (freeze[c]) begin
+          closed[s][c] <= acc_closed[s];
+        end else if (frozen[c] && hit[s] && wr_reached_end[s]) begin
+          closed[s][c] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        win_end[c]   <= '0;
+        win_first[c] <= '0;
+      end else if (freeze[c]) begin
+        win_end[c]   <= acc_end;
+        win_first[c] <= acc_first;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        running[c] <= 1'b0;
+      end else if (start[c]) begin
+        running[c] <= 1'b1;
+      end else if (finish[c]) begin
+        running[c] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        release_pending[c] <= 1'b0;
+      end else if (finish[c]) begin
+        release_pending[c] <= 1'b0;
+      end else if (release_later[c]) begin
+        release_pending[c] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        replay_pending[c] <= 1'b0;
+      end else if (start[c] || release_now[c] || cancel[c]) begin
+        replay_pending[c] <= 1'b0;
+      end else if (replay_ok[c]) begin
+        replay_pending[c] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        pass_go[c] <= 1'b0;
+      end else begin
+        pass_go[c] <= start[c];
+      end
+    end
+
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      cancel_step <= '0;
+      reject_step <= '0;
+    end else begin
+      cancel_step <= 2'(cancel[0]) + 2'(cancel[1]) + 2'(cancel[2]) + 2'(cancel[3]);
+      reject_step <= 3'(replay_reject[0]) + 3'(replay_reject[1])
+                   + 3'(replay_reject[2]) + 3'(replay_reject[3]);
+    end
+  end
+
+  // ==========================================================================
+  // Regional clock gate enables
+  // ==========================================================================
+
+  // Each enable is a register that drives its gate directly. It is held on
+  // through core reset so that the synchronous resets reach gated flops.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      part_enable <= '1;
+    end else begin
+      part_enable <= start | running | cfg_wake;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      read_enable <= 1'b1;
+    end else begin
+      read_enable <= (|start) || (|running) || read_wake || read_busy || link_busy;
+    end
+  end
+
+endmodule
