@@ -62,7 +62,6 @@ module ecr_read_seq
 
   // Requests
   logic [7:0][9:0]          left;
-  logic [7:0][CNT_W-1:0]    next_count;
   logic [7:0]               req_valid;
   logic [7:0][CNT_W-1:0]    req_count;
   logic [7:0][2:0]          used;
@@ -97,6 +96,10 @@ module ecr_read_seq
   logic [RING_AW-1:0]       rb_addr_q;
   logic [7:0]               rb_grant;
   logic                     rb_hit;
+  logic [31:0]              rb_pick_data;
+  logic [6:0]               rb_pick_check;
+  logic                     rb_pick_single;
+  logic                     rb_pick_double;
 
   // Counters
   logic [7:0]               tag_flag;
@@ -138,11 +141,9 @@ module ecr_read_seq
 
     always_ff @(posedge clk) begin
       if (pass_go[C]) begin
-        req_count[r]  <= win_first[C];
-        next_count[r] <= win_first[C] + CNT_W'(1);
+        req_count[r] <= win_first[C];
       end else if (load[r]) begin
-        req_count[r]  <= next_count[r];
-        next_count[r] <= next_count[r] + CNT_W'(1);
+        req_count[r] <= req_count[r] + CNT_W'(1);
       end
     end
 
@@ -324,12 +325,26 @@ module ecr_read_seq
     end
   end
 
+  // rr_back is one-hot, so the result is an AND-OR of the eight decoders
+  always_comb begin
+    rb_pick_data   = '0;
+    rb_pick_check  = '0;
+    rb_pick_single = 1'b0;
+    rb_pick_double = 1'b0;
+    for (int r = 0; r < 8; r++) begin
+      rb_pick_data   = rb_pick_data   | ({32{rr_back[r]}} & fixed_data[r]);
+      rb_pick_check  = rb_pick_check  | ({7{rr_back[r]}} & rr_word[r][RING_DW-1:32]);
+      rb_pick_single = rb_pick_single | (rr_back[r] & fixed_single[r]);
+      rb_pick_double = rb_pick_double | (rr_back[r] & fixed_double[r]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rb_hit) begin
-      rb_data   <= fixed_data[rb_ring_q];
-      rb_check  <= rr_word[rb_ring_q][RING_DW-1:32];
-      rb_single <= fixed_single[rb_ring_q];
-      rb_double <= fixed_double[rb_ring_q];
+      rb_data   <= rb_pick_data;
+      rb_check  <= rb_pick_check;
+      rb_single <= rb_pick_single;
+      rb_double <= rb_pick_double;
     end
   end
 

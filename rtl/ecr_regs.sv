@@ -117,9 +117,10 @@ module ecr_regs
 
   localparam logic [31:0] ID_VALUE = {16'h0EC7, 8'h01, 8'(TAPS)};
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     S_IDLE,
     S_DECODE,
+    S_EXEC,
     S_READ_SIDE,
     S_READ_BACK,
     S_CFG_WAKE,
@@ -128,6 +129,10 @@ module ecr_regs
   } state_t;
 
   // Handshake
+  logic                  req_held;
+  logic                  we_held;
+  logic [15:0]           addr_held;
+  logic [17:0]           wdata_held;
   logic                  req_sync;
   state_t                state;
   logic                  start_req;
@@ -155,6 +160,11 @@ module ecr_regs
   logic                  plain;
   logic                  plain_write;
   logic [31:0]           plain_data;
+  logic                  read_side_q;
+  logic                  read_back_q;
+  logic                  cfg_q;
+  logic                  plain_q;
+  logic [31:0]           plain_data_q;
   logic [2:0]            read_side_sel;
   logic [31:0]           read_side_data;
   logic [1:0]            cfg_chan;
@@ -194,30 +204,38 @@ module ecr_regs
   // Handshake with the reg_clk side
   // ==========================================================================
 
-  ecr_sync #(.WIDTH(1)) u_req_sync (
-    .clk (clk),
-    .d   (csr_req),
-    .q   (req_sync)
-  );
-
   ecr_regs_port u_port (
     .reg_clk    (reg_clk),
     .reg_srst_n (reg_srst_n),
     .core_alive (core_alive_reg),
-    .ack_core   (ack_core),
-    .hold_data  (hold_data),
+    .csr_req    (csr_req),
+    .csr_we     (csr_we),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
     .csr_ack    (csr_ack),
-    .csr_rdata  (csr_rdata)
+    .csr_rdata  (csr_rdata),
+    .req_held   (req_held),
+    .we_held    (we_held),
+    .addr_held  (addr_held),
+    .wdata_held (wdata_held),
+    .ack_core   (ack_core),
+    .hold_data  (hold_data)
   );
 
-  // Address, direction and data are steady while csr_req is high
+  ecr_sync #(.WIDTH(1)) u_req_sync (
+    .clk (clk),
+    .d   (req_held),
+    .q   (req_sync)
+  );
+
+  // Address, direction and data are steady while the request is high
   assign start_req = (state == S_IDLE) && req_sync && reg_alive;
 
   always_ff @(posedge clk) begin
     if (start_req) begin
-      req_we    <= csr_we;
-      req_addr  <= csr_addr;
-      req_wdata <= csr_wdata;
+      req_we    <= we_held;
+      req_addr  <= addr_held;
+      req_wdata <= wdata_held;
     end
   end
 
@@ -241,7 +259,20 @@ module ecr_regs
                          || (is_tap_im && tap_valid)
                          || is_mu;
   assign plain            = !access_read_side && !access_read_back && !access_cfg;
-  assign plain_write      = (state == S_DECODE) && plain && req_we;
+
+  // The class and the read data are registered, so that the register map's
+  // decode and the sequencer's branch take one cycle each.
+  always_ff @(posedge clk) begin
+    if (state == S_DECODE) begin
+      read_side_q  <= access_read_side;
+      read_back_q  <= access_read_back;
+      cfg_q        <= access_cfg;
+      plain_q      <= plain;
+      plain_data_q <= plain_data;
+    end
+  end
+
+  assign plain_write = (state == S_EXEC) && plain_q && req_we;
 
   // ==========================================================================
   // Sequencing
@@ -258,11 +289,14 @@ module ecr_regs
           end
         end
         S_DECODE: begin
-          if (access_read_side) begin
+          state <= S_EXEC;
+        end
+        S_EXEC: begin
+          if (read_side_q) begin
             state <= S_READ_SIDE;
-          end else if (access_read_back) begin
+          end else if (read_back_q) begin
             state <= S_READ_BACK;
-          end else if (access_cfg) begin
+          end else if (cfg_q) begin
             state <= S_CFG_WAKE;
           end else begin
             state <= S_ACK;
@@ -299,9 +333,9 @@ module ecr_regs
     finish      = 1'b0;
     finish_data = '0;
     case (state)
-      S_DECODE: begin
-        finish      = plain;
-        finish_data = req_we ? '0 : plain_data;
+      S_EXEC: begin
+        finish      = plain_q;
+        finish_data = req_we ? '0 : plain_data_q;
       end
       S_READ_SIDE: begin
         finish      = (wait_count == '0);
@@ -360,7 +394,7 @@ module ecr_regs
     if (!srst_n) begin
       read_wake <= 1'b0;
     end else begin
-      read_wake <= ((state == S_DECODE) && (access_read_side || access_read_back))
+      read_wake <= ((state == S_EXEC) && (read_side_q || read_back_q))
                 || (state == S_READ_SIDE)
                 || (state == S_READ_BACK);
     end
@@ -369,7 +403,7 @@ module ecr_regs
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       wait_count <= '0;
-    end else if ((state == S_DECODE) && access_read_side) begin
+    end else if ((state == S_EXEC) && read_side_q) begin
       wait_count <= 2'd3;
     end else if (wait_count != '0) begin
       wait_count <= wait_count - 2'd1;
@@ -392,7 +426,7 @@ module ecr_regs
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       rb_req <= 1'b0;
-    end else if ((state == S_DECODE) && access_read_back) begin
+    end else if ((state == S_EXEC) && read_back_q) begin
       rb_req <= 1'b1;
     end else if (rb_done) begin
       rb_req <= 1'b0;
@@ -418,7 +452,7 @@ module ecr_regs
   assign cfg_chan = is_mu ? req_index : tap_chan;
 
   always_ff @(posedge clk) begin
-    if ((state == S_DECODE) && access_cfg) begin
+    if ((state == S_EXEC) && cfg_q) begin
       cfg_we    <= req_we;
       cfg_sel   <= is_mu;
       cfg_addr  <= is_mu ? '0 : tap_index;
@@ -435,7 +469,7 @@ module ecr_regs
         cfg_wake[c] <= 1'b0;
       end else begin
         cfg_wake[c] <= (cfg_chan == 2'(c))
-                    && (((state == S_DECODE) && access_cfg)
+                    && (((state == S_EXEC) && cfg_q)
                      || (state == S_CFG_WAKE)
                      || (state == S_CFG_WAIT));
       end
@@ -531,7 +565,7 @@ module ecr_regs
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       tap_re_stage <= '0;
-    end else if ((state == S_DECODE) && is_tap_re && req_we) begin
+    end else if ((state == S_EXEC) && is_tap_re && req_we) begin
       tap_re_stage <= req_wdata[TAP_W-1:0];
     end
   end

@@ -22,6 +22,7 @@ module ecr_replay_ctrl
   input  logic [1:0]               wr_first,
   input  logic [1:0][1:0]          wr_chan,
   input  logic [1:0][CNT_W-1:0]    wr_count,
+  input  logic [1:0][CNT_W-1:0]    wr_count_next,
   input  logic [OFFS_W-1:0]        wr_offset,
   input  logic [1:0]               wr_reached_end,
 
@@ -36,6 +37,10 @@ module ecr_replay_ctrl
   output logic [1:0][3:0]          closed,
   output logic [3:0][CNT_W-1:0]    win_end,
   output logic [3:0][CNT_W-1:0]    win_first,
+  output logic                     cand_valid,
+  output logic [1:0]               cand_chan,
+  output logic [CNT_W-1:0]         cand_end,
+  output logic [RING_AW-1:0]       cand_first_addr,
   output logic [3:0]               running,
   output logic [3:0]               release_pending,
   output logic [3:0]               replay_pending,
@@ -62,11 +67,16 @@ module ecr_replay_ctrl
 
   // Per stream and channel bookkeeping
   logic [1:0][3:0][CNT_W-1:0]  head;
-  logic [1:0][3:0][CNT_W-1:0]  written;
+  logic [1:0][3:0][CNT_W-1:0]  after;
   logic [1:0][3:0]             present;
   logic [1:0][3:0][CNT_W-1:0]  bound;
   logic [1:0][3:0]             bound_active;
   logic [1:0][3:0][10:0]       bound_age;
+  logic [1:0][3:0][CNT_W-1:0]  head_next;
+  logic [1:0][3:0][CNT_W-1:0]  after_next;
+  logic [1:0][3:0]             present_next;
+  logic [1:0][3:0][CNT_W-1:0]  bound_next;
+  logic [1:0][3:0]             active_next;
   logic [3:0][OFFS_W-1:0]      offset;
   logic                        offset_change;
 
@@ -74,11 +84,20 @@ module ecr_replay_ctrl
   logic                        rep_valid;
   logic [1:0]                  rep_chan;
   logic [CNT_W-1:0]            rep_raw;
-  logic [CNT_W-1:0]            rep_offset;
+  logic                        sel_valid;
+  logic [1:0]                  sel_chan;
+  logic [CNT_W-1:0]            sel_raw;
+  logic [CNT_W-1:0]            sel_offset;
+  logic [CNT_W-1:0]            sel_back;
   logic                        acc_valid;
   logic [1:0]                  acc_chan;
   logic [CNT_W-1:0]            acc_end;
   logic [CNT_W-1:0]            acc_first;
+  logic [1:0][CNT_W-1:0]       acc_head;
+  logic [1:0][CNT_W-1:0]       acc_after;
+  logic [1:0]                  acc_present;
+  logic [1:0][CNT_W-1:0]       acc_bound;
+  logic [1:0]                  acc_active;
 
   // Acceptance
   logic [1:0]                  acc_stale;
@@ -121,24 +140,52 @@ module ecr_replay_ctrl
     end
   end
 
-  // Reports carry raw upstream counts, so the applied offset is added here
-  assign rep_offset = {{(CNT_W - OFFS_W){offset[rep_chan][OFFS_W-1]}}, offset[rep_chan]};
-
   always_ff @(posedge clk) begin
     if (!srst_n) begin
+      sel_valid <= 1'b0;
       acc_valid <= 1'b0;
     end else begin
-      acc_valid <= rep_valid;
+      sel_valid <= rep_valid;
+      acc_valid <= sel_valid;
+    end
+  end
+
+  // Reports carry raw upstream counts, so the applied offset is added here
+  always_ff @(posedge clk) begin
+    if (rep_valid) begin
+      sel_chan   <= rep_chan;
+      sel_raw    <= rep_raw;
+      sel_offset <= {{(CNT_W - OFFS_W){offset[rep_chan][OFFS_W-1]}}, offset[rep_chan]};
+      sel_back   <= {{(CNT_W - OFFS_W){offset[rep_chan][OFFS_W-1]}}, offset[rep_chan]} - WINDOW_BACK;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rep_valid) begin
-      acc_chan  <= rep_chan;
-      acc_end   <= rep_raw + rep_offset;
-      acc_first <= rep_raw + rep_offset - WINDOW_BACK;
+    if (sel_valid) begin
+      acc_chan  <= sel_chan;
+      acc_end   <= sel_raw + sel_offset;
+      acc_first <= sel_raw + sel_back;
     end
   end
+
+  // The channel's state is copied one cycle ahead, as it will stand at the
+  // start of the acceptance cycle, to keep the channel mux off that cycle.
+  for (genvar s = 0; s < 2; s++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (sel_valid) begin
+        acc_head[s]    <= head_next[s][sel_chan];
+        acc_after[s]   <= after_next[s][sel_chan];
+        acc_present[s] <= present_next[s][sel_chan];
+        acc_bound[s]   <= bound_next[s][sel_chan];
+        acc_active[s]  <= active_next[s][sel_chan];
+      end
+    end
+  end
+
+  assign cand_valid = acc_valid;
+  assign cand_chan  = acc_chan;
+  assign cand_end   = acc_end;
+  assign cand_first_addr = acc_first[RING_AW-1:0];
 
   // ==========================================================================
   // Acceptance
@@ -154,31 +201,36 @@ module ecr_replay_ctrl
     logic             bound_set;
     logic             word_present;
     logic             word_active;
-    logic [CNT_W-1:0] word_bound;
-    logic [CNT_W-1:0] word_written;
-    logic [CNT_W-1:0] word_head;
     logic [CNT_W-1:0] before_bound;
+    logic [CNT_W-1:0] before_word;
+    logic             older;
     logic [CNT_W-1:0] head_past;
     logic [CNT_W-1:0] end_ahead;
-    logic [CNT_W-1:0] written_past;
+    logic [CNT_W-1:0] after_past;
+    logic [CNT_W-1:0] next_past;
+    logic             closed_now;
 
     assign hit          = wr_valid[s] && (wr_chan[s] == acc_chan);
     assign bound_set    = hit && (wr_first[s] || ((s == 1) && offset_change));
-    assign word_present = present[s][acc_chan] || (hit && wr_first[s]);
-    assign word_active  = bound_active[s][acc_chan] || bound_set;
-    assign word_bound   = bound_set ? wr_count[s] : bound[s][acc_chan];
-    assign word_written = hit ? wr_count[s] : written[s][acc_chan];
-    assign word_head    = head[s][acc_chan];
+    assign word_present = acc_present[s] || (hit && wr_first[s]);
+    assign word_active  = acc_active[s] || bound_set;
 
-    assign before_bound = acc_first - word_bound;
-    assign head_past    = word_head - acc_first;
-    assign end_ahead    = acc_end - word_head;
-    assign written_past = word_written - acc_end;
+    // Compares against the copied state and against the word at the write
+    // stage run side by side, and the bypass picks a result bit.
+    assign before_bound = acc_first - acc_bound[s];
+    assign before_word  = acc_first - wr_count[s];
+    assign older        = bound_set ? before_word[CNT_W-1] : before_bound[CNT_W-1];
+    assign head_past    = acc_head[s] - acc_first;
+    assign end_ahead    = acc_end - acc_head[s];
+    assign after_past   = acc_after[s] - acc_end;
+    assign next_past    = wr_count_next[s] - acc_end;
+    assign closed_now   = hit ? (!next_past[CNT_W-1] && (next_past != '0))
+                              : (!after_past[CNT_W-1] && (after_past != '0));
 
-    assign acc_stale[s]   = !word_present || (word_active && before_bound[CNT_W-1]);
+    assign acc_stale[s]   = !word_present || (word_active && older);
     assign acc_overrun[s] = (!head_past[CNT_W-1] && (head_past[CNT_W-2:RING_AW] != '0))
                          || (!end_ahead[CNT_W-1] && (end_ahead[CNT_W-2:RING_AW] != '0));
-    assign acc_closed[s]  = !written_past[CNT_W-1];
+    assign acc_closed[s]  = closed_now;
 
   end
 
@@ -206,55 +258,55 @@ module ecr_replay_ctrl
   for (genvar s = 0; s < 2; s++) begin : g_stream
     for (genvar c = 0; c < 4; c++) begin : g_chan
 
-      logic             popped;
-      logic             hit;
-      logic             bound_set;
-      logic [CNT_W-1:0] written_now;
+      logic popped;
+      logic hit;
+      logic bound_set;
 
-      assign popped      = pop_valid[s] && (pop_chan[s] == 2'(c));
-      assign hit         = wr_valid[s] && (wr_chan[s] == 2'(c));
-      assign bound_set   = hit && (wr_first[s] || ((s == 1) && offset_change));
-      assign written_now = hit ? wr_count[s] : written[s][c];
+      assign popped    = pop_valid[s] && (pop_chan[s] == 2'(c));
+      assign hit       = wr_valid[s] && (wr_chan[s] == 2'(c));
+      assign bound_set = hit && (wr_first[s] || ((s == 1) && offset_change));
 
-      always_ff @(posedge clk) begin
-        if (popped) begin
-          head[s][c] <= pop_count[s];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (hit) begin
-          written[s][c] <= wr_count[s];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (!srst_n || !capture_live) begin
-          present[s][c] <= 1'b0;
-        end else if (hit && wr_first[s]) begin
-          present[s][c] <= 1'b1;
-        end
-      end
+      // after holds one past the newest word at the write stage, so that
+      // the bound set by a release needs no adder
+      assign head_next[s][c]    = popped ? pop_count[s] : head[s][c];
+      assign after_next[s][c]   = hit ? wr_count_next[s] : after[s][c];
+      assign present_next[s][c] = capture_live && (present[s][c] || (hit && wr_first[s]));
 
       // Bound from which every word of the channel is in the ring
-      always_ff @(posedge clk) begin
-        if (!srst_n) begin
-          bound_active[s][c] <= 1'b0;
-          bound_age[s][c]    <= '0;
-        end else if (release_now[c] || bound_set) begin
-          bound_active[s][c] <= 1'b1;
-          bound_age[s][c]    <= '0;
-        end else if (hit && bound_active[s][c]) begin
-          bound_active[s][c] <= (bound_age[s][c] != '1);
-          bound_age[s][c]    <= bound_age[s][c] + 11'd1;
+      always_comb begin
+        if (release_now[c]) begin
+          bound_next[s][c]  = after_next[s][c];
+          active_next[s][c] = 1'b1;
+        end else if (bound_set) begin
+          bound_next[s][c]  = wr_count[s];
+          active_next[s][c] = 1'b1;
+        end else begin
+          bound_next[s][c]  = bound[s][c];
+          active_next[s][c] = bound_active[s][c] && !(hit && (bound_age[s][c] == '1));
         end
       end
 
       always_ff @(posedge clk) begin
-        if (release_now[c]) begin
-          bound[s][c] <= written_now + CNT_W'(1);
-        end else if (bound_set) begin
-          bound[s][c] <= wr_count[s];
+        head[s][c]  <= head_next[s][c];
+        after[s][c] <= after_next[s][c];
+        bound[s][c] <= bound_next[s][c];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!srst_n) begin
+          present[s][c]      <= 1'b0;
+          bound_active[s][c] <= 1'b0;
+        end else begin
+          present[s][c]      <= present_next[s][c];
+          bound_active[s][c] <= active_next[s][c];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!srst_n || release_now[c] || bound_set) begin
+          bound_age[s][c] <= '0;
+        end else if (hit && bound_active[s][c]) begin
+          bound_age[s][c] <= bound_age[s][c] + 11'd1;
         end
       end
 

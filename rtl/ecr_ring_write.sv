@@ -17,11 +17,15 @@ module ecr_ring_write
   output logic [1:0][31:0]         enc_data,
   input  logic [1:0][RING_DW-1:0]  enc_word,
 
-  // Window state
+  // Window state, and the report under acceptance
   input  logic [3:0]               frozen,
   input  logic [1:0][3:0]          closed,
   input  logic [3:0][CNT_W-1:0]    win_end,
   input  logic [3:0][RING_AW-1:0]  win_first_addr,
+  input  logic                     cand_valid,
+  input  logic [1:0]               cand_chan,
+  input  logic [CNT_W-1:0]         cand_end,
+  input  logic [RING_AW-1:0]       cand_first_addr,
 
   // Pipeline view for the controller
   output logic [1:0]               pop_valid,
@@ -31,6 +35,7 @@ module ecr_ring_write
   output logic [1:0]               wr_first,
   output logic [1:0][1:0]          wr_chan,
   output logic [1:0][CNT_W-1:0]    wr_count,
+  output logic [1:0][CNT_W-1:0]    wr_count_next,
   output logic [OFFS_W-1:0]        wr_offset,
   output logic [1:0]               wr_reached_end,
 
@@ -66,13 +71,21 @@ module ecr_ring_write
   logic [OFFS_W-1:0]         a_offset;
   logic [1:0]                a_inject;
 
+  logic [1:0][CNT_W-1:0]     a_win_end;
+  logic [1:0][RING_AW-1:0]   a_win_first_addr;
+  logic [1:0]                a_take_cand;
+  logic [1:0][CNT_W-1:0]     a_end_diff;
+  logic [1:0][RING_AW-1:0]   a_span;
+  logic [1:0][CNT_W-1:0]     a_cand_end_diff;
+  logic [1:0][RING_AW-1:0]   a_cand_span;
+  logic [1:0]                a_reached_end;
+  logic [1:0]                a_past_end;
+  logic [1:0]                a_in_window;
+
   logic [1:0]                b_inject;
   logic [1:0][RING_DW-1:0]   b_word;
-
-  logic [1:0][CNT_W-1:0]     end_diff;
-  logic [1:0][RING_AW-1:0]   span;
-  logic [1:0]                in_window;
-  logic [1:0]                past_end;
+  logic [1:0]                b_in_window;
+  logic [1:0]                b_past_end;
   logic [1:0]                suppress;
   logic [1:0]                write;
 
@@ -80,7 +93,8 @@ module ecr_ring_write
   logic                      us_start;
   logic                      ds_seen;
   logic                      us_seen;
-  logic [14:0]               gap;
+  logic [15:0]               gap;
+  logic [14:0]               gap_value;
 
   assign head_ready = 2'b11;
 
@@ -111,10 +125,47 @@ module ecr_ring_write
       end
     end
 
+    // The window of the word's channel is fetched at the pop and compared
+    // one stage later. A channel that is free and has a report in
+    // acceptance takes that report's window, which is the right one if the
+    // report freezes it and does not matter if it stays free.
+    always_ff @(posedge clk) begin
+      if (head_valid[s]) begin
+        if (cand_valid && (cand_chan == pop_chan[s]) && !frozen[pop_chan[s]]) begin
+          a_win_end[s]        <= cand_end;
+          a_win_first_addr[s] <= cand_first_addr;
+        end else begin
+          a_win_end[s]        <= win_end[pop_chan[s]];
+          a_win_first_addr[s] <= win_first_addr[pop_chan[s]];
+        end
+      end
+    end
+
     // Encoder input is {tag, I, Q}
     assign enc_data[s] = {a_count[s][CNT_W-1:RING_AW], a_data[s]};
 
     assign a_inject[s] = inject_arm && (inject_ring == {1'(s), a_chan[s]});
+
+    // A report in acceptance now lands before this word's write stage. Both
+    // windows are compared and the result picked, to keep the pick off the
+    // subtractors.
+    assign a_take_cand[s]     = cand_valid && (cand_chan == a_chan[s]) && !frozen[a_chan[s]];
+    assign a_end_diff[s]      = a_count[s] - a_win_end[s];
+    assign a_span[s]          = a_count[s][RING_AW-1:0] - a_win_first_addr[s];
+    assign a_cand_end_diff[s] = a_count[s] - cand_end;
+    assign a_cand_span[s]     = a_count[s][RING_AW-1:0] - cand_first_addr;
+
+    always_comb begin
+      if (a_take_cand[s]) begin
+        a_reached_end[s] = !a_cand_end_diff[s][CNT_W-1];
+        a_past_end[s]    = !a_cand_end_diff[s][CNT_W-1] && (a_cand_end_diff[s] != '0);
+        a_in_window[s]   = a_cand_span[s] < WINDOW_SPAN;
+      end else begin
+        a_reached_end[s] = !a_end_diff[s][CNT_W-1];
+        a_past_end[s]    = !a_end_diff[s][CNT_W-1] && (a_end_diff[s] != '0);
+        a_in_window[s]   = a_span[s] < WINDOW_SPAN;
+      end
+    end
 
   end
 
@@ -140,26 +191,23 @@ module ecr_ring_write
 
     always_ff @(posedge clk) begin
       if (a_valid[s]) begin
-        wr_first[s] <= a_first[s];
-        wr_chan[s]  <= a_chan[s];
-        wr_count[s] <= a_count[s];
-        b_inject[s] <= a_inject[s];
-        b_word[s]   <= enc_word[s] ^ (a_inject[s] ? inject_mask : '0);
+        wr_first[s]       <= a_first[s];
+        wr_chan[s]        <= a_chan[s];
+        wr_count[s]       <= a_count[s];
+        wr_count_next[s]  <= a_count[s] + CNT_W'(1);
+        wr_reached_end[s] <= a_reached_end[s];
+        b_past_end[s]     <= a_past_end[s];
+        b_in_window[s]    <= a_in_window[s];
+        b_inject[s]       <= a_inject[s];
+        b_word[s]         <= enc_word[s] ^ (a_inject[s] ? inject_mask : '0);
       end
     end
-
-    // Window compare
-    assign end_diff[s]       = wr_count[s] - win_end[wr_chan[s]];
-    assign wr_reached_end[s] = !end_diff[s][CNT_W-1];
-    assign past_end[s]       = !end_diff[s][CNT_W-1] && (end_diff[s] != '0);
-    assign span[s]           = wr_count[s][RING_AW-1:0] - win_first_addr[wr_chan[s]];
-    assign in_window[s]      = span[s] < WINDOW_SPAN;
 
     // The first word of a new capture cancels an open window, so it is
     // written even when it lands past the window's end.
     assign suppress[s] = frozen[wr_chan[s]]
-                      && in_window[s]
-                      && (closed[s][wr_chan[s]] || (past_end[s] && !wr_first[s]));
+                      && b_in_window[s]
+                      && (closed[s][wr_chan[s]] || (b_past_end[s] && !wr_first[s]));
 
     assign write[s] = wr_valid[s] && !suppress[s];
 
@@ -250,13 +298,16 @@ module ecr_ring_write
     end
   end
 
+  // Bit 15 marks a gap past 32767 cycles and stops the count there
   always_ff @(posedge clk) begin
     if (ds_start || us_start) begin
-      gap <= 15'd1;
-    end else if (gap != '1) begin
-      gap <= gap + 15'd1;
+      gap <= 16'd1;
+    end else if (!gap[15]) begin
+      gap <= gap + 16'd1;
     end
   end
+
+  assign gap_value = gap[15] ? 15'h7FFF : gap[14:0];
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -267,10 +318,10 @@ module ecr_ring_write
       start_delta       <= '0;
     end else if (us_start && ds_seen && !us_seen) begin
       start_delta_valid <= 1'b1;
-      start_delta       <= {1'b0, gap};
+      start_delta       <= {1'b0, gap_value};
     end else if (ds_start && us_seen && !ds_seen) begin
       start_delta_valid <= 1'b1;
-      start_delta       <= -{1'b0, gap};
+      start_delta       <= -{1'b0, gap_value};
     end else if (ds_start || us_start) begin
       start_delta_valid <= 1'b0;
     end

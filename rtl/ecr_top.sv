@@ -79,6 +79,7 @@ module ecr_top
   logic [1:0]               wr_first;
   logic [1:0][1:0]          wr_chan;
   logic [1:0][CNT_W-1:0]    wr_count;
+  logic [1:0][CNT_W-1:0]    wr_count_next;
   logic [OFFS_W-1:0]        wr_offset;
   logic [1:0]               wr_reached_end;
   logic [7:0]               ring_busy;
@@ -101,6 +102,10 @@ module ecr_top
   logic [1:0][3:0]          closed;
   logic [3:0][CNT_W-1:0]    win_end;
   logic [3:0][CNT_W-1:0]    win_first;
+  logic                     cand_valid;
+  logic [1:0]               cand_chan;
+  logic [CNT_W-1:0]         cand_end;
+  logic [RING_AW-1:0]       cand_first_addr;
   logic [3:0][RING_AW-1:0]  win_first_addr;
   logic [3:0]               running;
   logic [3:0]               release_pending;
@@ -318,6 +323,10 @@ module ecr_top
     .closed            (closed),
     .win_end           (win_end),
     .win_first_addr    (win_first_addr),
+    .cand_valid        (cand_valid),
+    .cand_chan         (cand_chan),
+    .cand_end          (cand_end),
+    .cand_first_addr   (cand_first_addr),
     .pop_valid         (pop_valid),
     .pop_chan          (pop_chan),
     .pop_count         (pop_count),
@@ -325,6 +334,7 @@ module ecr_top
     .wr_first          (wr_first),
     .wr_chan           (wr_chan),
     .wr_count          (wr_count),
+    .wr_count_next     (wr_count_next),
     .wr_offset         (wr_offset),
     .wr_reached_end    (wr_reached_end),
     .ring_busy         (ring_busy),
@@ -436,6 +446,7 @@ module ecr_top
     .wr_first        (wr_first),
     .wr_chan         (wr_chan),
     .wr_count        (wr_count),
+    .wr_count_next   (wr_count_next),
     .wr_offset       (wr_offset),
     .wr_reached_end  (wr_reached_end),
     .cmd_valid       (cmd_valid),
@@ -446,6 +457,10 @@ module ecr_top
     .closed          (closed),
     .win_end         (win_end),
     .win_first       (win_first),
+    .cand_valid      (cand_valid),
+    .cand_chan       (cand_chan),
+    .cand_end        (cand_end),
+    .cand_first_addr (cand_first_addr),
     .running         (running),
     .release_pending (release_pending),
     .replay_pending  (replay_pending),
