@@ -1,0 +1,75 @@
+// ============================================================================
+// ecr_canc_fifo.sv : two-entry queue with a registered head
+// ============================================================================
+
+module ecr_canc_fifo #(
+  parameter int WIDTH = 24
+) (
+  input  logic             clk,
+  input  logic             srst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             pop_empties,
+  output logic             stays_full
+);
+
+  logic             tail_valid;
+  logic [WIDTH-1:0] tail_data;
+  logic             head_load;
+  logic             tail_load;
+
+  // ==========================================================================
+  // Occupancy
+  // ==========================================================================
+
+  // Both flags ignore this cycle's push, so a late push reaches only the
+  // valid bits and the caller's ready register.
+  assign pop_empties = !tail_valid && (pop || !head_valid);
+  assign stays_full  = tail_valid && !pop;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      head_valid <= !pop_empties || push;
+      tail_valid <= stays_full || (push && head_valid && (tail_valid == pop));
+    end
+  end
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  // The registers load whether or not a word is pushed, and the valid bits
+  // tell which words count.
+  assign head_load = pop || !head_valid;
+  assign tail_load = head_valid && (tail_valid == pop);
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= tail_valid ? tail_data : push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_load) begin
+      tail_data <= push_data;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (srst_n) begin
+      no_overflow : assert (!(push && stays_full));
+      no_underflow : assert (!(pop && !head_valid));
+    end
+  end
+
+endmodule
