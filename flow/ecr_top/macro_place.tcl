@@ -1,0 +1,159 @@
+# ============================================================================
+# macro_place.tcl : ring bank, partitions and the top-logic band
+# ============================================================================
+
+# Macro sizes and the core come from the database. With the partition at
+# 75.42 x 75.42 um the arrangement is, in um:
+#
+#   ring bank            8 x 20.33 + 4 x 11.88             210.16 x 166.60
+#   bank to partitions   channel                            11.60
+#   partition block      2 x 75.42 wide, abutting           150.84
+#                        2 x 75.42 + 11.88 high             162.72
+#   band under the bank  core height - bank - 2.16 margin   210.16 x 78.29
+#
+# The bank stands against the west and north edges of the core and the
+# partition block against the north and east edges. The band under the bank
+# is a placement region for the top's own logic, not a channel.
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set pair_channel  11.88
+set row_channel   11.88
+set band_margin   2.16
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc lock_macro {name x y orient} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
+  puts [format "macro %-28s %-3s at %8.3f %8.3f" $name $orient $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Find the macros
+# ----------------------------------------------------------------------------
+
+set rings {}
+set partitions {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master_name eq "fakeram7_2048x39"} {
+    if {![regexp {(ds|us)[^/.]*?([0-3])} $name -> stream channel]} {
+      error "ring $name: no stream and channel in its name"
+    }
+    dict set rings $stream$channel $inst
+  } elseif {$master_name eq "ecr_canceller"} {
+    if {![regexp {canceller[^/.]*?([0-3])} $name -> channel]} {
+      error "partition $name: no channel in its name"
+    }
+    dict set partitions $channel $inst
+  }
+}
+if {[dict size $rings] != 8 || [dict size $partitions] != 4} {
+  error "found [dict size $rings] rings and [dict size $partitions] partitions, expected 8 and 4"
+}
+
+# ----------------------------------------------------------------------------
+# Ring bank
+# ----------------------------------------------------------------------------
+
+# Each pair has the downstream ring mirrored (pins east) and the upstream ring
+# in R0 (pins west) across one channel that holds the ring registers. The
+# pairs abut back to back, where neither ring has pins.
+lassign [master_size [dict get $rings ds0]] ring_width ring_height
+set bank_y [expr {$core_y1 - $ring_height}]
+for {set channel 0} {$channel < 4} {incr channel} {
+  set pair_x [expr {$core_x0 + $channel * (2 * $ring_width + $pair_channel)}]
+  lock_macro [[dict get $rings ds$channel] getName] $pair_x $bank_y MY
+  lock_macro [[dict get $rings us$channel] getName] \
+    [expr {$pair_x + $ring_width + $pair_channel}] $bank_y R0
+}
+set bank_x1 [expr {$core_x0 + 4 * (2 * $ring_width + $pair_channel)}]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# P0 and P2 form the upper row in R0, P1 and P3 the lower row in MX, so that
+# the pins of all four face the channel between the rows. The block sits
+# against the north and east edges of the core.
+lassign [master_size [dict get $partitions 0]] part_width part_height
+set east_x [expr {$core_x1 - $part_width}]
+set west_x [expr {$east_x - $part_width}]
+
+# The upper row's south edge and the lower row's north edge stand on row
+# boundaries, so the channel between them holds whole rows.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set upper_y [expr {$core_y0 + floor(($core_y1 - $part_height - $core_y0) / $row_height + 1e-6) * $row_height}]
+set lower_y [expr {$upper_y - $row_channel - $part_height}]
+lock_macro [[dict get $partitions 0] getName] $west_x $upper_y R0
+lock_macro [[dict get $partitions 2] getName] $east_x $upper_y R0
+lock_macro [[dict get $partitions 1] getName] $west_x $lower_y MX
+lock_macro [[dict get $partitions 3] getName] $east_x $lower_y MX
+
+set bank_channel [expr {$west_x - $bank_x1}]
+puts [format "channels: ring pair %.2f, bank to partitions %.2f, partition rows %.2f um" \
+  $pair_channel $bank_channel $row_channel]
+if {$bank_channel > 12.0 || $bank_channel < 0} {
+  error "bank to partition channel of $bank_channel um is outside 0 to 12 um"
+}
+
+# ----------------------------------------------------------------------------
+# Top-logic band
+# ----------------------------------------------------------------------------
+
+# Three regions under the bank hold the top's own logic. At the west end,
+# beside the sample and register pins, capture lies above the register port.
+# The controller, the register file, ring write and the reset synchronizers
+# fill the rest, up to the middle of the south edge.
+#
+# Two groups of registers are left out: the ring write outputs, which belong
+# in the ring channels by the macro pins, and the controller's report input
+# registers, which belong by their pins on the east edge. The read side is
+# left free as a whole.
+set band_top   [expr {$bank_y - $band_margin}]
+set west_width 64.80
+set west_split 40.50
+
+proc make_region {name box units {except {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    set name_of [$inst getName]
+    set excepted 0
+    foreach pattern $except {
+      if {[string match $pattern $name_of]} { set excepted 1 }
+    }
+    if {$excepted} continue
+    foreach unit $units {
+      if {[string match "$unit.*" $name_of] || [string match "$unit/*" $name_of]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts [format "region %-10s %7.2f %7.2f %7.2f %7.2f um, %5d cells" $name {*}$box $members]
+}
+
+set west_x1 [expr {$core_x0 + $west_width}]
+make_region reg_port [list $core_x0 $core_y0 $west_x1 $west_split] {u_regs.u_port}
+make_region capture  [list $core_x0 $west_split $west_x1 $band_top] {u_capture_ds u_capture_us}
+make_region control  [list $west_x1 $core_y0 $bank_x1 $band_top] \
+  {u_replay_ctrl u_regs u_ring_write u_rst_*} {u_ring_write.ring_* u_replay_ctrl.rep_*}

@@ -1,0 +1,90 @@
+# ============================================================================
+# top.mk : layout flow of the top level, ecr_top
+# ============================================================================
+
+# Included by the root Makefile after tools/tools.mk, which gives $(ORFS) and
+# the rule for $(TOP_SYNTH)/netlist.v.
+
+TOP_WORK     = $(TOP_BUILD)/flow
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/ecr_top/base
+TOP_KEEP     = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_PICTURE  = doc/images/ecr_top_placed.png
+
+# The partition's views default to the partition flow's output (see config.mk).
+# Naming other views here passes them on to every stage.
+TOP_VIEWS    = $(foreach name,ECR_CANCELLER_LEF ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB, \
+                 $(if $($(name)),$(name)=$(abspath $($(name)))))
+
+TOP_ORFS     = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS)
+
+.PHONY: top-floorplan top-global-place top-detail-place top-defs top-report top-check-place picture-top
+
+# A new netlist starts the flow again from the floorplan. FROM=floorplan or
+# FROM=place restarts it from that stage after a change of its scripts.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/netlist.v
+	rm -rf $(TOP_WORK)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SYNTH)/netlist.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+# $(1) last flow stage
+define top_flow
+	$(if $(FROM),$(TOP_ORFS) clean_$(FROM) $(if $(filter floorplan,$(FROM)),clean_place))
+	$(TOP_ORFS) $(TOP_KEEP) $(1)
+endef
+
+# $(1) script, $(2) log name, $(3) more variables
+define top_run
+	$(TOP_ORFS) $(TOP_KEEP) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3) run
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	$(call top_flow,floorplan)
+
+top-global-place: $(TOP_RESULTS)/1_2_yosys.v
+	$(call top_flow,3_3_place_gp)
+
+top-detail-place: $(TOP_RESULTS)/1_2_yosys.v
+	$(call top_flow,place)
+
+# Each stage in a session of its own
+TOP_DEF_STAGES = 2_floorplan 3_3_place_gp 3_place
+
+top-defs:
+	$(foreach stage,$(basename $(notdir $(wildcard $(TOP_DEF_STAGES:%=$(TOP_RESULTS)/%.odb)))), \
+	  $(call top_run,flow/ecr_top/write_def.tcl,write_def_$(stage),STAGE=$(stage)) &&) true
+
+TOP_STAGE ?= 3_place
+
+top-report:
+	$(call top_run,flow/ecr_top/report_place.tcl,report_place_$(TOP_STAGE),STAGE=$(TOP_STAGE))
+
+# Constraints that match nothing, unconstrained endpoints, illegal macros and
+# open supplies, in both modes
+top-check-place:
+	$(call top_run,flow/common/check_place.tcl,check_place_func,STAGE=$(TOP_STAGE) CHECK_SDC=constraints/ecr_top_func.sdc)
+	$(call top_run,flow/common/check_place.tcl,check_place_shift,STAGE=$(TOP_STAGE) CHECK_SDC=constraints/ecr_top_shift.sdc)
+
+# Floorplan, grid, scan, placement, DEF of each stage and placed timing at SS
+place-top: synth-top
+	$(MAKE) top-detail-place
+	$(MAKE) top-check-place
+	$(MAKE) top-defs
+	$(MAKE) top-report
+	cp $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+picture-top:
+	mkdir -p $(dir $(TOP_PICTURE))
+	TOP_DEF=$(TOP_RESULTS)/3_place.def TOP_IMAGE=$(TOP_PICTURE) \
+	TOP_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
+	  $(abspath $(or $(ECR_CANCELLER_LEF),build/ecr_canceller/abstract/ecr_canceller.lef))" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -log $(TOP_BUILD)/picture.log \
+	  flow/ecr_top/picture.tcl
