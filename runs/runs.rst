@@ -1,0 +1,84 @@
+.. ============================================================================
+.. runs.rst : table of the layout runs of both levels
+.. ============================================================================
+
+====
+Runs
+====
+
+Each row is one run of the layout flow. Slack is in ps at the slow corner for
+setup and at the fast corner for hold, with ideal clocks until the clock tree is
+built. Area counts standard cells only. A run whose record is named decided
+something, and its record gives the cause, the fix and the figures before and
+after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 12 8 8 8 9 6 9 14
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - top-p1
+     - ecr_top
+     - before 4e02461
+     - detailed placement
+     - +1.4
+     - 0
+     - -4.2
+     - 0.098
+     - n/a
+     - 4,180
+     - ecr_top_floorplan.rst
+   * - top-p2
+     - ecr_top
+     - before 4e02461
+     - detailed placement
+     - -85.1
+     - -96
+     - -5.3
+     - 0.096
+     - n/a
+     - 4,252
+     - ecr_top_place_timing.rst
+   * - top-p3
+     - ecr_top
+     - before 4e02461
+     - detailed placement
+     - -82.5
+     - -640
+     - -5.7
+     - 0.096
+     - n/a
+     - 4,274
+     - ecr_top_place_timing.rst
+   * - top-p4
+     - ecr_top
+     - before 4e02461
+     - detailed placement
+     - +71.4
+     - 0
+     - -4.9
+     - 0.096
+     - n/a
+     - 4,197
+     - ecr_top_place_timing.rst
+   * - top-p5
+     - ecr_top
+     - 4e02461
+     - detailed placement
+     - +64.7
+     - 0
+     - -5.0
+     - 0.098
+     - n/a
+     - 4,277
+     - ecr_top_place_timing.rst
