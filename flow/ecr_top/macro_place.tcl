@@ -157,3 +157,83 @@ make_region reg_port [list $core_x0 $core_y0 $west_x1 $west_split] {u_regs.u_por
 make_region capture  [list $core_x0 $west_split $west_x1 $band_top] {u_capture_ds u_capture_us}
 make_region control  [list $west_x1 $core_y0 $bank_x1 $band_top] \
   {u_replay_ctrl u_regs u_ring_write u_rst_*} {u_ring_write.ring_* u_replay_ctrl.rep_*}
+
+# Synthesis keeps the unit names on registers only. Logic joins a region when
+# every register in its fan-in and fan-out cones belongs to that region, so
+# that a cone between two regions, or between a region and free registers,
+# stays free. Nets of more than 32 pins (clocks, resets, scan enable) and
+# ports are not followed.
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}
+}
+
+proc cone_label {inst} {
+  if {[$inst getGroup] ne "NULL"} { return [[$inst getGroup] getName] }
+  return free
+}
+
+# The regional clock gates are placed on their own, at their region entries.
+set logic {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [is_register $inst]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  lappend logic $inst
+}
+
+# Labels of the registers that reach each cell, and that each cell reaches
+foreach direction {in out} {
+  set labels($direction) [dict create]
+  for {set pass 0} {$pass < 64} {incr pass} {
+    set changed 0
+    foreach inst $logic {
+      set found [expr {[dict exists $labels($direction) $inst] ? [dict get $labels($direction) $inst] : {}}]
+      set before [llength $found]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {($direction eq "in") != [$iterm isInputSignal]} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 32} continue
+        foreach other $pins {
+          if {($direction eq "in") != [$other isOutputSignal]} continue
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          if {[is_register $neighbour] || [[$neighbour getMaster] isBlock]} {
+            set add [list [cone_label $neighbour]]
+          } elseif {[dict exists $labels($direction) $neighbour]} {
+            set add [dict get $labels($direction) $neighbour]
+          } else {
+            set add {}
+          }
+          foreach label $add {
+            if {$label ni $found} { lappend found $label }
+          }
+        }
+      }
+      if {[llength $found] != $before} {
+        dict set labels($direction) $inst $found
+        set changed 1
+      }
+    }
+    if {!$changed} break
+  }
+}
+
+set joined 0
+foreach inst $logic {
+  set cone {}
+  foreach direction {in out} {
+    if {[dict exists $labels($direction) $inst]} {
+      lappend cone {*}[dict get $labels($direction) $inst]
+    }
+  }
+  set cone [lsort -unique $cone]
+  if {[llength $cone] == 1 && $cone ne "free"} {
+    [$block findGroup $cone] addInst $inst
+    incr joined
+  }
+}
+puts "regions: $joined logic cells joined the registers of their region"
+foreach group [$block getGroups] {
+  puts [format "  %-10s %5d cells" [$group getName] [llength [$group getInsts]]]
+}
