@@ -82,3 +82,14 @@ after.
      - n/a
      - 4,277
      - ecr_top_place_timing.rst
+   * - top-p6
+     - ecr_top
+     - c108a51
+     - detailed placement
+     - +60.3
+     - 0
+     - +1.1
+     - 0.096
+     - n/a
+     - 4,050
+     - ecr_top_place_regions.rst
