@@ -1,0 +1,108 @@
+# ============================================================================
+# tools.mk : synthesis, layout and equivalence tool commands
+# ============================================================================
+
+# Synthesis gatesyn, place and route laypnr (OpenROAD's commands), equivalence
+# eqcheck. Every level runs with at most THREADS threads.
+
+THREADS     ?= 4
+GATESYN     ?= gatesyn
+LAYPNR      ?= /usr/local/bin/laypnr
+EQCHECK     ?= eqcheck
+
+LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RING_LIB    := $(LIB_DIR)/fakeram7_2048x39.lib
+
+# ORFS on the layout tool. The netlist comes from synthesis, so the flow's own
+# synthesis target is marked as done (-o) and never run.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(1) top, $(2) sources, $(3) SDC, $(4) output folder, $(5) black boxes, $(6) macro views
+define synthesize
+	rm -rf $(4)
+	mkdir -p $(4)
+	SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+	SYNTH_BLACKBOXES="$(5)" SYNTH_MACRO_LIBS="$(6)" SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -30 $(4)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-042" $(4)/synth.log
+endef
+
+$(CANCELLER_SYNTH)/netlist.v: $(CANCELLER_RTL) $(CANCELLER_SDC) tools/synth.tcl
+	$(call synthesize,ecr_canceller,$(CANCELLER_RTL),$(CANCELLER_SDC),$(CANCELLER_SYNTH),,)
+
+$(TOP_SYNTH)/netlist.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+	$(call synthesize,ecr_top,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH),ecr_canceller,$(RING_LIB))
+
+# ----------------------------------------------------------------------------
+# Partition flow
+# ----------------------------------------------------------------------------
+
+CANCELLER_ORFS    = $(ORFS) DESIGN_CONFIG=flow/ecr_canceller/config.mk WORK_HOME=$(CANCELLER_WORK)
+CANCELLER_RESULTS = $(CANCELLER_WORK)/results/asap7/ecr_canceller/base
+CANCELLER_KEEP    = -o $(CANCELLER_RESULTS)/1_2_yosys.v -o $(CANCELLER_RESULTS)/1_2_yosys.sdc
+
+# A new netlist starts the flow again from the floorplan. FROM=floorplan or
+# FROM=place restarts it from that stage after a change of its scripts.
+$(CANCELLER_RESULTS)/1_2_yosys.v: $(CANCELLER_SYNTH)/netlist.v
+	rm -rf $(CANCELLER_WORK)
+	mkdir -p $(CANCELLER_RESULTS)
+	cp $(CANCELLER_SYNTH)/netlist.v $(CANCELLER_RESULTS)/1_2_yosys.v
+	cp $(CANCELLER_SDC) $(CANCELLER_RESULTS)/1_2_yosys.sdc
+
+# $(1) last ORFS stage target
+define canceller_flow
+	$(if $(FROM),$(CANCELLER_ORFS) clean_$(FROM) $(if $(filter floorplan,$(FROM)),clean_place))
+	$(CANCELLER_ORFS) $(CANCELLER_KEEP) $(1)
+endef
+
+canceller-global-place: $(CANCELLER_RESULTS)/1_2_yosys.v
+	$(call canceller_flow,3_3_place_gp)
+
+canceller-detail-place: $(CANCELLER_RESULTS)/1_2_yosys.v
+	$(call canceller_flow,place)
+
+# One run of the layout tool on a saved stage, with the flow's settings.
+# $(1) script, $(2) log name, $(3) more variables
+define canceller_run
+	$(CANCELLER_ORFS) $(CANCELLER_KEEP) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3) run
+endef
+
+# DEF of each saved stage, for sign-off, pictures and the other tools
+canceller-defs:
+	for stage in 2_floorplan 3_3_place_gp $(if $(wildcard $(CANCELLER_RESULTS)/3_place.odb),3_place); do \
+	    $(call canceller_run,flow/common/write_def.tcl,write_def_$$stage,STAGE=$$stage) || exit 1; \
+	done
+
+canceller-check-place:
+	$(call canceller_run,flow/common/check_place.tcl,check_place_func,STAGE=$(CANCELLER_STAGE) CHECK_SDC=constraints/ecr_canceller_func.sdc)
+	$(call canceller_run,flow/common/check_place.tcl,check_place_shift,STAGE=$(CANCELLER_STAGE) CHECK_SDC=constraints/ecr_canceller_shift.sdc)
+
+canceller-timing:
+	$(call canceller_run,flow/common/report_timing.tcl,report_timing,STAGE=3_place)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses inputs in its working folder and paths through links, so it
+# runs in the real folder with its inputs in inputs/.
+CANCELLER_EQUIV_DIR = $(CANCELLER_WORK)/../equiv
+
+canceller-equiv:
+	rm -rf $(CANCELLER_EQUIV_DIR)
+	mkdir -p $(CANCELLER_EQUIV_DIR)/inputs
+	$(call canceller_run,tools/equiv_netlist.tcl,equiv_netlist,STAGE=$(CANCELLER_STAGE) EQUIV_NETLIST=$(abspath $(CANCELLER_EQUIV_DIR))/inputs/netlist.v)
+	$(GATESYN) ref --top ecr_canceller --lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	    --remove-port scan_out --threads $(THREADS) -o $(CANCELLER_EQUIV_DIR)/inputs/ref.v \
+	    --findings $(CANCELLER_EQUIV_DIR)/inputs/ref.findings $(CANCELLER_RTL) \
+	    > $(CANCELLER_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(CANCELLER_EQUIV_DIR)/ref.log; exit 1)
+	cp -r $(CANCELLER_SYNTH)/stages $(CANCELLER_EQUIV_DIR)/inputs/stages
+	sed -e 's|@LIB_DIR@|$(LIB_DIR)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	    tools/equiv_canceller.yaml > $(CANCELLER_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(CANCELLER_EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -5 eqcheck.log; exit $$status
