@@ -1,0 +1,120 @@
+# ============================================================================
+# Makefile : synthesis, layout, checks and models of Blustery-ECR
+# ============================================================================
+
+# Build output goes to build/, a link to the cache. Paths stay relative, so that
+# a copy of the project with its own build/ writes into its own.
+
+SHELL := /bin/bash
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+CANCELLER_RTL   ?= rtl/ecr_pkg.sv $(sort $(wildcard rtl/ecr_canc_*.sv)) rtl/ecr_canceller.sv
+CANCELLER_SDC   := constraints/ecr_canceller_func.sdc
+TOP_RTL         ?= rtl/ecr_pkg.sv $(filter-out rtl/ecr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC         := constraints/ecr_top_func.sdc
+
+# ----------------------------------------------------------------------------
+# Build folders
+# ----------------------------------------------------------------------------
+
+CANCELLER_BUILD := build/ecr_canceller
+CANCELLER_SYNTH := $(CANCELLER_BUILD)/synth
+CANCELLER_WORK  := $(CANCELLER_BUILD)/flow
+TOP_BUILD       := build/ecr_top
+TOP_SYNTH       := $(TOP_BUILD)/synth
+
+# Stage whose database the checks read: 3_place after place-canceller, or
+# 3_3_place_gp in CI, which stops after global placement.
+CANCELLER_STAGE ?= 3_place
+
+include tools/tools.mk
+
+.PHONY: synth-canceller place-canceller global-place-canceller synth-top place-top \
+        model early-canceller early-top equiv-canceller check-floorplan \
+        check-floorplan-fails ci-flow picture-canceller
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+synth-canceller: $(CANCELLER_SYNTH)/netlist.v
+
+# Floorplan, power grid, scan, placement, then placed timing at the slow corner
+place-canceller: synth-canceller
+	$(MAKE) canceller-detail-place
+	$(MAKE) canceller-check-place CANCELLER_STAGE=3_place
+	$(MAKE) canceller-defs
+	$(MAKE) canceller-timing
+	cp $(CANCELLER_RESULTS)/3_place.def $(CANCELLER_BUILD)/placed.def
+
+# The part of the flow that CI runs
+global-place-canceller: synth-canceller
+	$(MAKE) canceller-global-place
+	$(MAKE) canceller-check-place CANCELLER_STAGE=3_3_place_gp
+	$(MAKE) canceller-defs
+	cp $(CANCELLER_RESULTS)/3_3_place_gp.def $(CANCELLER_BUILD)/placed.def
+
+equiv-canceller:
+	$(MAKE) canceller-equiv
+
+early-canceller:
+	signoff run signoff/ecr_canceller.toml --early $(CANCELLER_BUILD)/placed.def \
+	    --out $(CANCELLER_BUILD)/early
+
+picture-canceller:
+	mkdir -p doc/images
+	DEF=$(CANCELLER_RESULTS)/3_place.def IMAGE=doc/images/ecr_canceller_placed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -log $(CANCELLER_BUILD)/picture.log \
+	    flow/common/save_image.tcl
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+synth-top: $(TOP_SYNTH)/netlist.v
+
+early-top: synth-top
+	signoff run signoff/ecr_top.toml --early $(TOP_SYNTH)/netlist.v --out $(TOP_BUILD)/early
+
+ifneq ($(wildcard flow/ecr_top/top.mk),)
+include flow/ecr_top/top.mk
+else
+place-top:
+	@echo "place-top: the top's flow (flow/ecr_top/top.mk) is not in this checkout"
+	@exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model model
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan checks
+# ----------------------------------------------------------------------------
+
+check-floorplan:
+	tclsh scripts/check_floorplan.tcl $(CANCELLER_BUILD)/placed.def flow/ecr_canceller/config.mk
+
+# A placement with a pin on the wrong edge, a short chain and an unchained flop
+# must be refused.
+check-floorplan-fails:
+	! tclsh scripts/check_floorplan.tcl tests/cases/floorplan_bad/placed.def \
+	    tests/cases/floorplan_bad/config.mk
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) global-place-canceller CANCELLER_STAGE=3_3_place_gp
+	$(MAKE) equiv-canceller CANCELLER_STAGE=3_3_place_gp
+	$(MAKE) early-canceller
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+	$(MAKE) early-top
