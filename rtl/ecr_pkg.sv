@@ -5,7 +5,7 @@
 package ecr_pkg;
 
   // Canceller size
-  localparam int TAPS      = 48;
+  localparam int TAPS      = 56;
   localparam int ERR_DELAY = 2;
   localparam int WIN_OUT   = 512;
   localparam int WIN_LEN   = WIN_OUT + TAPS - 1;
