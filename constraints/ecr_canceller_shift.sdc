@@ -20,6 +20,21 @@ set_clock_uncertainty -hold  8   [get_clocks core_clk]
 # Shift mode holds the scan enable high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
-set scan_budget 4000
+source constraints/ecr_canceller_common.sdc
 
-source constraints/ecr_canceller_ports.sdc
+# ----------------------------------------------------------------------------
+# Port budgets on core_clk
+# ----------------------------------------------------------------------------
+
+# Every port gets 40% of the shift period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set inputs  [get_ports {core_srst_n smp_valid smp_ref[*] smp_rx[*] pass_start
+                        cfg_req cfg_we cfg_sel cfg_addr[*] cfg_wdata[*] out_ready scan_in[*]}]
+set outputs [get_ports {smp_ready pass_done cfg_ack cfg_rdata[*] out_valid out_data[*] scan_out[*]}]
+
+set_input_delay  {*}$outside -max 4000 $inputs
+set_input_delay  {*}$outside -min 0    $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0    $outputs
