@@ -29,13 +29,13 @@ if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
 }
 
 # DFFHQx4 has no scan twin, so every register must map to DFFHQN, which the
-# floorplan step swaps for SDFH. Scan flops, clock gates, latches, flops with an
-# asynchronous set or clear, falling-edge flops and the platform's smallest drives
-# stay out of synthesis. Instantiated clock gates are kept all the same.
+# floorplan step swaps for SDFH. Scan flops, clock gates, latches, falling-edge
+# flops and the platform's smallest drives stay out of synthesis. Instantiated
+# clock gates are kept all the same. DFFASRHQN stays for the reset synchronizers,
+# which are off the chains.
 set_dont_use {
     *DFFHQx4_ASAP7*
-    *SDF*_ASAP7* *ICG*_ASAP7* *DHL*_ASAP7* *DLL*_ASAP7*
-    *DFFASRHQN*_ASAP7* *DFFLQ*_ASAP7*
+    *SDF*_ASAP7* *ICG*_ASAP7* *DHL*_ASAP7* *DLL*_ASAP7* *DFFLQ*_ASAP7*
     *x1p*_ASAP7* *xp*_ASAP7*
 }
 

@@ -91,7 +91,7 @@ canceller-timing:
 
 # eqcheck refuses inputs in its working folder and paths through links, so it
 # runs in the real folder with its inputs in inputs/.
-CANCELLER_EQUIV_DIR = $(CANCELLER_WORK)/../equiv
+CANCELLER_EQUIV_DIR = $(CANCELLER_BUILD)/equiv
 
 canceller-equiv:
 	rm -rf $(CANCELLER_EQUIV_DIR)
