@@ -8,7 +8,8 @@
 # The rules, for the placed partition before its clock tree:
 #   utilization of cells and taps over the core between 50% and 60%, so that
 #     the clock tree and hold repair end near the specification's 60%
-#   every cell inside the core, off the keep-out band at the die edge
+#   every cell inside the core, and a keep-out band of at least 2 um between
+#     the core and the die edge for the pins
 #   every pin on the south edge, core_clk within 10% of the edge's middle,
 #     sample pins (smp_) west of core_clk and output pins (out_) east of it
 #   routing layers M1 to M6 in the settings, supply pins on M6
@@ -177,8 +178,8 @@ if {$outside} {
     pass "every cell inside the core"
 }
 set margin [um [expr {min($core_x0 - $die_x0, $core_y0 - $die_y0, $die_x1 - $core_x1, $die_y1 - $core_y1)}]]
-if {$margin < [setting CORE_MARGIN 2] - 0.2} {
-    fail [format "keep-out band between core and die edge is %.2f um, under %s um" $margin [setting CORE_MARGIN 2]]
+if {$margin < 2.0} {
+    fail [format "keep-out band between core and die edge is %.2f um, under 2 um" $margin]
 } else {
     pass [format "keep-out band %.2f um" $margin]
 }

@@ -27,8 +27,6 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* *DFFHQx4*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN       = 2
 export MIN_ROUTING_LAYER = M2
 
 # ----------------------------------------------------------------------------

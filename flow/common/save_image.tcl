@@ -7,4 +7,11 @@ foreach vt {L R SL} {
     read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.1 $::env(IMAGE)
+
+# Cells and pins only, since the supply straps would hide the cells.
+set hidden {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} continue
+    lappend hidden -display_option [list "Layers/[$layer getName]" false]
+}
+save_image -resolution 0.1 {*}$hidden $::env(IMAGE)

@@ -18,10 +18,14 @@ export SDC_FILE            = constraints/ecr_canceller_func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The specification's 60% counts the cells at routing. Scan flops are 25% larger
-# than plain ones, and repair and the clock tree add about 10% more, so the core is
-# sized for the synthesized netlist at 50%.
-export CORE_UTILIZATION  = 50
+# The specification's 60% counts the cells at routing. Synthesis gives 2,752 um2
+# at 56 taps. Scan flops add 290 um2 (4,302 flops, each 25% larger), the scan
+# enable tree and port buffers about 100 um2, and repair and the clock tree about
+# 5% more, so the core holds the synthesized netlist at 50%. A core of 1,375 sites
+# by 275 rows (74.25 um square, 5,513 um2) does that, inside a band of 2.16 um
+# (8 rows) that holds the pins and keeps cells off the die edge.
+export DIE_AREA  = 0 0 78.57 78.57
+export CORE_AREA = 2.16 2.16 76.41 76.41
 export MAX_ROUTING_LAYER = M6
 
 export PDN_TCL      = flow/ecr_canceller/pdn.tcl
