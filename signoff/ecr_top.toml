@@ -21,3 +21,112 @@ model = ["models/fakeram7_2048x39.sv"]
 workload = "test=workload,seed=1"
 from_ns  = "full_from_ns"
 to_ns    = "full_to_ns"
+
+# ----------------------------------------------------------------------------
+# Modes and files
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ecr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ecr_top_shift.sdc"]
+
+# The placed top stands here until the flow routes it.
+[files]
+synth = "build/ecr_top/synth/netlist.v"
+def   = "build/ecr_top/placed.def"
+
+# The partition, hardened once and placed four times. Its views join this entry
+# once the partition is routed.
+[[macro]]
+name = "ecr_canceller"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "usin_zero"
+modes     = ["func"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ds_rst_n", "us_rst_n", "reg_rst_n"]
+reason = "each reset is released through ecr_reset_sync in every domain that sees it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_capture_ds.g_downstream.u_fifo.write_gray", "u_capture_ds.g_downstream.u_fifo.read_gray",
+          "u_capture_us.g_upstream.u_fifo.write_gray", "u_capture_us.g_upstream.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop ecr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_port.req_held", "u_regs.ack_core", "u_regs.offs_req_tgl", "u_capture_us.offs_ack_tgl"]
+reason = "request and acknowledge of the register port and of the offset transfer, each into a two-flop ecr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.capture_en", "u_capture_ds.started", "u_capture_us.started",
+          "u_capture_ds.overflow_toggle", "u_capture_us.overflow_toggle",
+          "u_rst_core.srst_n", "u_rst_us.srst_n"]
+reason = "capture enable, stream state, overflow toggles and reset state, levels or toggles into a two-flop ecr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_capture_ds.g_downstream.u_fifo.storage", "u_capture_us.g_upstream.u_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_port.addr_held", "u_regs.u_port.we_held", "u_regs.u_port.wdata_held"]
+reason = "register address and data, held while the request is high and taken once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_data"]
+reason = "register read data, held while the acknowledge is high and taken once the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.offs_chan", "u_regs.offs_value"]
+reason = "offset channel and value, held while the transfer toggle crosses and applied after it arrives"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flop but the synchronizers for its scan twin and stitches one chain a clock, then joins the partitions' chains"
