@@ -95,9 +95,14 @@ foreach inst [$block getInsts] {
 }
 if {$open > 10} { lappend failures "[expr {$open - 10}] more supply pins unconnected" }
 
+# Cells reach the rails only in detailed placement (3_5), so earlier stages have
+# their grid checked as a floorplan.
+set grid_options {}
+if {[regexp {^([12]_|3_[1-4]_)} $::env(STAGE)]} { set grid_options -floorplanning }
+
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
-    if {[catch {check_power_grid -net [$net getName]} message]} {
+    if {[catch {check_power_grid -net [$net getName] {*}$grid_options} message]} {
         lappend failures "supply net [$net getName]: $message"
     }
 }
