@@ -19,7 +19,9 @@ set failures {}
 # ----------------------------------------------------------------------------
 
 # Each query of the SDC must find something, so the queries are read through
-# wrappers that fail on an empty answer.
+# wrappers that fail on an empty answer. The ports that a set_max_delay bounds
+# are noted, since asynchronous inputs carry no input delay.
+set ::bounded_ports {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query ::original_$query
     proc $query {args} [string map [list QUERY $query] {
@@ -30,19 +32,43 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
+rename set_max_delay ::original_set_max_delay
+proc set_max_delay {args} {
+    set from [lsearch -exact $args -from]
+    if {$from >= 0} {
+        foreach object [lindex $args $from+1] {
+            if {![catch {get_full_name $object} name]} { lappend ::bounded_ports $name }
+        }
+    }
+    ::original_set_max_delay {*}$args
+}
+
 read_sdc $::env(CHECK_SDC)
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    rename $query {}
-    rename ::original_$query $query
+
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells set_max_delay} {
+    rename $command {}
+    rename ::original_$command $command
 }
 
 estimate_parasitics -placement
 
 # check_setup answers 1 when it finds no gap.
-set setup_report $::env(REPORTS_DIR)/check_setup_$::env(STAGE)_[file rootname [file tail $::env(CHECK_SDC)]].rpt
-if {![check_setup -verbose > $setup_report]} {
+set mode [file rootname [file tail $::env(CHECK_SDC)]]
+set setup_report $::env(REPORTS_DIR)/check_setup_$::env(STAGE)_$mode.rpt
+if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock \
+        -multiple_clock -loops -generated_clocks > $setup_report]} {
     lappend failures "check_setup finds gaps, listed in $setup_report"
 }
+
+# Inputs without a delay must be bounded by a set_max_delay.
+set input_report $::env(REPORTS_DIR)/check_inputs_$::env(STAGE)_$mode.rpt
+check_setup -verbose -no_input_delay > $input_report
+set channel [open $input_report]
+foreach line [split [read $channel] \n] {
+    if {![regexp {^\s+(\S+)$} $line -> port]} continue
+    if {$port ni $::bounded_ports} { lappend failures "input $port has no delay and no bound" }
+}
+close $channel
 
 # ----------------------------------------------------------------------------
 # Macros
