@@ -83,7 +83,8 @@ canceller-check-place:
 	$(call canceller_run,flow/common/check_place.tcl,check_place_shift,STAGE=$(CANCELLER_STAGE) CHECK_SDC=constraints/ecr_canceller_shift.sdc)
 
 canceller-timing:
-	$(call canceller_run,flow/common/report_timing.tcl,report_timing,STAGE=3_place)
+	$(call canceller_run,flow/common/report_timing.tcl,report_timing_slow,STAGE=3_place TIMING_CORNER=slow)
+	$(call canceller_run,flow/common/report_timing.tcl,report_timing_fast,STAGE=3_place TIMING_CORNER=fast)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last placed netlist with the RTL
