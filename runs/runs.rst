@@ -93,3 +93,36 @@ after.
      - n/a
      - 4,050
      - ecr_top_place_regions.rst
+   * - canc-p1
+     - ecr_canceller
+     - 79cb184
+     - detailed placement
+     - +62.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,897
+     - ecr_canceller_place.rst
+   * - canc-p2
+     - ecr_canceller
+     - 7c55154
+     - detailed placement
+     - +29.6
+     - 0
+     - n/a
+     - 0.099
+     - n/a
+     - 3,212
+     - ecr_canceller_place.rst
+   * - canc-p3
+     - ecr_canceller
+     - 0dfb122
+     - detailed placement
+     - +25.8
+     - 0
+     - -10.5
+     - 0.099
+     - n/a
+     - 3,183
+     - ecr_canceller_place.rst
