@@ -7,6 +7,9 @@
 
 SHELL := /bin/bash
 
+# OpenROAD-flow-scripts and its platforms, as installed on the machine
+export FLOW_HOME ?= /opt/orfs/flow
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
