@@ -10,7 +10,9 @@
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set dbu   [$block getDbUnitsPerMicron]
+
+# Bands of four rows for the serpentine order
+set band  [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -67,10 +69,9 @@ proc clock_source {net} {
     return ""
 }
 
-# Orders flops upward (direction 1) or downward (-1) in bands of four rows,
-# alternating left and right within each band.
-proc serpentine {flops direction} {
-    set band [expr {4 * 270}]
+# Orders flops upward (direction 1) or downward (-1) in bands of the given
+# height, alternating left and right from band to band.
+proc serpentine {flops direction band} {
     set keyed {}
     foreach flop $flops {
         lassign [centre $flop] x y
@@ -111,8 +112,8 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         set index [expr {$first + $chain}]
         set strip [lrange $by_x [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
         set half  [expr {[llength $strip] / 2}]
-        set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
-                          [serpentine [lrange $strip $half end] -1]]
+        set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1 $band] \
+                          [serpentine [lrange $strip $half end] -1 $band]]
 
         set previous [port_net $block "scan_in\[$index\]"]
         foreach flop $order {
