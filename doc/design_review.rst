@@ -15,8 +15,9 @@ description alone. Each finding gives a failing case worked through that
 architecture. The architecture was then fixed, and the specification carries the
 fixes. A second review of the architecture added five cases.
 Each row below names the failing case, its severity, the fix or the reason for
-none, and the test or run in this repository that covers it. A testbench run is
-named by its arguments, such as ``test=workload``.
+none, and the test or run in this repository that covers it. The testbench runs
+each test once with a seed of its own, and a row names the test by its argument
+(``test=workload`` stands for the run ``test=workload,seed=1``).
 
 Review of the architecture
 ==========================

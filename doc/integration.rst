@@ -263,7 +263,7 @@ Using the block
 
 The demodulator reports a failed burst with the raw upstream count of its last
 sample, counted from ``usin_zero``. The report must reach the block within about
-14.5 us of that sample at 48 taps (the specification, section 13.1), or its window
+14.4 us of that sample at 56 taps (the specification, section 13.1), or its window
 is partly overwritten and the report is dropped.
 
 A typical sequence after reset is:

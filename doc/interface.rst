@@ -394,7 +394,7 @@ ID (0x000)
    * - 7:0
      - ``taps``
      - ``TAPS``
-     - taps per channel, 0x30 at 48
+     - taps per channel, 0x38 at 56
 
 CTRL (0x001)
 ------------
@@ -916,7 +916,7 @@ A tap access during a pass
 
 A read of ``TAP_RE``, ``TAP_IM`` or ``MU[c]``, and a write of ``TAP_IM`` or ``MU[c]``,
 reaches the partition, which serves it only while no pass runs. During a pass on
-that channel the access completes after the pass ends, up to about 25 us later, and
+that channel the access completes after the pass ends, up to about 29 us later, and
 the register port serves no other request until then. A read then returns the taps
 as the pass left them, and a write takes effect for the next pass. A write of
 ``TAP_RE`` or ``TAP_SEL`` stays in ``ecr_regs`` and completes at once, and so does

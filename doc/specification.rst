@@ -45,9 +45,9 @@ The figures below are the block's targets. Every later section derives from them
    * - Rings
      - eight, one per channel and stream, 2048 words of 39 bits, 20 us each
    * - Window
-     - 512 outputs from ``511 + TAPS`` words (559 at 48 taps)
+     - 512 outputs from ``511 + TAPS`` words (567 at 56 taps)
    * - Canceller
-     - ``TAPS`` complex taps per channel, planned 48, accepted 40 to 56
+     - ``TAPS`` complex taps per channel, 40 to 56 accepted, set to 56
    * - Pass
      - ``512 * TAPS`` cycles plus fill, four channels in parallel
    * - Cells
@@ -727,8 +727,13 @@ four cells, within one cycle. The enables open as follows.
        reads or clears a read-side counter is in flight until its result is
        registered in ``ecr_regs``, or the core's synchronous reset is asserted
 
-Because the enable register lags the reset by one cycle, the gated flops see at
-least one gated edge with the reset released.
+``pass_done`` and ``cfg_ack`` are one-cycle register pulses, so a partition's gate
+passes at least one edge after each of them, and the partition can drop them. The
+``cfg_`` enable opens one cycle before ``cfg_req`` rises. The partition registers
+``core_srst_n`` once, so its flops take the reset one gated edge after the top's
+flops. The gate is open for every edge of the reset, at least two, and because the
+enable register lags the reset by one cycle, the partition also sees one gated edge
+with the reset released.
 
 Wake
 ----
@@ -935,14 +940,14 @@ Ring depth, count and offset
 ----------------------------
 
 A ring of 2048 words holds 20.0 us of one channel at 102.4 Msps. The window of
-``511 + TAPS`` words (559 at 48 taps) takes 5.46 us of it. The count has 11 address
+``511 + TAPS`` words (567 at 56 taps) takes 5.54 us of it. The count has 11 address
 bits and an 8-bit tag, 19 bits in all, and wraps every 5.12 ms. The 11-bit offset
 covers -1024 to +1023 samples, about 10 us either way.
 
 A report must reach the block before the window's oldest word is overwritten,
 that is within ``2048 - L`` samples of the burst's last sample, less the write
 pipeline, in whichever stream is further ahead. This gives the demodulator about
-14.5 us at 48 taps. A report may also arrive before a stream has written the
+14.4 us at 56 taps. A report may also arrive before a stream has written the
 window, by up to 2047 samples.
 
 FIFO depth
@@ -976,31 +981,31 @@ depth of eight leaves two words of margin. Overflow drops the word and counts it
 Pass time
 ---------
 
-A pass produces 512 outputs at ``TAPS`` cycles each, 24,576 cycles at 48 taps,
+A pass produces 512 outputs at ``TAPS`` cycles each, 28,672 cycles at 56 taps,
 plus a fill. The throughput goal allows the whole pass at most 1% over
 ``512 * TAPS``, measured from the register request of the replay command to the
 last cancelled sample of the last channel on the link. The fill may thus take 204
-cycles at 40 taps, 245 at 48 and 286 at 56. The estimate below uses about one
-quarter of that.
+cycles at 40 taps, 245 at 48 and 286 at 56. The estimate below uses less than a
+third of that.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20
 
    * - Part of the fill
-     - Cycles at 48 taps
+     - Cycles at 56 taps
    * - register request into ``core_clk`` and command write
      - 5
    * - wake
      - 9
    * - first ``TAPS`` pairs into the delay line, with waits for ring writes
-     - 60
+     - 70
    * - filter, error and saturation pipeline
      - 10
    * - output register and merge onto the link
      - 4
    * - total
-     - 88
+     - 98
 
 Stage budgets
 -------------
@@ -1108,7 +1113,11 @@ to routing. The resulting areas are listed below.
      - 370 x 246 um first estimate
 
 ``TAPS`` is set within 40 to 56 from the first cell count, so that the total comes
-nearest to 124,000 cells, and the pass time follows in proportion.
+nearest to 124,000 cells, and the pass time follows in proportion. The first
+synthesis, recorded in the run records, gave 16,646 cells per partition at 48 taps
+and 20,008 at 56, with about 23,000 in the top. ``TAPS`` is therefore 56, and the
+block of about 103,000 cells stays some 21,000 cells under the estimate. Nothing is
+added to reach it.
 
 Outline
 -------
@@ -1120,7 +1129,9 @@ partition columns and two channels of 12 um beside the bank give a width of abou
 246 um. A 7,000 um2 partition is then about 104 um tall, and two rows with their
 channel take 220 um of it. Below the ring bank a band of 211 x 79 um holds the top
 logic. The die is 370 x 246 um (91,020 um2) at first and is set again from the first
-synthesis. Macros and partitions take 61% of it.
+synthesis. Macros and partitions take 61% of it. At the first synthesis's 20,008
+cells a partition needs about 5,200 um2 at 60%, and the outline is set again from
+that.
 
 Floorplan and power grid
 ========================
