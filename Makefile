@@ -109,6 +109,7 @@ check-floorplan:
 check-floorplan-fails:
 	! tclsh scripts/check_floorplan.tcl tests/cases/floorplan_bad/placed.def \
 	    tests/cases/floorplan_bad/config.mk
+	@echo "check-floorplan-fails: the bad placement was refused, as it must be"
 
 # ----------------------------------------------------------------------------
 # CI
