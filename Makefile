@@ -122,3 +122,10 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) early-top
+
+# ----------------------------------------------------------------------------
+# Own checks and CI
+# ----------------------------------------------------------------------------
+
+-include checks.mk
+include ci.mk
