@@ -59,7 +59,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/ecr_ref_pkg.sv",
-  "macros": ["fakeram7_2048x39"],
+  "macros": ["fakeram7_2048x39", "ecr_canceller"],
   "platform": "asap7",
   "flow": {"config": "flow/ecr_top/config.mk", "sdc": ["constraints/ecr_top_func.sdc", "constraints/ecr_top_shift.sdc"]},
   "goal": {"figure": "pass_cycles", "claimed": null},
