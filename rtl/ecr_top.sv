@@ -762,20 +762,23 @@ module ecr_top
 
   // A replay accepted on a window closed in both rings must bring the first
   // pair into the partition within nine core_clk edges of the edge that
-  // wrote the command. cmd_start is sampled one edge after that write.
+  // wrote the command. cmd_start is sampled one edge after that write. The
+  // handshake is written out in each term, because Verilator samples a net
+  // that only the assertion reads too late when its drivers are on gated
+  // clocks.
   for (genvar c = 0; c < 4; c++) begin : g_wake
-
-    logic pair_taken;
-
-    assign pair_taken = smp_valid[c] && smp_ready[c];
 
     wake_limit: assert property (
       @(posedge core_clk) disable iff (!core_srst_n)
-      $past(cmd_start[c], 8) |-> (pair_taken
-                               || $past(pair_taken, 1) || $past(pair_taken, 2)
-                               || $past(pair_taken, 3) || $past(pair_taken, 4)
-                               || $past(pair_taken, 5) || $past(pair_taken, 6)
-                               || $past(pair_taken, 7) || $past(pair_taken, 8))
+      $past(cmd_start[c], 8) |-> ((smp_valid[c] && smp_ready[c])
+                               || $past(smp_valid[c] && smp_ready[c], 1)
+                               || $past(smp_valid[c] && smp_ready[c], 2)
+                               || $past(smp_valid[c] && smp_ready[c], 3)
+                               || $past(smp_valid[c] && smp_ready[c], 4)
+                               || $past(smp_valid[c] && smp_ready[c], 5)
+                               || $past(smp_valid[c] && smp_ready[c], 6)
+                               || $past(smp_valid[c] && smp_ready[c], 7)
+                               || $past(smp_valid[c] && smp_ready[c], 8))
     );
 
   end
