@@ -1,0 +1,25 @@
+# ============================================================================
+# checks_tools.mk : simulator and layout tool commands of own checks
+# ============================================================================
+
+CHECKS_THREADS ?= 4
+CHECKS_LAYOUT  ?= $(or $(LAYPNR),/usr/local/bin/laypnr)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+# The kit's cell models are libraries, so that none of them becomes a top.
+# $(1) run folder, $(2) top module, $(3) sources and arguments, $(4) log name
+checks_simulate = (cd $(1) && poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+    --timescale 1ns/1ps -nospecify $(foreach model,$(CHECKS_CELL_MODELS),-v $(abspath $(model))) \
+    $(3) --top $(2) > $(4) 2>&1); status=$$?; grep -v ': warning: ' $(1)/$(4); exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout tool sessions
+# ----------------------------------------------------------------------------
+
+# OpenROAD's commands on the router's own databases.
+# $(1) script, $(2) log file, $(3) environment settings
+checks_layout = $(3) $(CHECKS_LAYOUT) -threads $(CHECKS_THREADS) -no_init -exit -log $(2) $(1) > /dev/null 2>&1; \
+    status=$$?; grep -v -E '^(\[INFO|\[WARNING|read |wrote |generated-by|  )' $(2); exit $$status
