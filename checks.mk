@@ -1,0 +1,138 @@
+# ============================================================================
+# checks.mk : own checks beside sign-off, and their failing cases
+# ============================================================================
+
+include tools/checks_tools.mk
+
+CHECKS_DIR               := build/checks
+CHECKS_LEVELS            := $(CHECKS_DIR)/levels
+CHECKS_CANCELLER_RESULTS ?= build/ecr_canceller/flow/results/asap7/ecr_canceller/base
+CHECKS_TOP_RESULTS       ?= build/ecr_top/flow/results/asap7/ecr_top/base
+CHECKS_RTL                = $(TOP_RTL)
+CHECKS_SEED              ?= 1
+CHECKS_CELLS             := $(CHECKS_DIR)/cells
+CHECKS_CELL_MODELS        = $(wildcard $(CHECKS_CELLS)/*.v)
+CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: checks checks-fail checks-cells checks-export-canceller checks-export-top \
+        check-fourstate check-fourstate-fails check-scan check-scan-fails \
+        check-vt check-vt-fails
+
+checks: check-fourstate check-scan check-vt
+checks-fail: check-fourstate-fails check-scan-fails check-vt-fails
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit models only its RVT cells. The LVT and SLVT cells behave alike, so
+# run-time copies under their names serve the netlists.
+checks-cells:
+	rm -rf $(CHECKS_CELLS)
+	mkdir -p $(CHECKS_CELLS)
+	for family in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do \
+	    cp $(CHECKS_KIT_MODELS)/asap7sc7p5t_$$family.v $(CHECKS_CELLS)/$${family}_R.v || exit 1; \
+	    for vt in L SL; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CHECKS_KIT_MODELS)/asap7sc7p5t_$$family.v \
+	            > $(CHECKS_CELLS)/$${family}_$$vt.v || exit 1; \
+	    done; \
+	done
+
+# ----------------------------------------------------------------------------
+# Levels as the checks read them
+# ----------------------------------------------------------------------------
+
+# The final database of a level when it exists, else the placed one with
+# parasitics estimated from the placement.
+checks_database = $(firstword $(wildcard $(1)/6_final.odb) $(1)/3_place.odb)
+checks_stage    = $(if $(wildcard $(1)/6_final.odb),routed,placed)
+
+# $(1) level, $(2) flow results
+define checks_export
+	rm -rf $(CHECKS_LEVELS)/$(1)
+	mkdir -p $(CHECKS_LEVELS)/$(1)
+	$(call checks_layout,scripts/export_level.tcl,$(CHECKS_LEVELS)/$(1)/export.log,\
+	    EXPORT_DB=$(call checks_database,$(2)) EXPORT_STAGE=$(call checks_stage,$(2)) EXPORT_DIR=$(CHECKS_LEVELS)/$(1))
+endef
+
+checks-export-canceller:
+	$(call checks_export,ecr_canceller,$(CHECKS_CANCELLER_RESULTS))
+
+checks-export-top:
+	$(call checks_export,ecr_top,$(CHECKS_TOP_RESULTS))
+
+# ----------------------------------------------------------------------------
+# Four-state simulation after reset
+# ----------------------------------------------------------------------------
+
+CHECKS_FOURSTATE_SOURCES = $(abspath $(1) models/fakeram7_2048x39.sv scripts/fourstate_sim.sv) --seed $(CHECKS_SEED)
+
+check-fourstate: checks-cells
+	mkdir -p $(CHECKS_DIR)/fourstate
+	$(call checks_simulate,$(CHECKS_DIR)/fourstate,ecr_fourstate_sim,$(call CHECKS_FOURSTATE_SOURCES,$(CHECKS_RTL)),fourstate.log)
+
+# The read sequencer's pair buffer pointers without their reset leave the
+# partitions' smp_valid unknown, which must be found.
+CHECKS_FOURSTATE_BAD = $(CHECKS_DIR)/fourstate_bad
+
+check-fourstate-fails: checks-cells
+	rm -rf $(CHECKS_FOURSTATE_BAD)
+	mkdir -p $(CHECKS_FOURSTATE_BAD)/rtl
+	cp $(CHECKS_RTL) $(CHECKS_FOURSTATE_BAD)/rtl/
+	sed -f tests/cases/checks_fourstate_no_reset/ecr_read_seq.sed rtl/ecr_read_seq.sv \
+	    > $(CHECKS_FOURSTATE_BAD)/rtl/ecr_read_seq.sv
+	! cmp -s rtl/ecr_read_seq.sv $(CHECKS_FOURSTATE_BAD)/rtl/ecr_read_seq.sv
+	! ($(call checks_simulate,$(CHECKS_FOURSTATE_BAD),ecr_fourstate_sim,\
+	    $(call CHECKS_FOURSTATE_SOURCES,$(addprefix $(CHECKS_FOURSTATE_BAD)/rtl/,$(notdir $(CHECKS_RTL)))),fourstate.log))
+	grep -q "^unknown: u_canceller_[0-3].smp_valid" $(CHECKS_FOURSTATE_BAD)/fourstate.log
+	@echo "check-fourstate-fails: the unknown smp_valid was found, as expected"
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+# $(1) run folder, $(2) top module, $(3) netlists
+define checks_flush_count
+	rm -rf $(1)
+	mkdir -p $(1)
+	tclsh scripts/scan_flush.tcl $(2) $(1)/flush.f $(3)
+endef
+
+# $(1) run folder, $(2) netlists, $(3) more sources and defines
+checks_flush = $(call checks_simulate,$(1),ecr_scan_flush,$(abspath $(2)) $(3) $(abspath scripts/scan_flush.sv) -f flush.f,flush.log)
+
+CHECKS_SCAN_CANCELLER = $(CHECKS_LEVELS)/ecr_canceller/netlist.v
+CHECKS_SCAN_TOP       = $(CHECKS_LEVELS)/ecr_top/netlist.v $(CHECKS_LEVELS)/ecr_canceller/netlist.v
+
+check-scan: checks-cells checks-export-canceller checks-export-top
+	$(call checks_flush_count,$(CHECKS_DIR)/scan_canceller,ecr_canceller,$(CHECKS_SCAN_CANCELLER))
+	$(call checks_flush,$(CHECKS_DIR)/scan_canceller,$(CHECKS_SCAN_CANCELLER),)
+	$(call checks_flush_count,$(CHECKS_DIR)/scan_top,ecr_top,$(CHECKS_SCAN_TOP))
+	$(call checks_flush,$(CHECKS_DIR)/scan_top,$(CHECKS_SCAN_TOP),$(abspath models/fakeram7_2048x39.sv) +define+FLUSH_TOP)
+
+# A partition netlist with a chain cut after its first flop, an inverter at
+# the end of another and a flop on no chain.
+check-scan-fails: checks-cells
+	$(call checks_flush_count,$(CHECKS_DIR)/scan_bad,ecr_canceller,tests/cases/checks_scan_broken/ecr_canceller.v)
+	! ($(call checks_flush,$(CHECKS_DIR)/scan_bad,tests/cases/checks_scan_broken/ecr_canceller.v,))
+	grep -q "^    1 .*data differs" $(CHECKS_DIR)/scan_bad/flush.log
+	grep -q "^    2 .*data differs" $(CHECKS_DIR)/scan_bad/flush.log
+	grep -q "^chains hold 7 flops, the netlist 9" $(CHECKS_DIR)/scan_bad/flush.log
+	@echo "check-scan-fails: the cut chain, the extra inverter and the unchained flop were found, as expected"
+
+# ----------------------------------------------------------------------------
+# SLVT share and partition utilization
+# ----------------------------------------------------------------------------
+
+check-vt: checks-export-canceller checks-export-top
+	tclsh scripts/vt_share.tcl $(CHECKS_LEVELS)/ecr_canceller/layout.def $(CHECKS_LEVELS)/ecr_top/layout.def \
+	    | tee $(CHECKS_DIR)/vt_share.log; exit $${PIPESTATUS[0]}
+
+# Half the cells SLVT at both levels, and a partition fuller than its rows
+check-vt-fails:
+	mkdir -p $(CHECKS_DIR)
+	! tclsh scripts/vt_share.tcl tests/cases/checks_vt_over/ecr_canceller.def tests/cases/checks_vt_over/ecr_top.def \
+	    > $(CHECKS_DIR)/vt_bad.log
+	grep -q "^FAIL  block SLVT share 50.0%" $(CHECKS_DIR)/vt_bad.log
+	grep -q "^FAIL  ecr_canceller utilization" $(CHECKS_DIR)/vt_bad.log
+	@echo "check-vt-fails: the SLVT share and the utilization were refused, as expected"
