@@ -35,7 +35,8 @@ CANCELLER_STAGE ?= 3_place
 
 include tools/tools.mk
 
-.PHONY: synth-canceller place-canceller global-place-canceller synth-top place-top \
+.PHONY: synth-canceller place-canceller global-place-canceller route-canceller \
+        abstract-canceller layout-canceller signoff-canceller synth-top place-top \
         model early-canceller early-top equiv-canceller check-floorplan \
         check-floorplan-fails ci-flow picture-canceller
 
@@ -60,6 +61,32 @@ global-place-canceller: synth-canceller
 	$(MAKE) canceller-defs
 	cp $(CANCELLER_RESULTS)/3_3_place_gp.def $(CANCELLER_BUILD)/placed.def
 
+# Clock tree, repair, routing, fill and GDS from the placed partition, with
+# the DEF of each stage and the routed timing at each corner
+route-canceller:
+	$(MAKE) canceller-cts
+	$(MAKE) canceller-timing CANCELLER_TIMING_STAGE=4_cts
+	$(MAKE) canceller-route
+	$(MAKE) canceller-final
+	$(MAKE) canceller-defs
+	$(MAKE) canceller-timing CANCELLER_TIMING_STAGE=6_final
+
+# Views for the top and the hand-off set, in build/ecr_canceller/abstract
+abstract-canceller:
+	$(MAKE) canceller-views
+	for view in gds v spef; do \
+	    cp $(CANCELLER_RESULTS)/6_final.$$view $(CANCELLER_VIEWS)/ecr_canceller.$$view || exit 1; \
+	done
+
+layout-canceller: place-canceller
+	$(MAKE) route-canceller
+	$(MAKE) abstract-canceller
+
+# The whole sign-off of the routed partition. It takes a while and much of the
+# machine's memory, so only one runs at a time.
+signoff-canceller:
+	signoff run signoff/ecr_canceller.toml --out $(CANCELLER_BUILD)/signoff
+
 equiv-canceller:
 	$(MAKE) canceller-equiv
 
@@ -71,6 +98,9 @@ picture-canceller:
 	mkdir -p doc/images
 	DEF=$(CANCELLER_RESULTS)/3_place.def IMAGE=doc/images/ecr_canceller_placed.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -log $(CANCELLER_BUILD)/picture.log \
+	    flow/common/save_image.tcl
+	DEF=$(CANCELLER_RESULTS)/6_final.def IMAGE=doc/images/ecr_canceller_routed.png IMAGE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -log $(CANCELLER_BUILD)/picture_routed.log \
 	    flow/common/save_image.tcl
 
 # ----------------------------------------------------------------------------

@@ -25,10 +25,11 @@ sdc  = ["constraints/ecr_canceller_func.sdc"]
 name = "shift"
 sdc  = ["constraints/ecr_canceller_shift.sdc"]
 
-# The placed partition stands here until the flow routes it.
+# Routed partition, as the flow's final stage leaves it
 [files]
 synth = "build/ecr_canceller/synth/netlist.v"
-def   = "build/ecr_canceller/placed.def"
+def   = "build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.def"
+gds   = "build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets, taken from the top (constraints/ecr_canceller_func.sdc)

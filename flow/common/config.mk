@@ -19,6 +19,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
 
+# Typical corner, for reports and timing views only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_TYPICAL_LIBS)
+
 # DFFHQx4 has no scan twin, and the platform's list would be lost if this were a
 # plain assignment, because its config.mk is read after this file.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* *DFFHQx4*

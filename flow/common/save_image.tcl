@@ -1,5 +1,5 @@
 # ============================================================================
-# save_image.tcl : placement picture from a DEF
+# save_image.tcl : layout picture from a DEF
 # ============================================================================
 
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -8,9 +8,11 @@ foreach vt {L R SL} {
 }
 read_def $::env(DEF)
 
-# Cells and pins only, since the supply straps would hide the cells.
+# Cells and pins only, since the supply straps would hide the cells. With
+# IMAGE_WIRES set, the wires and straps are drawn too.
 set hidden {}
 foreach layer [[ord::get_db_tech] getLayers] {
+    if {[info exists ::env(IMAGE_WIRES)]} break
     if {[$layer getType] ni {ROUTING CUT}} continue
     lappend hidden -display_option [list "Layers/[$layer getName]" false]
 }

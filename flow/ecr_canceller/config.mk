@@ -41,4 +41,27 @@ export SCAN_CHAINS = core_clk 0 4
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY   = 0.62
+export TNS_END_PERCENT = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is built of BUFx12 from core_clk and timed with M5 wires, which
+# hold 19 ohm/um against the platform's estimate of 51 for clock nets.
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
+export LAYER_PARASITICS_FILE = flow/ecr_canceller/parasitics.tcl
+
+# Port budgets count from the mean clock arrival, which the constraints find
+# only once the tree stands, so timing repair runs in the hook after the
+# constraints are read again. The flow has dropped SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/ecr_canceller/post_cts.tcl
+export CANCELLER_FUNC_SDC     = constraints/ecr_canceller_func.sdc
+
+# Margins, in ps. Extraction takes about 5 ps of hold from the estimates, and
+# flat timing across the hierarchy another 4 to 6 inside the partition, so
+# hold repair aims at 20 ps at the fast corner.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 20

@@ -1,0 +1,28 @@
+# ============================================================================
+# write_views.tcl : abstract or one corner's timing view
+# ============================================================================
+
+# VIEW_CORNER names one corner (slow, fast or typical) or lef. Each corner is
+# written in a session of its own, because a session with several corners
+# gives every view the slow corner's clock-to-output.
+
+set corner $::env(VIEW_CORNER)
+set stage  $::env(VIEW_STAGE)
+set name   $::env(DESIGN_NAME)
+file mkdir $::env(VIEW_DIR)
+
+if {$corner ne "lef"} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+if {$corner eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+    exit
+}
+
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(RESULTS_DIR)/$stage.spef
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
