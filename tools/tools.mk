@@ -42,22 +42,35 @@ $(TOP_SYNTH)/netlist.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 # Partition flow
 # ----------------------------------------------------------------------------
 
-CANCELLER_ORFS    = $(ORFS) DESIGN_CONFIG=flow/ecr_canceller/config.mk WORK_HOME=$(CANCELLER_WORK)
+# The tree builder bounds skew only when asked (-max_skew), which leaves room
+# under the 70 ps of the partition's share after routing. The slew aim at the
+# slow corner keeps clock pins under 60 ps at the typical one.
+CANCELLER_CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 50 -max_slew 65
+
+CANCELLER_ORFS    = $(ORFS) DESIGN_CONFIG=flow/ecr_canceller/config.mk WORK_HOME=$(CANCELLER_WORK) \
+                    'CTS_ARGS=$(CANCELLER_CTS_ARGS)'
 CANCELLER_RESULTS = $(CANCELLER_WORK)/results/asap7/ecr_canceller/base
 CANCELLER_KEEP    = -o $(CANCELLER_RESULTS)/1_2_yosys.v -o $(CANCELLER_RESULTS)/1_2_yosys.sdc
 
-# A new netlist starts the flow again from the floorplan. FROM=floorplan or
-# FROM=place restarts it from that stage after a change of its scripts.
+# A new netlist starts the flow again from the floorplan. FROM=floorplan,
+# place, cts, route or finish restarts it from that stage after a change of
+# its scripts, and every later stage is cleaned with it.
 $(CANCELLER_RESULTS)/1_2_yosys.v: $(CANCELLER_SYNTH)/netlist.v
 	rm -rf $(CANCELLER_WORK)
 	mkdir -p $(CANCELLER_RESULTS)
 	cp $(CANCELLER_SYNTH)/netlist.v $(CANCELLER_RESULTS)/1_2_yosys.v
 	cp $(CANCELLER_SDC) $(CANCELLER_RESULTS)/1_2_yosys.sdc
 
-# $(1) last ORFS stage target
+CLEAN_FROM_floorplan = clean_floorplan clean_place clean_cts clean_route clean_finish
+CLEAN_FROM_place     = clean_place clean_cts clean_route clean_finish
+CLEAN_FROM_cts       = clean_cts clean_route clean_finish
+CLEAN_FROM_route     = clean_route clean_finish
+CLEAN_FROM_finish    = clean_finish
+
+# $(1) last ORFS stage target, $(2) more variables
 define canceller_flow
-	$(if $(FROM),$(CANCELLER_ORFS) clean_$(FROM) $(if $(filter floorplan,$(FROM)),clean_place))
-	$(CANCELLER_ORFS) $(CANCELLER_KEEP) $(1)
+	$(if $(FROM),$(CANCELLER_ORFS) $(CLEAN_FROM_$(FROM)))
+	$(CANCELLER_ORFS) $(CANCELLER_KEEP) $(2) $(1)
 endef
 
 canceller-global-place: $(CANCELLER_RESULTS)/1_2_yosys.v
@@ -66,15 +79,36 @@ canceller-global-place: $(CANCELLER_RESULTS)/1_2_yosys.v
 canceller-detail-place: $(CANCELLER_RESULTS)/1_2_yosys.v
 	$(call canceller_flow,place)
 
+# The stages from the clock tree on work on the saved placement and never go
+# back to synthesis, whatever the state of the RTL. Global and detailed
+# routing run with ROUTE_THREADS.
+ROUTE_THREADS ?= 8
+
+canceller-cts:
+	$(call canceller_flow,cts)
+
+canceller-global-route:
+	$(call canceller_flow,grt,NUM_CORES=$(ROUTE_THREADS))
+
+canceller-route:
+	$(call canceller_flow,route,NUM_CORES=$(ROUTE_THREADS))
+
+# Metal fill, the final database, netlist, parasitics and the merged GDS
+canceller-final:
+	$(call canceller_flow,finish)
+
 # One run of the layout tool on a saved stage, with the flow's settings.
 # $(1) script, $(2) log name, $(3) more variables
 define canceller_run
 	$(CANCELLER_ORFS) $(CANCELLER_KEEP) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3) run
 endef
 
-# DEF of each saved stage, for sign-off, pictures and the other tools
+# DEF and netlist of each saved stage, for sign-off, pictures and the other
+# tools, each in a session of its own
+CANCELLER_DEF_STAGES = 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_route
+
 canceller-defs:
-	for stage in 2_floorplan 3_3_place_gp $(if $(wildcard $(CANCELLER_RESULTS)/3_place.odb),3_place); do \
+	for stage in $(basename $(notdir $(wildcard $(CANCELLER_DEF_STAGES:%=$(CANCELLER_RESULTS)/%.odb)))); do \
 	    $(call canceller_run,flow/common/write_def.tcl,write_def_$$stage,STAGE=$$stage) || exit 1; \
 	done
 
@@ -82,9 +116,26 @@ canceller-check-place:
 	$(call canceller_run,flow/common/check_place.tcl,check_place_func,STAGE=$(CANCELLER_STAGE) CHECK_SDC=constraints/ecr_canceller_func.sdc)
 	$(call canceller_run,flow/common/check_place.tcl,check_place_shift,STAGE=$(CANCELLER_STAGE) CHECK_SDC=constraints/ecr_canceller_shift.sdc)
 
+# Timing and clock figures of one stage at each corner
+CANCELLER_TIMING_STAGE ?= 3_place
+
 canceller-timing:
-	$(call canceller_run,flow/common/report_timing.tcl,report_timing_slow,STAGE=3_place TIMING_CORNER=slow)
-	$(call canceller_run,flow/common/report_timing.tcl,report_timing_fast,STAGE=3_place TIMING_CORNER=fast)
+	for corner in slow fast typical; do \
+	    $(call canceller_run,flow/common/report_timing.tcl,report_timing_$(CANCELLER_TIMING_STAGE)_$$corner,STAGE=$(CANCELLER_TIMING_STAGE) TIMING_CORNER=$$corner) || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Views of the routed partition for the top
+# ----------------------------------------------------------------------------
+
+# The abstract and each corner's timing view, each in a session of its own
+CANCELLER_VIEWS = $(CANCELLER_BUILD)/abstract
+
+canceller-views:
+	for view in lef slow fast typical; do \
+	    $(call canceller_run,flow/common/write_views.tcl,write_views_$$view,VIEW_CORNER=$$view \
+	        VIEW_STAGE=6_final VIEW_SDC=constraints/ecr_canceller_views.sdc VIEW_DIR=$(CANCELLER_VIEWS)) || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last placed netlist with the RTL
