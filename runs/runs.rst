@@ -126,3 +126,47 @@ after.
      - n/a
      - 3,183
      - ecr_canceller_place.rst
+   * - canc-r1
+     - ecr_canceller
+     - before 174a5b4
+     - routed, GDS
+     - +31.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,210
+     - ecr_canceller_route.rst
+   * - canc-r2
+     - ecr_canceller
+     - before 174a5b4
+     - routed, GDS
+     - +42.9
+     - 0
+     - +19.4
+     - 0
+     - 0
+     - 3,402
+     - ecr_canceller_route.rst
+   * - canc-r3
+     - ecr_canceller
+     - before 174a5b4
+     - synthesis (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ecr_canceller_route.rst
+   * - canc-r4
+     - ecr_canceller
+     - 174a5b4
+     - routed, GDS
+     - +32.1
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,233
+     - ecr_canceller_route.rst

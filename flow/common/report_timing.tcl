@@ -58,10 +58,12 @@ if {$tree_built} {
 # holds the derates too.
 set early {}
 set late  {}
+set slews {}
 if {$tree_built} {
     foreach pin [all_registers -clock_pins] {
         lappend early [get_property $pin arrival_min_rise]
         lappend late  [get_property $pin arrival_max_rise]
+        lappend slews [get_property $pin slew_max]
     }
 }
 
@@ -101,7 +103,8 @@ if {[llength $late]} {
         clock_mean_ps    [format %.1f $mean] \
         clock_last_ps    [format %.1f $last] \
         clock_spread_ps  [format %.1f [expr {$last - $first}]] \
-        clock_late_spread_ps [format %.1f [expr {$last - [tcl::mathfunc::min {*}$late]}]]
+        clock_late_spread_ps [format %.1f [expr {$last - [tcl::mathfunc::min {*}$late]}]] \
+        clock_pin_slew_ps    [format %.1f [tcl::mathfunc::max {*}$slews]]
 }
 lappend figures \
     cells            $cells \
