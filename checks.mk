@@ -5,7 +5,8 @@
 include tools/checks_tools.mk
 
 CHECKS_DIR               := build/checks
-CHECKS_LEVELS            := $(CHECKS_DIR)/levels
+CHECKS_STAGE             ?= final
+CHECKS_LEVELS             = $(CHECKS_DIR)/levels_$(CHECKS_STAGE)
 CHECKS_CANCELLER_RESULTS ?= build/ecr_canceller/flow/results/asap7/ecr_canceller/base
 CHECKS_TOP_RESULTS       ?= build/ecr_top/flow/results/asap7/ecr_top/base
 CHECKS_RTL                = $(TOP_RTL)
@@ -16,10 +17,10 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: checks checks-fail checks-cells checks-export-canceller checks-export-top \
         check-fourstate check-fourstate-fails check-scan check-scan-fails \
-        check-vt check-vt-fails
+        check-vt check-vt-fails check-flat-timing check-flat-timing-fails
 
-checks: check-fourstate check-scan check-vt
-checks-fail: check-fourstate-fails check-scan-fails check-vt-fails
+checks: check-fourstate check-scan check-vt check-flat-timing
+checks-fail: check-fourstate-fails check-scan-fails check-vt-fails check-flat-timing-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -43,9 +44,10 @@ checks-cells:
 # ----------------------------------------------------------------------------
 
 # The final database of a level when it exists, else the placed one with
-# parasitics estimated from the placement.
-checks_database = $(firstword $(wildcard $(1)/6_final.odb) $(1)/3_place.odb)
-checks_stage    = $(if $(wildcard $(1)/6_final.odb),routed,placed)
+# parasitics estimated from the placement. CHECKS_STAGE=placed takes the placed
+# database of every level, for a rehearsal while one level is still routing.
+checks_database = $(if $(filter placed,$(CHECKS_STAGE)),$(1)/3_place.odb,$(firstword $(wildcard $(1)/6_final.odb) $(1)/3_place.odb))
+checks_stage    = $(if $(filter 6_final.odb,$(notdir $(call checks_database,$(1)))),routed,placed)
 
 # $(1) level, $(2) flow results
 define checks_export
@@ -136,3 +138,39 @@ check-vt-fails:
 	grep -q "^FAIL  block SLVT share 50.0%" $(CHECKS_DIR)/vt_bad.log
 	grep -q "^FAIL  ecr_canceller utilization" $(CHECKS_DIR)/vt_bad.log
 	@echo "check-vt-fails: the SLVT share and the utilization were refused, as expected"
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+CHECKS_FLAT = $(CHECKS_DIR)/flat_$(CHECKS_STAGE)
+
+# $(1) mode, $(2) corner, $(3) run folder, $(4) more settings
+checks_flat = $(call checks_layout,scripts/flat_timing.tcl,$(3)/$(1)_$(2).log,\
+    FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(CHECKS_LEVELS)/ecr_top \
+    FLAT_PARTITION=$(CHECKS_LEVELS)/ecr_canceller FLAT_REPORT=$(3)/$(1)_$(2).rpt $(4))
+
+check-flat-timing: checks-export-canceller checks-export-top
+	rm -rf $(CHECKS_FLAT)
+	mkdir -p $(CHECKS_FLAT)
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        ($(call checks_flat,$${mode},$${corner},$(CHECKS_FLAT),)) || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# Uncertainty that no path meets, and a partition without parasitics, must
+# both be refused.
+CHECKS_FLAT_BAD = $(CHECKS_DIR)/flat_bad
+
+check-flat-timing-fails: checks-export-canceller checks-export-top
+	rm -rf $(CHECKS_FLAT_BAD)
+	mkdir -p $(CHECKS_FLAT_BAD)/bare_partition
+	! ($(call checks_flat,func,slow,$(CHECKS_FLAT_BAD),FLAT_SDC=tests/cases/checks_flat_uncertain/ecr_top_func.sdc))
+	grep -q "^FLAT FAIL (func, slow): setup slack .* hold slack" $(CHECKS_FLAT_BAD)/func_slow.log
+	cp $(CHECKS_LEVELS)/ecr_canceller/netlist.v $(CHECKS_LEVELS)/ecr_canceller/stage $(CHECKS_FLAT_BAD)/bare_partition/
+	! ($(call checks_flat,func,fast,$(CHECKS_FLAT_BAD),FLAT_PARTITION=$(CHECKS_FLAT_BAD)/bare_partition))
+	grep -q "^FLAT FAIL: no .*parasitics.spef" $(CHECKS_FLAT_BAD)/func_fast.log
+	@echo "check-flat-timing-fails: the missed uncertainty and the missing parasitics were refused, as expected"
