@@ -238,6 +238,25 @@ while {[llength $loads] > $fanout} {
     set loads $next
     incr level
 }
+
+# Sign-off wants a buffer at every port, and the resizer gives none to an input
+# held by case analysis. The port net therefore drives one buffer by the pin,
+# which drives the top of the tree.
+set port [$block findBTerm scan_en]
+if {[$root getBTerms] ne {}} {
+    set buffer [odb::dbInst_create $block $tree_cell scan_en_port_buffer]
+    set net [odb::dbNet_create $block scan_en_port_buffer_out]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    set pin  [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set root $net
+    incr buffers
+}
 foreach load $loads { move_to [lindex $load 0] $root }
 
 puts "scan stitch: scan_en tree of $buffers buffers in $level levels"
