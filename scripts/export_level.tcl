@@ -3,8 +3,10 @@
 # ============================================================================
 
 # Reads a level's database and writes what the own checks read:
-# netlist.v, layout.def and parasitics.spef in EXPORT_DIR. A routed database
-# is extracted; a placed one gets parasitics estimated from its placement.
+# netlist.v, layout.def, parasitics.spef and a copy of the database in
+# EXPORT_DIR, so that every check sees the same state of a level that is
+# still being worked on. A routed database is extracted; a placed one gets
+# parasitics estimated from its placement.
 
 set database $::env(EXPORT_DB)
 set stage    $::env(EXPORT_STAGE)
@@ -57,6 +59,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $folder/netlist.v
 write_def $folder/layout.def
+write_db $folder/layout.odb
 
 set channel [open $folder/stage w]
 puts $channel $stage
