@@ -23,3 +23,12 @@ checks_simulate = (cd $(1) && poppy sim --threads $(CHECKS_THREADS) --build-thre
 # $(1) script, $(2) log file, $(3) environment settings
 checks_layout = $(3) $(CHECKS_LAYOUT) -threads $(CHECKS_THREADS) -no_init -exit -log $(2) $(1) > /dev/null 2>&1; \
     status=$$?; grep -v -E '^(\[INFO|\[WARNING|read |wrote |generated-by|  )' $(2); exit $$status
+
+# ----------------------------------------------------------------------------
+# Compiled two-state simulation with activity files
+# ----------------------------------------------------------------------------
+
+# The harness among the sources opens and closes the activity file.
+# $(1) build folder, $(2) top module, $(3) sources and options, $(4) program
+checks_compile = poppy verilate --cc --exe --build --timing --trace-saif --trace-underscore -j $(CHECKS_THREADS) \
+    -Wno-fatal --top-module $(2) -Mdir $(1) $(3) -o $(4) > $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
