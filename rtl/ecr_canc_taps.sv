@@ -65,8 +65,10 @@ module ecr_canc_taps
     end
   end
 
+  // The filter port is registered at the multiplier's input.
+  assign filter_tap = filter_word;
+
   always_ff @(posedge clk) begin
-    filter_tap <= filter_word;
     update_tap <= update_word;
   end
 

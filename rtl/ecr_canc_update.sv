@@ -31,26 +31,60 @@ module ecr_canc_update
 
   localparam int PART_W = SMP_W / 2;
   localparam int GRAD_W = 2 * PART_W + 1;
-  localparam int SAT_MAX = 2 ** (TAP_W - 1) - 1;
-  localparam int SAT_MIN = -(2 ** (TAP_W - 1));
+
+  // Carry propagation is split at these bits: the gradient at bit 13, the tap
+  // sum at bit 6, after the step has been scaled in the same stage.
+  localparam int GRAD_LOW_W = 13;
+  localparam int GRAD_TOP_W = GRAD_W - GRAD_LOW_W;
+  localparam int TAP_LOW_W  = 6;
+  localparam int TAP_HIGH_W = TAP_W - TAP_LOW_W;
+
+  // A step larger than 2^19 in magnitude saturates every tap, so the scaled
+  // gradient is clamped to 20 bits before the tap adder.
+  localparam int STEP_W      = 20;
+  localparam int STEP_HIGH_W = STEP_W - TAP_LOW_W;
+  localparam int SUM_HIGH_W  = STEP_HIGH_W + 1;
 
   logic [1:0][SMP_W-1:0]    error_slot;
   logic                     error_write_select;
   logic                     error_read_select;
 
-  logic [2*GRAD_W-1:0]      gradient;
-  logic signed [GRAD_W-1:0] gradient_re;
-  logic signed [GRAD_W-1:0] gradient_im;
-  logic signed [GRAD_W:0]   doubled_re;
-  logic signed [GRAD_W:0]   doubled_im;
-  logic signed [GRAD_W:0]   scaled_re;
-  logic signed [GRAD_W:0]   scaled_im;
+  logic [GRAD_W-1:0]        product_re_sum;
+  logic [GRAD_W-1:0]        product_re_carry;
+  logic [GRAD_W-1:0]        product_im_sum;
+  logic [GRAD_W-1:0]        product_im_carry;
+
+  logic [GRAD_LOW_W-1:0]    gradient_re_low;
+  logic [GRAD_LOW_W-1:0]    gradient_im_low;
+  logic                     low_carry_re;
+  logic                     low_carry_im;
+  logic [GRAD_TOP_W-1:0]    top_re_sum;
+  logic [GRAD_TOP_W-1:0]    top_re_carry;
+  logic [GRAD_TOP_W-1:0]    top_im_sum;
+  logic [GRAD_TOP_W-1:0]    top_im_carry;
+  logic [GRAD_W-1:0]        gradient_re;
+  logic [GRAD_W-1:0]        gradient_im;
+
+  logic [STEP_W:0]          step_re;
+  logic [STEP_W:0]          step_im;
+  logic [TAP_LOW_W-1:0]     sum_re_low;
+  logic [TAP_LOW_W-1:0]     sum_im_low;
+  logic                     sum_carry_re;
+  logic                     sum_carry_im;
+  logic [TAP_HIGH_W-1:0]    weight_re_high;
+  logic [TAP_HIGH_W-1:0]    weight_im_high;
+  logic [STEP_HIGH_W-1:0]   step_re_high;
+  logic [STEP_HIGH_W-1:0]   step_im_high;
 
   logic                     valid_2;
   logic                     valid_3;
   logic                     valid_4;
+  logic                     valid_5;
+  logic                     valid_6;
   logic [5:0]               index_2;
-  logic [5:0]               index_4;
+  logic [5:0]               index_3;
+  logic [5:0]               index_5;
+  logic [5:0]               index_6;
 
   // ==========================================================================
   // Errors of the last two slots
@@ -83,54 +117,109 @@ module ecr_canc_update
   // ==========================================================================
 
   ecr_canc_cmul #(
-    .A_W  (PART_W),
-    .B_W  (PART_W),
-    .CONJ (1'b1)
+    .A_W    (PART_W),
+    .B_W    (PART_W),
+    .OUT_W  (GRAD_W),
+    .CONJ   (1'b1),
+    .NEGATE (1'b0)
   ) u_cmul (
-    .clk     (clk),
-    .a       (error_slot[error_read_select]),
-    .b       (sample),
-    .product (gradient)
+    .clk      (clk),
+    .a        (error_slot[error_read_select]),
+    .b        (sample),
+    .re_sum   (product_re_sum),
+    .re_carry (product_re_carry),
+    .im_sum   (product_im_sum),
+    .im_carry (product_im_carry)
   );
 
-  assign gradient_re = gradient[2*GRAD_W-1:GRAD_W];
-  assign gradient_im = gradient[GRAD_W-1:0];
-
   // ==========================================================================
-  // Step size
+  // Gradient
   // ==========================================================================
-
-  // (g + 2^(s-1)) >>> s is computed as ceil((2g >>> s) / 2), which needs no
-  // rounding constant and gives g itself for s = 0. The halving and its
-  // rounding bit go into the tap adder of the next stage.
-  assign doubled_re = gradient_re <<< 1;
-  assign doubled_im = gradient_im <<< 1;
 
   always_ff @(posedge clk) begin
-    scaled_re <= doubled_re >>> shift;
-    scaled_im <= doubled_im >>> shift;
+    {low_carry_re, gradient_re_low} <= {1'b0, product_re_sum[GRAD_LOW_W-1:0]}
+                                       + {1'b0, product_re_carry[GRAD_LOW_W-1:0]};
+    {low_carry_im, gradient_im_low} <= {1'b0, product_im_sum[GRAD_LOW_W-1:0]}
+                                       + {1'b0, product_im_carry[GRAD_LOW_W-1:0]};
+    top_re_sum   <= product_re_sum[GRAD_W-1:GRAD_LOW_W];
+    top_re_carry <= product_re_carry[GRAD_W-1:GRAD_LOW_W];
+    top_im_sum   <= product_im_sum[GRAD_W-1:GRAD_LOW_W];
+    top_im_carry <= product_im_carry[GRAD_W-1:GRAD_LOW_W];
+  end
+
+  always_ff @(posedge clk) begin
+    gradient_re <= {top_re_sum + top_re_carry + GRAD_TOP_W'(low_carry_re), gradient_re_low};
+    gradient_im <= {top_im_sum + top_im_carry + GRAD_TOP_W'(low_carry_im), gradient_im_low};
   end
 
   // ==========================================================================
-  // Tap adder and saturation
+  // Step size and tap adder
   // ==========================================================================
 
-  function automatic logic [TAP_W-1:0] adapt(
-    input logic signed [TAP_W-1:0] weight,
-    input logic signed [GRAD_W:0]  scaled
+  // (g + 2^(s-1)) >>> s is computed as ceil((2g >>> s) / 2), which needs no
+  // rounding constant and gives g itself for s = 0. The result holds the
+  // clamped half above its rounding bit. Whether the half fits in 20 bits is
+  // read from the gradient, beside the shifter rather than after it.
+  function automatic logic [STEP_W:0] scale(
+    input logic signed [GRAD_W-1:0] gradient,
+    input logic [4:0]               amount
   );
-    logic signed [GRAD_W-1:0] half;
-    logic signed [1:0]        carry;
-    logic signed [GRAD_W:0]   sum;
-    half  = scaled[GRAD_W:1];
-    carry = {1'b0, scaled[0]};
-    sum   = weight + half + carry;
-    if (sum > SAT_MAX) begin
-      adapt = TAP_W'(SAT_MAX);
-    end else if (sum < SAT_MIN) begin
-      adapt = TAP_W'(SAT_MIN);
+    logic signed [GRAD_W:0] doubled;
+    logic [STEP_W:0]        scaled;
+    logic [GRAD_W-1:0]      sign_change;
+    logic [GRAD_W-1:0]      high_bits;
+    logic                   fits;
+    logic [STEP_W-1:0]      step;
+    doubled     = {gradient, 1'b0};
+    scaled      = (STEP_W+1)'(doubled >>> amount);
+    sign_change = gradient ^ {GRAD_W{gradient[GRAD_W-1]}};
+    fits        = 1'b1;
+    for (int k = 0; k <= GRAD_W - STEP_W; k++) begin
+      high_bits = ~((GRAD_W'(1) << (STEP_W - 1 + k)) - GRAD_W'(1));
+      if (amount == 5'(k) && (sign_change & high_bits) != '0) begin
+        fits = 1'b0;
+      end
+    end
+    if (fits) begin
+      step = scaled[STEP_W:1];
     end else begin
+      step = gradient[GRAD_W-1] ? {1'b1, (STEP_W-1)'(0)} : {1'b0, {(STEP_W-1){1'b1}}};
+    end
+    scale = {step, scaled[0]};
+  endfunction
+
+  assign step_re = scale(gradient_re, shift);
+  assign step_im = scale(gradient_im, shift);
+
+  // The low six bits of weight + half + rounding bit are added in the same
+  // stage as the scaling, and their carry goes into the high part with the
+  // saturation.
+  always_ff @(posedge clk) begin
+    {sum_carry_re, sum_re_low} <= {1'b0, tap[TAP_W+TAP_LOW_W-1:TAP_W]}
+                                  + {1'b0, step_re[TAP_LOW_W:1]} + step_re[0];
+    {sum_carry_im, sum_im_low} <= {1'b0, tap[TAP_LOW_W-1:0]}
+                                  + {1'b0, step_im[TAP_LOW_W:1]} + step_im[0];
+    weight_re_high <= tap[2*TAP_W-1:TAP_W+TAP_LOW_W];
+    weight_im_high <= tap[TAP_W-1:TAP_LOW_W];
+    step_re_high   <= step_re[STEP_W:TAP_LOW_W+1];
+    step_im_high   <= step_im[STEP_W:TAP_LOW_W+1];
+  end
+
+  function automatic logic [TAP_W-1:0] adapt(
+    input logic [TAP_HIGH_W-1:0]  weight_high,
+    input logic [STEP_HIGH_W-1:0] step_high,
+    input logic                   low_carry,
+    input logic [TAP_LOW_W-1:0]   low
+  );
+    logic [SUM_HIGH_W-1:0]           high;
+    logic [SUM_HIGH_W+TAP_LOW_W-1:0] sum;
+    high = SUM_HIGH_W'($signed(weight_high)) + SUM_HIGH_W'($signed(step_high))
+           + SUM_HIGH_W'(low_carry);
+    sum  = {high, low};
+    if (sum[$left(sum):TAP_W-1] == '0 || sum[$left(sum):TAP_W-1] == '1) begin
       adapt = sum[TAP_W-1:0];
+    end else begin
+      adapt = sum[$left(sum)] ? {1'b1, (TAP_W-1)'(0)} : {1'b0, {(TAP_W-1){1'b1}}};
     end
   endfunction
 
@@ -145,27 +234,54 @@ module ecr_canc_update
       valid_2     <= 1'b0;
       valid_3     <= 1'b0;
       valid_4     <= 1'b0;
+      valid_5     <= 1'b0;
+      valid_6     <= 1'b0;
       write_valid <= 1'b0;
     end else begin
       valid_2     <= tap_valid;
       valid_3     <= valid_2;
       valid_4     <= valid_3;
-      write_valid <= access_valid ? access_write : valid_4;
+      valid_5     <= valid_4;
+      valid_6     <= valid_5;
+      write_valid <= access_valid ? access_write : valid_6;
     end
   end
 
   always_ff @(posedge clk) begin
     index_2     <= tap_index;
-    read_index  <= access_valid ? access_index : index_2;
-    index_4     <= read_index;
-    write_index <= access_valid ? access_index : index_4;
+    index_3     <= index_2;
+    read_index  <= access_valid ? access_index : index_3;
+    index_5     <= read_index;
+    index_6     <= index_5;
+    write_index <= access_valid ? access_index : index_6;
   end
 
   always_ff @(posedge clk) begin
     if (access_valid) begin
       write_data <= access_data;
     end else begin
-      write_data <= {adapt(tap[2*TAP_W-1:TAP_W], scaled_re), adapt(tap[TAP_W-1:0], scaled_im)};
+      write_data <= {adapt(weight_re_high, step_re_high, sum_carry_re, sum_re_low),
+                     adapt(weight_im_high, step_im_high, sum_carry_im, sum_im_low)};
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // A tap enters here in the cycle in which the filter reads it, is read
+  // again three cycles later and can be read with its new value seven cycles
+  // later. The filter reads it for the next slot TAPS cycles after the first
+  // read, so the write-back must land within TAPS cycles.
+  localparam int WRITE_LATENCY = 7;
+
+  if (WRITE_LATENCY > TAPS) begin : g_write_back_too_late
+    $error("tap write-back of %0d cycles is too late for %0d taps", WRITE_LATENCY, TAPS);
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst_n) begin
+      access_when_empty : assert (!(access_valid && (valid_2 || valid_3 || valid_4 || valid_5 || valid_6)));
     end
   end
 

@@ -285,7 +285,7 @@ module ecr_canceller
   ecr_canc_taps u_taps (
     .clk          (core_clk),
     .srst_n       (srst_n),
-    .filter_index (issue_index),
+    .filter_index (tap_index),
     .filter_tap   (filter_tap),
     .update_index (read_index),
     .update_tap   (update_tap),
@@ -312,7 +312,6 @@ module ecr_canceller
     .tap_last    (tap_last),
     .tap         (filter_tap),
     .sample      (filter_sample),
-    .rx_load     (tap_valid && tap_first),
     .rx          (pair_data[SMP_W-1:0]),
     .error_valid (error_valid),
     .error       (error)
