@@ -742,8 +742,9 @@ Wake is the time from the ``core_clk`` edge at which a replay command is written
 in the core domain to the edge at which the partition registers the first pair
 (``smp_valid`` and ``smp_ready`` high at that edge), for a window already closed
 in both streams. It is at most nine ``core_clk`` cycles, and it is checked by an
-assertion in ``ecr_top``. The path takes the eight edges listed below, which leaves
-one cycle of the limit spare.
+assertion in ``ecr_top``. The path takes the edges listed below, seven when the
+first read meets no ring write and eight when it does, which leaves one cycle of the
+limit spare.
 
 .. list-table::
    :header-rows: 1
@@ -758,7 +759,7 @@ one cycle of the limit spare.
    * - 3
      - first ring address registered
    * - 4
-     - read waits one cycle for a ring write
+     - read waits one cycle for a ring write, only when one is under way
    * - 5
      - SRAM read
    * - 6
@@ -986,7 +987,8 @@ plus a fill. The throughput goal allows the whole pass at most 1% over
 ``512 * TAPS``, measured from the register request of the replay command to the
 last cancelled sample of the last channel on the link. The fill may thus take 204
 cycles at 40 taps, 245 at 48 and 286 at 56. The estimate below uses less than a
-third of that.
+third of that. The workload run (``test=workload``) measured 28,790 cycles at 56
+taps, a fill of 118 cycles or 0.4%.
 
 .. list-table::
    :header-rows: 1
@@ -1001,11 +1003,11 @@ third of that.
    * - first ``TAPS`` pairs into the delay line, with waits for ring writes
      - 70
    * - filter, error and saturation pipeline
-     - 10
+     - 13
    * - output register and merge onto the link
      - 4
    * - total
-     - 98
+     - 101
 
 Stage budgets
 -------------
@@ -1110,7 +1112,7 @@ to routing. The resulting areas are listed below.
      - 124,000
      -
      -
-     - 370 x 246 um first estimate
+     - 370 x 246 um, first estimate
 
 ``TAPS`` is set within 40 to 56 from the first cell count, so that the total comes
 nearest to 124,000 cells, and the pass time follows in proportion. The first
@@ -1123,15 +1125,18 @@ Outline
 -------
 
 The rings stand upright in four facing pairs, each pair ``2 x 20.33`` um of macro
-and a channel of at most 12 um, so the ring bank measures about 211 x 167 um. Two
-partition columns and two channels of 12 um beside the bank give a width of about
-370 um, with partitions about 67 um wide. The height follows from the 3:2 aspect as
-246 um. A 7,000 um2 partition is then about 104 um tall, and two rows with their
-channel take 220 um of it. Below the ring bank a band of 211 x 79 um holds the top
-logic. The die is 370 x 246 um (91,020 um2) at first and is set again from the first
-synthesis. Macros and partitions take 61% of it. At the first synthesis's 20,008
-cells a partition needs about 5,200 um2 at 60%, and the outline is set again from
-that.
+and a channel of at most 12 um, so the ring bank measures about 211 x 167 um. The
+two partition columns abut, east of one channel of at most 12 um beside the bank.
+With a die about 370 um wide they are about 73 um wide each, so a 7,000 um2
+partition is about 95 um tall, and two rows with their channel take 202 um. The
+height follows from the 3:2 aspect as 246 um, and below the ring bank a band of
+211 x 79 um holds the top logic. The die is 370 x 246 um (91,020 um2) at first,
+and macros and partitions take 61% of it.
+
+The outline is set again from the first synthesis. At 20,008 cells a partition
+needs about 5,200 um2 at 60%. The first layout fixed the partition at
+78.57 x 78.57 um and the die at 383.18 x 255.42 um, still 3:2, as recorded in the
+run records. The outline at RTL freeze is the one that sign-off holds.
 
 Floorplan and power grid
 ========================
