@@ -14,10 +14,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Sources
 # ----------------------------------------------------------------------------
 
-CANCELLER_RTL   ?= rtl/ecr_pkg.sv $(sort $(wildcard rtl/ecr_canc_*.sv)) rtl/ecr_canceller.sv
-CANCELLER_SDC   := constraints/ecr_canceller_func.sdc
-TOP_RTL         ?= rtl/ecr_pkg.sv $(filter-out rtl/ecr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_SDC         := constraints/ecr_top_func.sdc
+CANCELLER_RTL       ?= rtl/ecr_pkg.sv $(sort $(wildcard rtl/ecr_canc_*.sv)) rtl/ecr_canceller.sv
+CANCELLER_SDC       := constraints/ecr_canceller_func.sdc
+CANCELLER_SYNTH_SDC := constraints/ecr_canceller_synth.sdc
+TOP_RTL             ?= rtl/ecr_pkg.sv $(filter-out rtl/ecr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC             := constraints/ecr_top_func.sdc
 
 # ----------------------------------------------------------------------------
 # Build folders
@@ -62,12 +63,13 @@ global-place-canceller: synth-canceller
 	cp $(CANCELLER_RESULTS)/3_3_place_gp.def $(CANCELLER_BUILD)/placed.def
 
 # Clock tree, repair, routing, fill and GDS from the placed partition, with
-# the DEF of each stage and the routed timing at each corner
+# the DEF of each stage and the routed timing at each corner. FROM= acts on
+# the first stage only, which cleans every later one.
 route-canceller:
 	$(MAKE) canceller-cts
 	$(MAKE) canceller-timing CANCELLER_TIMING_STAGE=4_cts
-	$(MAKE) canceller-route
-	$(MAKE) canceller-final
+	$(MAKE) canceller-route FROM=
+	$(MAKE) canceller-final FROM=
 	$(MAKE) canceller-defs
 	$(MAKE) canceller-timing CANCELLER_TIMING_STAGE=6_final
 
@@ -79,7 +81,7 @@ abstract-canceller:
 	done
 
 layout-canceller: place-canceller
-	$(MAKE) route-canceller
+	$(MAKE) route-canceller FROM=
 	$(MAKE) abstract-canceller
 
 # The whole sign-off of the routed partition. It takes a while and much of the

@@ -18,14 +18,16 @@ export SDC_FILE            = constraints/ecr_canceller_func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The specification's 60% counts the cells at routing. Synthesis gives 2,752 um2
-# at 56 taps. Scan flops add 290 um2 (4,302 flops, each 25% larger), the scan
-# enable tree and port buffers about 100 um2, and repair and the clock tree about
-# 5% more, so the core holds the synthesized netlist at 50%. A core of 1,375 sites
-# by 275 rows (74.25 um square, 5,513 um2) does that, inside a band of 2.16 um
-# (8 rows) that holds the pins and keeps cells off the die edge.
-export DIE_AREA  = 0 0 78.57 78.57
-export CORE_AREA = 2.16 2.16 76.41 76.41
+# The specification's 60% counts the cells at routing. Synthesis gives 2,834 um2
+# at 56 taps (RTL of 35a0c84). The scan flops add 344 um2 (4,715 flops, each
+# 0.073 um2 larger), and the port buffers, scan enable tree, clock tree, timing
+# repair and taps another 199 um2, so the routed partition holds 3,377 um2. A
+# core of 1,375 sites by 291 rows (74.25 x 78.57 um, 5,834 um2) holds that at
+# 58%, inside a band of 2.16 um (8 rows) that holds the pins and keeps cells
+# off the die edge. The core only grows upward, because the top places the
+# partitions side by side and has room above them.
+export DIE_AREA  = 0 0 78.57 82.89
+export CORE_AREA = 2.16 2.16 76.41 80.73
 export MAX_ROUTING_LAYER = M6
 
 export PDN_TCL      = flow/ecr_canceller/pdn.tcl
