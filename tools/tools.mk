@@ -32,8 +32,8 @@ define synthesize
 	grep -E "FLOW-040|FLOW-042" $(4)/synth.log
 endef
 
-$(CANCELLER_SYNTH)/netlist.v: $(CANCELLER_RTL) $(CANCELLER_SDC) tools/synth.tcl
-	$(call synthesize,ecr_canceller,$(CANCELLER_RTL),$(CANCELLER_SDC),$(CANCELLER_SYNTH),,)
+$(CANCELLER_SYNTH)/netlist.v: $(CANCELLER_RTL) $(CANCELLER_SYNTH_SDC) $(CANCELLER_SDC) tools/synth.tcl
+	$(call synthesize,ecr_canceller,$(CANCELLER_RTL),$(CANCELLER_SYNTH_SDC),$(CANCELLER_SYNTH),,)
 
 $(TOP_SYNTH)/netlist.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 	$(call synthesize,ecr_top,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH),ecr_canceller,$(RING_LIB))
