@@ -18,10 +18,10 @@ export SDC_FILE            = constraints/ecr_canceller_func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The specification's 60% counts the cells at routing. Synthesis gives 2,834 um2
+# The specification's 60% counts the cells at routing. Synthesis gives 2,858 um2
 # at 56 taps (RTL of 35a0c84). The scan flops add 344 um2 (4,715 flops, each
 # 0.073 um2 larger), and the port buffers, scan enable tree, clock tree, timing
-# repair and taps another 199 um2, so the routed partition holds 3,377 um2. A
+# repair and taps another 206 um2, so the routed partition holds 3,408 um2. A
 # core of 1,375 sites by 291 rows (74.25 x 78.57 um, 5,834 um2) holds that at
 # 58%, inside a band of 2.16 um (8 rows) that holds the pins and keeps cells
 # off the die edge. The core only grows upward, because the top places the
