@@ -170,3 +170,58 @@ after.
      - 0
      - 3,233
      - ecr_canceller_route.rst
+   * - canc-r5
+     - ecr_canceller
+     - fb7ac49
+     - routed, GDS
+     - +29.6
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - 3,246
+     - ecr_canceller_outline.rst
+   * - canc-r6
+     - ecr_canceller
+     - 5dd59f0
+     - routed, GDS
+     - +43.9
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 3,351
+     - ecr_canceller_outline.rst
+   * - canc-r7
+     - ecr_canceller
+     - 5dd59f0
+     - global route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ecr_canceller_outline.rst
+   * - canc-r8
+     - ecr_canceller
+     - before c959cc0
+     - routed, GDS
+     - +39.8
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 3,337
+     - ecr_canceller_outline.rst
+   * - canc-r9
+     - ecr_canceller
+     - c959cc0
+     - routed, GDS
+     - +47.9
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,384
+     - ecr_canceller_outline.rst
