@@ -172,7 +172,7 @@ after.
      - ecr_canceller_route.rst
    * - canc-r5
      - ecr_canceller
-     - fb7ac49
+     - before 5dd59f0
      - routed, GDS
      - +29.6
      - 0
