@@ -54,7 +54,8 @@
       "+test=wrap +seed=6",
       "+test=reset_alone +seed=7",
       "+test=reset_handshake +seed=8",
-      "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=acceptance +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
