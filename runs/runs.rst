@@ -224,4 +224,4 @@ after.
      - 0
      - 0
      - 3,384
-     - ecr_canceller_outline.rst
+     - ecr_canceller_outline.rst, ecr_canceller_signoff.rst
