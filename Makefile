@@ -87,7 +87,7 @@ layout-canceller: place-canceller
 # The whole sign-off of the routed partition. It takes a while and much of the
 # machine's memory, so only one runs at a time.
 signoff-canceller:
-	signoff run signoff/ecr_canceller.toml --out $(CANCELLER_BUILD)/signoff
+	signoff run signoff/ecr_canceller.toml -j $(THREADS) --out $(CANCELLER_BUILD)/signoff
 
 equiv-canceller:
 	$(MAKE) canceller-equiv
