@@ -98,8 +98,9 @@ corner or in the project's own checks.
        102 ps between regions, over the 100 ps block-wide limit.
      - 100 ps shared as 25 ps of trunk spread, 5 ps of mean mismatch and 70 ps
        inside a region (specification, section 13.5).
-     - clock report on the routed top with the partitions: each region and
-       block-wide
+     - clock report of the routed top with its partitions
+       (``make top-clock-report``): trunk arrival and spread, each region's
+       insertion and skew, block-wide skew
    * - B3
      - serious
      - A stage of 800 ps of logic misses. After uncertainty, skew, variation,
@@ -108,8 +109,9 @@ corner or in the project's own checks.
      - Targets of 700 ps of logic inside a partition and 650 ps of logic and wire
        between regions, multipliers in at least two stages (specification,
        section 13.4).
-     - placed timing of the trial netlist at SS within 5% of the period, then
-       sign-off slack at both levels
+     - placed timing at SS of both levels, recorded in the run records, then
+       sign-off slack and flat timing across the hierarchy
+       (``make check-flat-timing``)
    * - O5
      - minor
      - The kit's model of ``fakeram7_2048x39`` ORs each write into the stored word,
@@ -134,7 +136,9 @@ corner or in the project's own checks.
      - The 12 um rule holds for channels between macros. The band is a declared
        placement region, and the bank sits against the west edge (specification,
        section 14).
-     - floorplan check in CI: channel widths and regions
+     - the top's macro placement script, which places every channel at 11.9 um
+       or less and the band as a region, and the placed floorplan in the run
+       records. The partition's floorplan check in CI (``make check-floorplan``).
    * - O4, B1
      - none
      - The full tree latency of about 600 ps was charged against the 500 ps
@@ -142,7 +146,8 @@ corner or in the project's own checks.
      - No fault. Port budgets count from the mean clock arrival at the port
        registers, so the latency cancels. Each port group's registers arrive
        within 30 ps of their mean on one leaf near their pins.
-     - sign-off timing of port budgets and port register skew at both corners
+     - sign-off timing of the port budgets and of the clock arrival at port
+       registers, both corners
 
 The top's share of the IR drop could not be checked in the first review, because
 the architecture gave no supply feed. The top's supply pins are now its M9 straps, fed on a
