@@ -17,10 +17,10 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: checks checks-fail checks-cells checks-export-canceller checks-export-top \
         check-fourstate check-fourstate-fails check-scan check-scan-fails \
-        check-vt check-vt-fails check-flat-timing check-flat-timing-fails
+        check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails
 
-checks: check-fourstate check-scan check-vt check-flat-timing
-checks-fail: check-fourstate-fails check-scan-fails check-vt-fails check-flat-timing-fails
+checks: check-fourstate check-scan check-vt check-flat-timing check-power
+checks-fail: check-fourstate-fails check-scan-fails check-vt-fails check-flat-timing-fails check-power-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -174,3 +174,53 @@ check-flat-timing-fails: checks-export-canceller checks-export-top
 	! ($(call checks_flat,func,fast,$(CHECKS_FLAT_BAD),FLAT_PARTITION=$(CHECKS_FLAT_BAD)/bare_partition))
 	grep -q "^FLAT FAIL: no .*parasitics.spef" $(CHECKS_FLAT_BAD)/func_fast.log
 	@echo "check-flat-timing-fails: the missed uncertainty and the missing parasitics were refused, as expected"
+
+# ----------------------------------------------------------------------------
+# Idle to full-load power
+# ----------------------------------------------------------------------------
+
+# The testbench's workload run on the RTL gives the idle and full-load windows.
+# The same run on the netlists of both levels must pass too, agree on the
+# windows and write the activity of each.
+CHECKS_POWER          = $(CHECKS_DIR)/power
+CHECKS_POWER_RUN     ?= +test=workload +seed=1 +period_ns=1.0
+CHECKS_POWER_BENCH    = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_tb.sv models/fakeram7_2048x39.sv)
+CHECKS_POWER_SOURCES  = -Itb rtl/ecr_pkg.sv tb/ecr_ref_pkg.sv tb/ecr_tb.sv \
+    $(CHECKS_LEVELS)/ecr_top/netlist.v $(CHECKS_LEVELS)/ecr_canceller/netlist.v \
+    models/fakeram7_2048x39.sv $(CHECKS_CELL_MODELS) scripts/power_window.cpp
+CHECKS_POWER_COPIES   = $(foreach copy,0 1 2 3,TOP/ecr_tb/dut/u_canceller_$(copy))
+
+# $(1) level, $(2) activity scopes, $(3) activity folder, $(4) run folder
+checks_power_level = $(call checks_layout,scripts/power_level.tcl,$(4)/$(1).log,\
+    POWER_LEVEL_DIR=$(CHECKS_LEVELS)/$(1) POWER_ACTIVITY=$(3) POWER_SCOPES="$(2)" POWER_OUT=$(4)/$(1).tsv)
+
+check-power: checks-cells checks-export-canceller checks-export-top
+	rm -rf $(CHECKS_POWER)
+	mkdir -p $(CHECKS_POWER)
+	$(call checks_simulate,$(CHECKS_POWER),ecr_tb,$(abspath $(CHECKS_RTL)) $(CHECKS_POWER_BENCH) $(CHECKS_POWER_RUN),rtl.log)
+	tclsh scripts/power_ratio.tcl windows $(CHECKS_POWER)/windows.f $(CHECKS_POWER)/rtl.log
+	$(call checks_compile,$(CHECKS_POWER)/model,ecr_tb,$(CHECKS_POWER_SOURCES),ecr_power)
+	cd $(CHECKS_POWER) && ./model/ecr_power $(CHECKS_POWER_RUN) $$(cat windows.f) > netlist.log 2>&1; \
+	    status=$$?; tail -12 netlist.log; exit $$status
+	tclsh scripts/power_ratio.tcl windows $(CHECKS_POWER)/windows.f $(CHECKS_POWER)/rtl.log $(CHECKS_POWER)/netlist.log
+	($(call checks_power_level,ecr_top,TOP/ecr_tb/dut,$(CHECKS_POWER),$(CHECKS_POWER)))
+	($(call checks_power_level,ecr_canceller,$(CHECKS_POWER_COPIES),$(CHECKS_POWER),$(CHECKS_POWER)))
+	tclsh scripts/power_ratio.tcl judge $(CHECKS_POWER)/ecr_top.tsv $(CHECKS_POWER)/ecr_canceller.tsv \
+	    | tee $(CHECKS_POWER)/ratio.log; exit $${PIPESTATUS[0]}
+
+# Levels whose idle power is 40% of full load, a workload run that failed, and
+# a level without activity files must all be refused.
+CHECKS_POWER_BAD = $(CHECKS_DIR)/power_bad
+
+check-power-fails: checks-export-top
+	rm -rf $(CHECKS_POWER_BAD)
+	mkdir -p $(CHECKS_POWER_BAD)/empty
+	! tclsh scripts/power_ratio.tcl judge tests/cases/checks_power_busy_idle/ecr_top.tsv \
+	    tests/cases/checks_power_busy_idle/ecr_canceller.tsv > $(CHECKS_POWER_BAD)/ratio.log
+	grep -q "^POWER FAIL: idle power is 40.0% of full load" $(CHECKS_POWER_BAD)/ratio.log
+	! tclsh scripts/power_ratio.tcl windows $(CHECKS_POWER_BAD)/windows.f \
+	    tests/cases/checks_power_busy_idle/workload.log > $(CHECKS_POWER_BAD)/windows.log
+	grep -q "^POWER FAIL: the workload run did not pass" $(CHECKS_POWER_BAD)/windows.log
+	! ($(call checks_power_level,ecr_top,TOP/ecr_tb/dut,$(CHECKS_POWER_BAD)/empty,$(CHECKS_POWER_BAD)))
+	grep -q "^POWER FAIL: no .*idle.saif" $(CHECKS_POWER_BAD)/ecr_top.log
+	@echo "check-power-fails: the busy idle window, the failed run and the missing activity were refused, as expected"

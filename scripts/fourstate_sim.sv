@@ -162,26 +162,6 @@ module ecr_fourstate_sim;
   int us_unknown;
   int reports;
 
-  int replayed;
-  int passes;
-  int zero_pulses;
-  int accesses;
-
-  // Traffic seen, so that a quiet run cannot pass
-  always @(posedge core_clk) begin
-    if (checking) begin
-      if (rp_valid === 1'b1 && rp_ready === 1'b1)
-        replayed++;
-      for (int p = 0; p < 4; p++)
-        if (core_watch[1 + p * PART_SIGNALS + 3] === 1'b1)
-          passes++;
-    end
-  end
-
-  always @(posedge us_clk)
-    if (checking && usin_zero === 1'b1)
-      zero_pulses++;
-
   task automatic report_unknown(string name, string clock);
     if (reports < 20)
       $display("unknown: %s at %0.3f ns (%s edge)", name, $realtime, clock);
@@ -218,6 +198,30 @@ module ecr_fourstate_sim;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Traffic seen
+  // --------------------------------------------------------------------------
+
+  // A run with too little traffic fails, so that a quiet design cannot pass.
+  int replayed;
+  int passes;
+  int zero_pulses;
+  int accesses;
+
+  always @(posedge core_clk) begin
+    if (checking) begin
+      if (rp_valid === 1'b1 && rp_ready === 1'b1)
+        replayed++;
+      for (int p = 0; p < 4; p++)
+        if (core_watch[1 + p * PART_SIGNALS + 3] === 1'b1)
+          passes++;
+    end
+  end
+
+  always @(posedge us_clk)
+    if (checking && usin_zero === 1'b1)
+      zero_pulses++;
 
   // --------------------------------------------------------------------------
   // Sample streams, full rate in channel order
