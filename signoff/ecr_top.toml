@@ -130,3 +130,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps every flop but the synchronizers for its scan twin and stitches one chain a clock, then joins the partitions' chains"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ecr_ring_write"
+text   = ["end else if (ds_start && us_start) begin"]
+reason = "the upstream stream starts only after ds_started has crossed two us_clk synchronizer flops and its path has one stage more, and the write pipeline never stalls, so the first channel-0 words of the two streams never reach the write stage in the same cycle"
