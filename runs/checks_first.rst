@@ -6,12 +6,13 @@
 Run checks-1: own checks on the first routed levels
 =====================================================
 
-The own checks ran on the first routed databases of the partition and the top
-(``6_final.odb`` of both flows under ``build/``), with the RTL and testbench at
-the commit of this record. Each check first exports the level it reads
-(netlist, DEF, parasitics and a copy of the database), so that all checks of a
-run see the same state of a level. Every check passed. Each failing case under
-``tests/cases/checks_*`` was refused as expected.
+The own checks ran as one ``make checks`` on the routed databases of the
+partition and the top (``6_final.odb`` of both flows under ``build/``), with
+the RTL and testbench at the commit of this record. The checks first export
+each level (netlist, DEF, parasitics and a copy of the database), so that all
+of them see the same state of both levels. Every check passed, and each failing
+case under ``tests/cases/checks_*`` was refused as expected (``make
+checks-fail``). The whole run took about 35 minutes, 30 of them for power.
 
 1. Results
 ==========
@@ -32,31 +33,31 @@ The figures of each check are listed below against the specification's limits.
      - 0
    * - ``check-scan``
      - chained flops, partition
-     - 4,302 of 4,302
+     - 4,715 of 4,715
      - all
    * - ``check-scan``
      - chained flops, top with partitions
-     - 22,577 of 22,577
+     - 24,229 of 24,229
      - all
    * - ``check-vt``
      - SLVT share, partition / top / block
-     - 4.0% / 5.7% / 4.4%
+     - 0.8% / 7.8% / 2.6%
      - 35%
    * - ``check-vt``
      - partition utilization
-     - 59.3%
+     - 58.5%
      - 60%
    * - ``check-flat-timing``
      - worst setup slack, ``func`` at SS
-     - +29.4 ps
+     - +55.2 ps
      - 0
    * - ``check-flat-timing``
      - worst hold slack, ``func`` at FF
-     - +4.9 ps
+     - +6.1 ps
      - 0
    * - ``check-power``
      - idle over full-load standard-cell power
-     - 11.9%
+     - 12.3%
      - 15%
 
 2. Four-state simulation
@@ -100,11 +101,11 @@ only QN. The chains' lengths must add up to the scan flops of the netlist.
      - Data
    * - partition 0 to 2 (and 4p to 4p+2 at the top)
      - ``core_clk``
-     - 1,076 each
-     - equal, not inverted
+     - 1,179 each
+     - equal, inverted
    * - partition 3 (and 4p+3 at the top)
      - ``core_clk``
-     - 1,074
+     - 1,178
      - equal, not inverted
    * - top 16
      - ``core_clk``
@@ -131,9 +132,10 @@ chain ending on an extra inverter and a flop on no chain. All three were found.
 
 The top's netlist and the partition's, each with its own extracted parasitics,
 were linked flat, the partition's parasitics read once for each of the four
-copies, and timed with the top's constraints. The same check on the placed
-databases, with estimated parasitics and ideal clocks, ran first as a
-rehearsal. Both are listed below, in ps.
+copies, and timed with the top's constraints. The same check ran first on the
+placed databases, with estimated parasitics and ideal clocks, as a rehearsal.
+Both are listed below, in ps. The levels were placed again before routing, so
+the two columns compare stages, not one layout.
 
 .. list-table::
    :header-rows: 1
@@ -147,34 +149,35 @@ rehearsal. Both are listed below, in ps.
    * - ``func``, SS
      - +25.8
      - +28.0
-     - +29.4
-     - +31.4
+     - +55.2
+     - +29.3
    * - ``func``, FF
      - +313.2
      - -6.3
-     - +209.2
-     - +4.9
+     - +298.9
+     - +6.1
    * - ``shift``, SS
      - +4,908.7
      - +28.0
-     - +4,997.9
-     - +31.4
+     - +4,940.0
+     - +29.3
    * - ``shift``, FF
      - +5,330.6
      - -6.3
-     - +5,374.1
-     - +4.9
+     - +5,342.9
+     - +6.1
 
 The placed hold miss ran from the ring address register into a ring macro,
-before hold repair. On the routed levels the worst setup path is the replay
-link's ``rp_ready`` input into the spare register, and the worst path across a
-partition boundary keeps 113.7 ps:
+before hold repair. On the routed levels the worst setup path lies inside each
+partition's update multiplier, and the worst hold path is the register port's
+address input at the fast corner. Paths across a partition boundary keep
+123.7 ps of setup slack and 55.6 ps of hold slack:
 
 ::
 
-   Startpoint: u_read_seq.get[1]$_SDFF_PP0_
-   Endpoint: u_canceller_0/u_pairs.head_data[20]$_DFFE_PP_
-   ...         113.7   slack (MET)
+   Startpoint: u_read_seq.get[0]$_SDFF_PP0_
+   Endpoint: u_canceller_0/u_pairs.head_data[4]$_DFFE_PP_
+   ...         123.7   slack (MET)
 
 Every loaded net carried parasitics. The failing cases, 600 ps of setup and
 200 ps of hold uncertainty on ``core_clk`` and a partition without its
@@ -186,7 +189,7 @@ parasitics file, were both refused.
 The testbench's workload run (``+test=workload +seed=1``) ran first on the
 RTL, which gave the windows: idle from 24,025 to 28,025 ns (capture running, no
 pass) and full load from 28,322 to 56,632 ns (four passes). The same run on the
-netlists of both levels passed, agreed on the windows within 3 ns, and wrote
+netlists of both levels passed, gave the same windows, and wrote
 the activity of each window. Power was then computed on each level's routed
 database at the typical corner, for the top once and for the partition once
 for each copy, without the rings.
@@ -201,8 +204,8 @@ The standard-cell power of each level and window is listed below, in mW.
      - Idle
      - Full load
    * - ``ecr_top``
-     - 7.557
-     - 11.123
+     - 7.788
+     - 11.394
    * - ``u_canceller_0``
      - 0.006
      - 13.063
@@ -216,18 +219,18 @@ The standard-cell power of each level and window is listed below, in mW.
      - 0.006
      - 13.045
    * - block
-     - 7.582
-     - 63.471
+     - 7.813
+     - 63.742
 
 ::
 
-   idle 7.582 mW, full load 63.471 mW, ratio 11.9%, limit 15%
+   idle 7.813 mW, full load 63.742 mW, ratio 12.3%, limit 15%
    POWER PASS
 
 In the idle window the partitions show leakage only, because their regional
 gates are closed. The top's idle power is mostly the always-on capture path
 and the register banks of the ring write unit. The rings themselves draw
-22.7 mW in the idle window, which the standard-cell figure leaves out. The
+22.6 mW in the idle window, which the standard-cell figure leaves out. The
 failing cases, levels whose idle power is 40% of full load, a workload log
 without ``BENCH PASS`` and a level without activity files, were all refused.
 
