@@ -228,8 +228,8 @@ The standard-cell power of each level and window is listed below, in mW.
    POWER PASS
 
 In the idle window the partitions show leakage only, because their regional
-gates are closed. The top's idle power is mostly the always-on capture path
-and the register banks of the ring write unit. The rings themselves draw
+gates are closed, and the top's idle power is that of its always-on region,
+which keeps capturing both streams. The rings themselves draw
 22.6 mW in the idle window, which the standard-cell figure leaves out. The
 failing cases, levels whose idle power is 40% of full load, a workload log
 without ``BENCH PASS`` and a level without activity files, were all refused.
