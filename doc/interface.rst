@@ -412,8 +412,9 @@ CTRL (0x001)
    * - 0
      - ``capture_en``
      - 0
-     - 1 runs capture. Clearing it stops both streams, and setting it again starts
-       a new capture with counts from 0.
+     - 1 runs capture. Clearing it stops both streams and cancels every window
+       not closed in both streams. Setting it again starts a new capture with
+       counts from 0.
 
 STATUS (0x002)
 --------------
@@ -524,7 +525,8 @@ clears the counter.
        than a ring ahead of a stream
    * - 0x00B
      - ``WINDOW_CANCEL``
-     - windows freed because a stream restarted before it closed them
+     - windows freed before both streams closed them, by a capture restart, an
+       offset change or a cleared ``capture_en``
    * - 0x00C
      - ``REPLAY_REJECT``
      - replayed channels rejected, one per channel in a ``CMD`` write
@@ -900,7 +902,8 @@ Report against capture restart
 ------------------------------
 
 A restart of a stream, after a reset of its domain or a new ``capture_en``, frees a
-window that this stream has not closed, and counts it in ``WINDOW_CANCEL``. A window
+window that this stream has not closed, and counts it in ``WINDOW_CANCEL``. So does
+clearing ``capture_en`` for every window not closed in both streams. A window
 closed in both streams survives and can still be replayed.
 
 The four channels on the replay link
@@ -931,7 +934,9 @@ again with its newest value. The upstream stream therefore ends with the newest
 value, and a value overwritten before it was sent may never be applied. Each
 applied value that differs from the channel's previous one sets the channel's
 upstream bound, so reports reaching words aligned under the old value are dropped
-as ``DROP_STALE``. ``STATUS.offset_busy`` is clear once every value has been applied.
+as ``DROP_STALE``. An applied value that differs from the offset of an open window
+of the channel cancels that window. ``STATUS.offset_busy`` is clear once every value
+has been applied.
 
 Counter clear against a count
 -----------------------------

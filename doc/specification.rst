@@ -419,7 +419,8 @@ The bound is set, made active and its word count cleared in three cases:
 
 - when a stream's ``first`` word of the channel reaches the write stage, with
   ``B_s`` equal to its count,
-- at a release of the channel, with ``B_s = W_s + 1`` for each stream,
+- at a release or a cancel of the channel's window, with ``B_s = W_s + 1`` for each
+  stream, where ``W_s`` includes the word at the write stage in that cycle,
 - upstream only, when a word's offset differs from that of the previous word of
   the channel, with ``B_s`` equal to that word's aligned count.
 
@@ -484,9 +485,9 @@ counter.
      - for either stream, ``present_s`` is clear, or the bound is active and
        ``signed(O - B_s) < 0``
    * - ``DROP_OVERRUN``
-     - for either stream, ``signed(H_s - O) >= 2048`` (the oldest word is within
-       the write pipeline of being overwritten), or ``signed(N - H_s) >= 2048``
-       (the end lies more than a ring ahead of the stream)
+     - for either stream, with ``a = signed(N - H_s)``, ``a >= 2048`` (the end
+       lies more than a ring ahead of the stream) or ``a <= L - 1 - 2048`` (the
+       oldest word is within the write pipeline of being overwritten)
 
 A report that no rule drops freezes the channel. ``N`` and ``O`` are stored, and
 ``closed_s = (signed(W_s - N) >= 0)`` is set for each stream. A stream whose write
@@ -496,12 +497,20 @@ stage has not yet reached ``N`` goes on writing the window's words until it does
 Window cancel
 -------------
 
-A stream's ``first`` word of channel ``c`` starts a new capture epoch. When it
-reaches the write stage of stream ``s`` while the channel is frozen and
-``closed_s`` is clear, the window can no longer fill. It is freed, any pending
-replay of the channel is dropped, and ``WINDOW_CANCEL`` counts it. A window closed
-in both streams survives a capture restart. A running pass is never cancelled,
-because a pass starts only on a window closed in both streams.
+A window that a stream has not closed can no longer fill in three cases:
+
+- a stream's ``first`` word of the channel, which starts a new capture epoch,
+  reaches the write stage of stream ``s`` while ``closed_s`` is clear,
+- an upstream word of the channel whose offset differs from the offset that
+  aligned the report reaches the write stage while the upstream stream has not
+  closed the window,
+- ``CTRL.capture_en`` is cleared, which stops both streams.
+
+The window is then freed, any pending replay of the channel is dropped, the bounds
+are set as at a release, because words of the next lap were dropped while it was
+frozen, and ``WINDOW_CANCEL`` counts it. A window closed in both streams survives
+all three. A running pass is never cancelled, because a pass starts only on a
+window closed in both streams.
 
 Release
 -------
@@ -537,7 +546,7 @@ The states of one channel are summed up below.
      - reset, release, cancel
      - accepted report
    * - frozen, open
-     - accepted report with a stream not closed
+     - accepted report with a stream not closed (cancel by section 6.3)
      - both streams closed, cancel, release
    * - frozen, closed
      - accepted report with both streams closed, both streams closed, pass end
@@ -1185,16 +1194,106 @@ Protocol model results
 ======================
 
 The freeze and replay rules of sections 5 and 6 are model-checked in Murphi before
-the controller's RTL is written. ``make model`` runs the models outside CI. Two
-models are used, at the smallest size at which requests collide:
+the controller's RTL is written, and ``make model`` runs the models outside CI. Two
+models are used, each at the smallest size at which requests collide:
 
-- a message model of reports, freeze, release, replay, pass end, capture writes and
-  resets of one domain, in which a message that a state does not expect is an
-  error,
-- a cycle model of the ring write pipeline, with its tables and only the stalls and
-  bypasses stated in section 5, because the pipeline reads the freeze state and
-  writes the ring later.
+- ``model/ecr_messages.m``, the messages of one channel: reports, freeze, release,
+  replay, pass end, capture writes, capture start and stop, offset changes and the
+  reset of each domain, where a message that a state does not expect is an error,
+- ``model/ecr_write_pipe.m``, the ring write pipeline of one channel cycle by
+  cycle, with its tables and only the stalls and bypasses of section 5, because it
+  reads the freeze state at acceptance and writes the ring later.
 
-Both check ownership of a window, the tag invariant at every address of a frozen
-window, that a frozen window survives until released, the order of reports,
-releases and replays, and freedom from deadlock.
+Both check ownership (a pass runs only on a window closed in both rings, and a
+partition is busy exactly while its pass runs), data (a closed window holds its own
+words, of one epoch and one offset, and an open window every word already written),
+order (no word is read out of turn or waited for more than two cycles) and
+deadlock (every held replay starts or is dropped, every pass ends, every offset
+reaches the upstream side).
+
+The sizes are scaled so that each model runs within five minutes. The scaled
+sizes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Size
+     - Block
+     - Messages model
+     - Pipeline model
+   * - ring words
+     - 2048
+     - 4
+     - 8
+   * - count modulus
+     - 2^19
+     - 16
+     - 32
+   * - window words
+     - ``511 + TAPS``
+     - 2
+     - 3
+   * - words until a bound retires
+     - 2048
+     - 4
+     - 8
+   * - channels
+     - 4
+     - 1
+     - 1
+   * - offsets
+     - -1024 to 1023
+     - 0 and 1
+     - 0 and 1
+
+The models leave out the other channels, which share only the register port and
+the replay link, the sample values, the SEC-DED code, read-back and the canceller.
+The messages model takes each reset as one step, and checks the offset transfer in a
+run of its own without capture.
+
+Counterexamples of the models changed the rules listed below, each with the
+failing case that it closes. Each rule is stated in the section named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Rule
+     - Case closed
+     - Section
+   * - presence from the first word, cleared when capture stops
+     - a word left from before a stop made a stream look present after a restart
+     - 5.2
+   * - a report counts the word at the write stage
+     - a word written in the cycle of acceptance was neither closed nor suppressed
+     - 5.3, 6.2
+   * - a release counts the word at the write stage
+     - the release's bound missed the word written in its own cycle
+     - 5.2
+   * - a stream's first word is written past an open window
+     - the restart's first word was dropped, and the new epoch began with a hole
+     - 5.3
+   * - cancel on an offset change
+     - an open window took words aligned under two offsets
+     - 6.3
+   * - cancel when capture stops
+     - a replay held on an open window waited for ever after ``capture_en`` was
+       cleared
+     - 6.3
+   * - a cancel sets the bounds
+     - words of the next lap dropped while frozen were taken as present after the
+       cancel
+     - 5.2, 6.3
+   * - overrun tested by one difference
+     - with a report more than half the count behind, both signed differences
+       wrapped and the overwritten window was accepted
+     - 6.2
+   * - offsets sent again after a core reset
+     - the upstream side kept offsets that the registers no longer held
+     - 4.3
+
+The controller's RTL follows the rules of the first four rows and the last.
+Cancel on an offset change, cancel when capture stops, the bounds at a cancel and
+the one-difference overrun test are not yet in it, and the testbench has no case
+for them yet. Until both follow, these four rows are open.
