@@ -546,7 +546,7 @@ The states of one channel are summed up below.
      - reset, release, cancel
      - accepted report
    * - frozen, open
-     - accepted report with a stream not closed (cancel by section 6.3)
+     - accepted report with a stream not closed
      - both streams closed, cancel, release
    * - frozen, closed
      - accepted report with both streams closed, both streams closed, pass end
@@ -1143,9 +1143,9 @@ height follows from the 3:2 aspect as 246 um, and below the ring bank a band of
 and macros and partitions take 61% of it.
 
 The outline is set again from the first synthesis. At 20,008 cells a partition
-needs about 5,200 um2 at 60%. The first layout fixed the partition at
-78.57 x 78.57 um and the die at 383.18 x 255.42 um, still 3:2, as recorded in the
-run records. The outline at RTL freeze is the one that sign-off holds.
+needs about 5,200 um2 at 60%. The pipelined canceller took more, and the routed
+partition is 78.57 x 82.89 um at 58% utilization, with the die at
+383.18 x 255.42 um, still 3:2, as recorded in the run records. The outline at RTL freeze is the one that sign-off holds.
 
 Floorplan and power grid
 ========================
