@@ -92,7 +92,6 @@ module ecr_ring_write
   logic                      ds_start;
   logic                      us_start;
   logic                      ds_seen;
-  logic                      us_seen;
   logic [15:0]               gap;
   logic [14:0]               gap_value;
 
@@ -277,30 +276,28 @@ module ecr_ring_write
   // Start interval
   // ==========================================================================
 
-  // Counts core_clk cycles from the first channel-0 word of one stream at
-  // this stage to that of the other, positive when upstream comes later.
+  // Counts core_clk cycles from the first channel-0 word of the downstream
+  // stream at this stage to that of the upstream stream.
   assign ds_start = wr_valid[0] && wr_first[0] && (wr_chan[0] == 2'd0);
   assign us_start = wr_valid[1] && wr_first[1] && (wr_chan[1] == 2'd0);
 
+  // The upstream stream starts from the downstream start event, so every
+  // measurement opens on a downstream first word. An upstream first word with
+  // no downstream one before it belongs to a start that a stream reset cut, and
+  // is not measured.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       ds_seen <= 1'b0;
-      us_seen <= 1'b0;
-    end else if (ds_start && us_start) begin
-      ds_seen <= 1'b0;
-      us_seen <= 1'b0;
-    end else if (ds_start) begin
-      ds_seen <= !us_seen || ds_seen;
-      us_seen <= 1'b0;
+    end else if (ds_start && !us_start) begin
+      ds_seen <= 1'b1;
     end else if (us_start) begin
       ds_seen <= 1'b0;
-      us_seen <= !ds_seen || us_seen;
     end
   end
 
   // Bit 15 marks a gap past 32767 cycles and stops the count there
   always_ff @(posedge clk) begin
-    if (ds_start || us_start) begin
+    if (ds_start) begin
       gap <= 16'd1;
     end else if (!gap[15]) begin
       gap <= gap + 16'd1;
@@ -316,13 +313,10 @@ module ecr_ring_write
     end else if (ds_start && us_start) begin
       start_delta_valid <= 1'b1;
       start_delta       <= '0;
-    end else if (us_start && ds_seen && !us_seen) begin
+    end else if (us_start && ds_seen) begin
       start_delta_valid <= 1'b1;
       start_delta       <= {1'b0, gap_value};
-    end else if (ds_start && us_seen && !ds_seen) begin
-      start_delta_valid <= 1'b1;
-      start_delta       <= -{1'b0, gap_value};
-    end else if (ds_start || us_start) begin
+    end else if (ds_start) begin
       start_delta_valid <= 1'b0;
     end
   end
