@@ -51,7 +51,8 @@
       "+test=reset_alone +seed=7",
       "+test=reset_handshake +seed=8",
       "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=acceptance +seed=10"
+      "+test=acceptance +seed=10",
+      "+test=start_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
