@@ -4,8 +4,10 @@
 
 # Each partition's gate stands in the channel between the partition rows, in
 # the row next to the partition's clock pin. The read-side gate stands at the
-# ring bank's east edge, at its south end. The gates are fixed here, after the
-# taps, so that placement and the tree builder leave them where they are.
+# ring bank's east edge, at its south end. The register that drives a gate's
+# enable stands beside it in the same row. Gates and registers are fixed here,
+# after the taps, so that placement and the tree builder leave them where they
+# are.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -48,12 +50,37 @@ proc free_spot {inst x y} {
   error "clock gates: no free site for [$inst getName]"
 }
 
-proc fix_gate {inst x y} {
+proc fix_cell {kind inst x y} {
   lassign [free_spot $inst $x $y] x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  puts [format "clock gate %-22s at %8.3f %8.3f" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  puts [format "%-15s %-44s at %8.3f %8.3f" $kind [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# The register behind a gate's enable, through at most four cells
+proc enable_register {gate} {
+  set iterm [$gate findITerm ENA]
+  for {set depth 0} {$depth <= 4} {incr depth} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} break
+    if {[$driver findITerm CLK] ne "NULL"} { return $driver }
+    set iterm ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set iterm $input; break }
+    }
+    if {$iterm eq ""} break
+  }
+  error "clock gates: no enable register within four cells of [$gate getName]"
+}
+
+proc fix_gate {gate x y} {
+  fix_cell "clock gate" $gate $x $y
+  set box [$gate getBBox]
+  fix_cell "enable register" [enable_register $gate] [$box xMax] [$box yMin]
 }
 
 # ----------------------------------------------------------------------------

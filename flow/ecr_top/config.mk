@@ -14,15 +14,23 @@ include flow/common/config.mk
 export SYNTH_NETLIST_FILES = build/ecr_top/synth/netlist.v
 export SDC_FILE            = constraints/ecr_top_func.sdc
 
-# Ring macro, and the abstract and timing views of the placed partition
+# Ring macro, and the abstract and timing views of the routed partition
 ECR_RING_LEF           ?= $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 ECR_RING_LIB           ?= $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 ECR_CANCELLER_LEF      ?= build/ecr_canceller/abstract/ecr_canceller.lef
 ECR_CANCELLER_SLOW_LIB ?= build/ecr_canceller/abstract/ecr_canceller_slow.lib
 ECR_CANCELLER_FAST_LIB ?= build/ecr_canceller/abstract/ecr_canceller_fast.lib
 
+# The clock scripts read the partition's clock tree delay from its views.
+export ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB
+
+# The layout reads a copy of the partition's abstract with its pin edge open
+# (top.mk writes it with pin_access.tcl), because the router finds no way
+# into pins that the abstract's obstructions cover.
+ECR_CANCELLER_ACCESS_LEF ?= build/ecr_top/views/ecr_canceller.lef
+
 # The ring has a typical view only, which serves both corners.
-export ADDITIONAL_LEFS      = $(ECR_RING_LEF) $(ECR_CANCELLER_LEF)
+export ADDITIONAL_LEFS      = $(ECR_RING_LEF) $(ECR_CANCELLER_ACCESS_LEF)
 export ADDITIONAL_LIBS      = $(ECR_RING_LIB) $(ECR_CANCELLER_SLOW_LIB)
 export ADDITIONAL_SLOW_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_FAST_LIB)
@@ -32,11 +40,11 @@ export ADDITIONAL_FAST_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_FAST_LIB)
 # ----------------------------------------------------------------------------
 
 # Core width is the ring bank (8 x 20.33 + 4 x 11.88 = 210.16 um), the channel
-# to the partitions (11.60 um) and two partition widths (2 x 75.42 um), rounded
-# to 6,900 sites: 372.60 um. The die adds 2.16 um on each side and takes its
-# height from the 3:2 outline, rounded to 931 rows: 376.92 x 251.37 um.
-export DIE_AREA  = 0 0 376.92 251.37
-export CORE_AREA = 2.16 2.16 374.76 249.21
+# to the partitions (11.56 um) and two partition widths (2 x 78.57 um), rounded
+# to 7,016 sites: 378.86 um. The die adds 2.16 um on each side and takes its
+# height from the 3:2 outline, rounded to 930 rows: 383.18 x 255.42 um.
+export DIE_AREA  = 0 0 383.184 255.42
+export CORE_AREA = 2.16 2.16 381.024 253.26
 
 export MACRO_PLACEMENT_TCL  = flow/ecr_top/macro_place.tcl
 export POST_TAPCELL_TCL     = flow/ecr_top/clock_gates.tcl
@@ -60,9 +68,31 @@ export POST_GLOBAL_PLACE_TCL = flow/ecr_top/scan_partitions.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY   = 0.55
+# The band holds its cells at 12% overall, but the mouths of the channels
+# crowd. A density of 0.45 spreads the regions' cells and took the last
+# global overflow under the bank from 7 tracks to none at its run.
+export PLACE_DENSITY   = 0.45
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = flow/ecr_top/repair_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk of core_clk, with its regional gates and the always-on branch, is
+# built before the tree builder runs. The builder then works only on the nets
+# below the read gate and the always-on branch, and on the other clocks. The
+# rings join the always-on tree and the regions are balanced after it.
+export PRE_CTS_TCL  = flow/ecr_top/clock_trunk.tcl
+export CTS_ARGS     = -clk_nets {core_clk_always_on core_clk_read ds_clk us_clk reg_clk} -max_skew 40
+export POST_CTS_TCL = flow/ecr_top/post_cts.tcl
+
+# Timing repair runs in the hook, behind the balanced tree, with the
+# constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FUNC_SDC       = constraints/ecr_top_func.sdc
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -70,3 +100,30 @@ export POST_DETAIL_PLACE_TCL = flow/ecr_top/repair_place.tcl
 
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = flow/ecr_top/fastroute.tcl
+
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+
+# The flow's own repair after global routing also buffers nets against
+# coupling, which no limit of the specification asks for. On this top it
+# added 30,000 buffers and the routes no longer fitted, so it is skipped. The
+# hook evens out the clock regions again and repairs setup and hold alone on
+# the global routes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = flow/ecr_top/repair_route.tcl
+
+# ----------------------------------------------------------------------------
+# Final stage
+# ----------------------------------------------------------------------------
+
+# The sign-off run judges the static drop with the top's feed points, so the
+# flow's own grid analysis is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# The kit has no layout of the ring macro. The partition's GDS is merged once
+# its flow has written it, and until then the partition stands as its
+# abstract, an empty cell.
+ECR_CANCELLER_GDS ?= build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds
+export ADDITIONAL_GDS  = $(abspath $(wildcard $(ECR_CANCELLER_GDS)))
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(wildcard $(ECR_CANCELLER_GDS)),,|ecr_canceller)

@@ -3,13 +3,13 @@
 # ============================================================================
 
 # Macro sizes and the core come from the database. With the partition at
-# 75.42 x 75.42 um the arrangement is, in um:
+# 78.57 x 78.57 um the arrangement is, in um:
 #
 #   ring bank            8 x 20.33 + 4 x 11.88             210.16 x 166.60
-#   bank to partitions   channel                            11.60
-#   partition block      2 x 75.42 wide, abutting           150.84
-#                        2 x 75.42 + 11.88 high             162.72
-#   band under the bank  core height - bank - 2.16 margin   210.16 x 78.29
+#   bank to partitions   channel                            11.56
+#   partition block      2 x 78.57 wide, abutting           157.14
+#                        2 x 78.57 + 11.88 high             169.02
+#   band under the bank  core height - bank - 4.32 margin   210.16 x 80.17
 #
 # The bank stands against the west and north edges of the core and the
 # partition block against the north and east edges. The band under the bank
@@ -25,7 +25,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 set pair_channel  11.88
 set row_channel   11.88
-set band_margin   2.16
+set band_margin   4.32
 
 proc master_size {inst} {
   set master [$inst getMaster]
@@ -71,8 +71,30 @@ if {[dict size $rings] != 8 || [dict size $partitions] != 4} {
 # Each pair has the downstream ring mirrored (pins east) and the upstream ring
 # in R0 (pins west) across one channel that holds the ring registers. The
 # pairs abut back to back, where neither ring has pins.
+# The router reaches a macro pin only from a track that crosses it. The bank
+# stands as high as it can with the rings' M4 pins on M4 tracks, and the
+# partition block as far east as it can with the partitions' M5 pins on M5
+# tracks.
+proc on_track {position layer axis pin_offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set pin [expr {round(($position + $pin_offset) * $dbu)}]
+  set track [expr {$origin + (($pin - $origin) / $pitch) * $pitch}]
+  expr {$track / double($dbu) - $pin_offset}
+}
+
+proc pin_offset {inst pin axis} {
+  set box [[[$inst getMaster] findMTerm $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {$axis eq "y" ? ([$box yMin] + [$box yMax]) / 2.0 / $dbu : ([$box xMin] + [$box xMax]) / 2.0 / $dbu}
+}
+
 lassign [master_size [dict get $rings ds0]] ring_width ring_height
-set bank_y [expr {$core_y1 - $ring_height}]
+set bank_y [on_track [expr {$core_y1 - $ring_height}] M4 y [pin_offset [dict get $rings ds0] clk y]]
 for {set channel 0} {$channel < 4} {incr channel} {
   set pair_x [expr {$core_x0 + $channel * (2 * $ring_width + $pair_channel)}]
   lock_macro [[dict get $rings ds$channel] getName] $pair_x $bank_y MY
@@ -80,6 +102,19 @@ for {set channel 0} {$channel < 4} {incr channel} {
     [expr {$pair_x + $ring_width + $pair_channel}] $bank_y R0
 }
 set bank_x1 [expr {$core_x0 + 4 * (2 * $ring_width + $pair_channel)}]
+
+# Every wire between the band and the rings enters a pair channel at its
+# south end. The read side's decoders, left free, settled there and took the
+# tracks, so global placement keeps the lowest 40 um of each channel free.
+# The blockage is soft, because the taps of those rows stand in it.
+set mouth_length 40.0
+for {set channel 0} {$channel < 4} {incr channel} {
+  set x0 [expr {$core_x0 + $channel * (2 * $ring_width + $pair_channel) + $ring_width}]
+  set box [list $x0 $bank_y [expr {$x0 + $pair_channel}] [expr {$bank_y + $mouth_length}]]
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box { expr {round($value * $dbu)} }]]
+  $blockage setSoft
+  puts [format "channel mouth %d kept free: %7.2f %7.2f %7.2f %7.2f um" $channel {*}$box]
+}
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -89,7 +124,7 @@ set bank_x1 [expr {$core_x0 + 4 * (2 * $ring_width + $pair_channel)}]
 # the pins of all four face the channel between the rows. The block sits
 # against the north and east edges of the core.
 lassign [master_size [dict get $partitions 0]] part_width part_height
-set east_x [expr {$core_x1 - $part_width}]
+set east_x [on_track [expr {$core_x1 - $part_width}] M5 x [pin_offset [dict get $partitions 0] core_clk x]]
 set west_x [expr {$east_x - $part_width}]
 
 # The upper row's south edge and the lower row's north edge stand on row
@@ -101,6 +136,15 @@ lock_macro [[dict get $partitions 0] getName] $west_x $upper_y R0
 lock_macro [[dict get $partitions 2] getName] $east_x $upper_y R0
 lock_macro [[dict get $partitions 1] getName] $west_x $lower_y MX
 lock_macro [[dict get $partitions 3] getName] $east_x $lower_y MX
+
+# The channel between the bank and the partitions carries the partitions'
+# signals north from the band. It is kept free of cells from the corner below
+# its south end up to the channel between the partition rows.
+set box [list [expr {$bank_x1 - $pair_channel}] [expr {$bank_y - 20.0}] \
+              [expr {$west_x + $pair_channel}] [expr {$lower_y + $part_height}]]
+set blockage [odb::dbBlockage_create $block {*}[lmap value $box { expr {round($value * $dbu)} }]]
+$blockage setSoft
+puts [format "partition channel mouth kept free: %7.2f %7.2f %7.2f %7.2f um" {*}$box]
 
 set bank_channel [expr {$west_x - $bank_x1}]
 puts [format "channels: ring pair %.2f, bank to partitions %.2f, partition rows %.2f um" \
@@ -118,10 +162,12 @@ if {$bank_channel > 12.0 || $bank_channel < 0} {
 # The controller, the register file, ring write and the reset synchronizers
 # fill the rest, up to the middle of the south edge.
 #
-# Two groups of registers are left out: the ring write outputs, which belong
-# in the ring channels by the macro pins, and the controller's report input
-# registers, which belong by their pins on the east edge. The read side is
-# left free as a whole.
+# Three groups of registers are left out: the ring write outputs, which belong
+# in the ring channels by the macro pins, the controller's report input
+# registers, which belong by their pins on the east edge, and the clock gate
+# enables, which stand beside their gates. The read side is left free as a
+# whole. The regions stop 4.32 um short of the bank, where the wires turn up
+# into the pair channels.
 set band_top   [expr {$bank_y - $band_margin}]
 set west_width 64.80
 set west_split 40.50
@@ -156,7 +202,8 @@ set west_x1 [expr {$core_x0 + $west_width}]
 make_region reg_port [list $core_x0 $core_y0 $west_x1 $west_split] {u_regs.u_port}
 make_region capture  [list $core_x0 $west_split $west_x1 $band_top] {u_capture_ds u_capture_us}
 make_region control  [list $west_x1 $core_y0 $bank_x1 $band_top] \
-  {u_replay_ctrl u_regs u_ring_write u_rst_*} {u_ring_write.ring_* u_replay_ctrl.rep_*}
+  {u_replay_ctrl u_regs u_ring_write u_rst_*} \
+  {u_ring_write.ring_* u_replay_ctrl.rep_* u_replay_ctrl.part_enable* u_replay_ctrl.read_enable*}
 
 # Synthesis keeps the unit names on registers only. Logic joins a region when
 # every register in its fan-in and fan-out cones belongs to that region, so

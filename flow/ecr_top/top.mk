@@ -8,19 +8,28 @@
 TOP_WORK     = $(TOP_BUILD)/flow
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/ecr_top/base
 TOP_KEEP     = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
-TOP_PICTURE  = doc/images/ecr_top_placed.png
+TOP_PICTURE ?= doc/images/ecr_top_placed.png
 
 # The partition's views default to the partition flow's output (see config.mk).
 # Naming other views here passes them on to every stage.
 TOP_VIEWS    = $(foreach name,ECR_CANCELLER_LEF ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB, \
                  $(if $($(name)),$(name)=$(abspath $($(name)))))
 
+# The partition's abstract with its pin edge open, which the layout reads
+TOP_ACCESS_LEF = $(TOP_BUILD)/views/ecr_canceller.lef
+TOP_VIEWS     += ECR_CANCELLER_ACCESS_LEF=$(abspath $(TOP_ACCESS_LEF))
+
+$(TOP_ACCESS_LEF): $(or $(ECR_CANCELLER_LEF),build/ecr_canceller/abstract/ecr_canceller.lef) flow/ecr_top/pin_access.tcl
+	tclsh flow/ecr_top/pin_access.tcl $< $@
+
 TOP_ORFS     = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS)
 
-.PHONY: top-floorplan top-global-place top-detail-place top-defs top-report top-check-place picture-top
+.PHONY: top-floorplan top-global-place top-detail-place top-cts top-global-route top-route top-final route-top \
+        top-defs top-report top-report-route top-check-place top-clock-report top-clock-report-fails picture-top
 
-# A new netlist starts the flow again from the floorplan. FROM=floorplan or
-# FROM=place restarts it from that stage after a change of its scripts.
+# A new netlist starts the flow again from the floorplan. FROM=floorplan,
+# place, cts or route restarts it from that stage after a change of its
+# scripts.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/netlist.v
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_RESULTS)
@@ -42,17 +51,31 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
 	$(call top_flow,floorplan)
 
-top-global-place: $(TOP_RESULTS)/1_2_yosys.v
+top-global-place: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
 	$(call top_flow,3_3_place_gp)
 
-top-detail-place: $(TOP_RESULTS)/1_2_yosys.v
+top-detail-place: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
 	$(call top_flow,place)
 
+top-cts: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+	$(call top_flow,cts)
+
+top-global-route: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+	$(call top_flow,grt)
+
+top-route: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+	$(call top_flow,route)
+
+# Metal fill, the final database, its netlist and parasitics, and the GDS
+# with the rings and partitions merged
+top-final: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+	$(call top_flow,finish)
+
 # Each stage in a session of its own
-TOP_DEF_STAGES = 2_floorplan 3_3_place_gp 3_place
+TOP_DEF_STAGES = 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 6_final
 
 top-defs:
 	$(foreach stage,$(basename $(notdir $(wildcard $(TOP_DEF_STAGES:%=$(TOP_RESULTS)/%.odb)))), \
@@ -62,6 +85,10 @@ TOP_STAGE ?= 3_place
 
 top-report:
 	$(call top_run,flow/ecr_top/report_place.tcl,report_place_$(TOP_STAGE),STAGE=$(TOP_STAGE))
+
+# Routed timing at both corners on the extracted wires
+top-report-route:
+	$(call top_run,flow/ecr_top/report_route.tcl,report_route,STAGE=6_final)
 
 # Constraints that match nothing, unconstrained endpoints, illegal macros and
 # open supplies, in both modes
@@ -77,13 +104,40 @@ place-top: synth-top
 	$(MAKE) top-report
 	cp $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
 
+# Clock tree, routing and the final layout from the saved placement, then the
+# DEF of each stage, routed timing and the clock report
+route-top:
+	$(MAKE) top-final
+	$(MAKE) top-defs
+	$(MAKE) top-report-route
+	$(MAKE) top-clock-report
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Trunk, regions, stream clocks and gate enables against the specification's
+# limits, on the final database unless TOP_CLOCK_STAGE names another
+TOP_CLOCK_STAGE ?= 6_final
+
+top-clock-report:
+	$(call top_run,scripts/clock_report.tcl,clock_report_$(TOP_CLOCK_STAGE),CLOCK_STAGE=$(TOP_CLOCK_STAGE))
+
+# An insertion limit of 100 ps, which the trunk alone exceeds, must be refused.
+top-clock-report-fails:
+	! $(call top_run,scripts/clock_report.tcl,clock_report_fails,CLOCK_STAGE=$(TOP_CLOCK_STAGE) CLOCK_LIMITS=insertion=100)
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
+# The placed picture by default; TOP_PICTURE_STAGE=6_final TOP_PICTURE=doc/images/ecr_top_routed.png
+# draws the final layout.
+TOP_PICTURE_STAGE ?= 3_place
+
 picture-top:
 	mkdir -p $(dir $(TOP_PICTURE))
-	TOP_DEF=$(TOP_RESULTS)/3_place.def TOP_IMAGE=$(TOP_PICTURE) \
+	TOP_DEF=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).def TOP_IMAGE=$(TOP_PICTURE) \
 	TOP_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
 	  $(abspath $(or $(ECR_CANCELLER_LEF),build/ecr_canceller/abstract/ecr_canceller.lef))" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -log $(TOP_BUILD)/picture.log \
