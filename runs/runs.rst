@@ -225,3 +225,69 @@ after.
      - 0
      - 3,384
      - ecr_canceller_outline.rst, ecr_canceller_signoff.rst
+   * - top-p7
+     - ecr_top
+     - 5cb972d
+     - detailed placement
+     - +42.8
+     - 0
+     - -6.0
+     - -
+     - n/a
+     - 4,442
+     - ecr_top_route.rst
+   * - top-c1
+     - ecr_top
+     - before 5cb972d
+     - clock tree
+     - +4.9
+     - 0
+     - -269.3
+     - -
+     - n/a
+     - -
+     - ecr_top_clock_tree.rst
+   * - top-g1
+     - ecr_top
+     - before 5cb972d
+     - global route
+     - -
+     - -
+     - -
+     - 1,415 tracks
+     - n/a
+     - -
+     - ecr_top_route.rst
+   * - top-r1
+     - ecr_top
+     - before 5cb972d
+     - global route
+     - +40.4
+     - 0
+     - +10.3
+     - 1 track
+     - n/a
+     - -
+     - ecr_top_route.rst
+   * - top-r2
+     - ecr_top
+     - before 5cb972d
+     - GDS
+     - +108.0
+     - 0
+     - +4.6
+     - 1 track
+     - 0
+     - -
+     - ecr_top_route.rst
+   * - top-r3
+     - ecr_top
+     - 5cb972d
+     - GDS
+     - +55.6
+     - 0
+     - +6.0
+     - 1 track
+     - 0
+     - 4,564
+     - ecr_top_clock_tree.rst, ecr_top_route.rst
