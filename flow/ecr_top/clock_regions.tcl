@@ -184,7 +184,7 @@ proc clock_buffer {name cell net loads point} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   if {$inst eq "NULL"} { error "clock balance: cannot make $name" }
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect

@@ -83,7 +83,7 @@ proc trunk_buffer {name master_name point input {net_name ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set output [odb::dbNet_create $block [expr {$net_name eq "" ? $name : $net_name}]]
+  set output [odb::dbNet_create $block [expr {$net_name eq "" ? "${name}_net" : $net_name}]]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
