@@ -291,3 +291,14 @@ after.
      - 0
      - 4,564
      - ecr_top_clock_tree.rst, ecr_top_route.rst
+   * - top-r4
+     - ecr_top
+     - cab60f5
+     - GDS, whole sign-off
+     - +114.6
+     - 0
+     - +8.2
+     - 2 tracks
+     - 10 LVS shorts
+     - see record
+     - ecr_top_signoff_r4.rst

@@ -144,3 +144,12 @@ reason = "the layout flow swaps every flop but the synchronizers for its scan tw
 module = "ecr_ring_write"
 text   = ["end else if (ds_start && us_start) begin"]
 reason = "the upstream stream starts only after ds_started has crossed two us_clk synchronizer flops and its path has one stage more, and the write pipeline never stalls, so the first channel-0 words of the two streams never reach the write stage in the same cycle"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["bf_report[19]", "bf_report[20]", "bf_report[21]", "bf_report[22]", "bf_report[23]", "bf_report[24]", "bf_report[25]", "bf_report[26]", "bf_report[27]", "bf_report[28]", "bf_report[29]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "reserved bits: a burst report carries its count in bits 18 to 0 and its channel in 31 to 30, and no register has a writable field above bit 17"
