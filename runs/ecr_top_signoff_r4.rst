@@ -76,6 +76,19 @@ partition abstract opens on M4 to M6; that copy does not hold the partition's
 own wires in the strip, so the router could not see them. The scan enable
 slew comes from the last level of the top's scan_en tree.
 
+The run ended with:
+
+::
+
+   FAIL  drc          3 of 12 items passed
+           fail rule/M6.AUX.3: 130 of 'M6 may not bend' at (305.70, 158.34) in ecr_top, ...
+   FAIL  levels       0 of 1 items passed
+           fail ecr_canceller: build/ecr_canceller/signoff/report.json says PASS, but changed since: rtl/ecr_ring_write.sv
+   SIGNOFF FAIL ecr_top (not signed off): 23 passed; failed: gatesim, structure, drc, lvs, electrical, levels, record
+
+Every DRC marker lies along y = 158.3 um, in the same strip as the LVS shorts.
+Power, IR drop, mutants and goals passed.
+
 3. Not run or not judged
 ========================
 
