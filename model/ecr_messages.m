@@ -166,7 +166,8 @@ end;
 -- Controller
 -- ============================================================================
 
--- A freed window's words stay usable only in their own epoch and offset
+-- A freed window's words stay usable only in their own epoch and offset,
+-- and only within the last ring lap of their stream
 procedure FreeWindow(c : Channel);
 begin
   if Frozen(c) then
@@ -180,6 +181,14 @@ begin
         elsif window[c].offset != track[US][c].offset then
           undefine ring[US][c][a];
         endif;
+        for s : Stream do
+          if !isundefined(ring[s][c][a].count) & !isundefined(track[s][c].newest) then
+            if Signed(track[s][c].newest, ring[s][c][a].count) < 0
+             | Signed(track[s][c].newest, ring[s][c][a].count) >= RING_WORDS then
+              undefine ring[s][c][a];
+            endif;
+          endif;
+        endfor;
       endif;
     endfor;
   endif;

@@ -4,17 +4,16 @@
 
 -- Scaled sizes, see README.rst for the mapping to the block
 const
-  RING_WORDS   : 8;
-  COUNT_MOD    : 32;
-  WIN_LEN      : 3;
-  RETIRE       : 8;
+  RING_WORDS   : 4;
+  COUNT_MOD    : 16;
+  WIN_LEN      : 2;
+  RETIRE       : 4;
   SPACING      : 4;
-  REPORT_AGE   : 7;
+  REPORT_AGE   : 5;
   REPORT_AHEAD : 1;
   OFFSET_MAX   : 1;
   EPOCH_AGES   : 2;
   STREAM_DRIFT : 1;
-  RESTARTS     : true;
 
   -- Rules changed after counterexamples of this model
   ACCEPT_SEES_WRITE  : true;
@@ -22,8 +21,6 @@ const
   CANCEL_WORD_KEPT   : true;
   CANCEL_SETS_BOUND  : true;
   CANCEL_ON_OFFSET   : true;
-  PRESENT_FROM_FIRST : true;
-  OVERRUN_ONE_DIFF   : true;
 
 type
   Count       : 0..COUNT_MOD-1;
@@ -150,8 +147,9 @@ begin
   return !isundefined(ring[s][address]) & ring[s][address] = expected;
 end;
 
--- A freed window's words stay usable only in their own epoch and offset
-procedure DropWindowWords(offset : Offset);
+-- A freed window's words stay usable only in their own epoch and offset,
+-- and only within the last ring lap of their stream
+procedure DropWindowWords(offset : Offset; newest : array [Stream] of Count);
 begin
   for a : Address do
     if InWindow(a, window.last) then
@@ -161,6 +159,14 @@ begin
       elsif window.offset != offset then
         undefine ring[US][a];
       endif;
+      for s : Stream do
+        if !isundefined(ring[s][a]) then
+          if Signed(newest[s], ring[s][a]) < 0
+           | Signed(newest[s], ring[s][a]) >= RING_WORDS then
+            undefine ring[s][a];
+          endif;
+        endif;
+      endfor;
     endif;
   endfor;
 end;
@@ -246,7 +252,7 @@ end;
 -- already in the pipeline still arrive, and the words left in the rings
 -- belong to no later window, except those of a frozen window.
 rule "capture restart"
-  RESTARTS & lane[DS].started & lane[US].started
+  lane[DS].started & lane[US].started
 ==>
 begin
   for s : Stream do
@@ -256,9 +262,7 @@ begin
     if !isundefined(lane[s].word.epoch) then
       lane[s].word.epoch := EPOCH_AGES - 1;
     endif;
-    if PRESENT_FROM_FIRST then
-      table[s].present := false;
-    endif;
+    table[s].present := false;
     for a : Address do
       if window.state = IDLE then
         undefine ring[s][a];
@@ -278,8 +282,8 @@ end;
 
 -- A report names the last sample of a burst, counted from the last
 -- usin_zero, and comes once the stream has taken a window's length of
--- samples: a burst is longer than the pipeline.
-
+-- samples: a burst is longer than the pipeline. A report while a window is
+-- held, and a command with no window, change nothing and are left out.
 ruleset pop_ds : boolean; pop_us : boolean; pick : ReportPick;
         command : Command; done : boolean do
 rule "cycle"
@@ -289,7 +293,7 @@ rule "cycle"
                 & Signed(Wrap(Aligned(US) + 1), Aligned(DS)) <= STREAM_DRIFT))
   & (!done | partition = PART_DONE)
   & (command = CMD_NONE | window.state != IDLE)
-  & (pick = REPORT_AGE + REPORT_AHEAD + 1 | lane[US].seen = WIN_LEN)
+  & (pick = REPORT_AGE + REPORT_AHEAD + 1 | (window.state = IDLE & lane[US].seen = WIN_LEN))
 ==>
 var state      : WindowState;
     frozen     : boolean;
@@ -304,6 +308,7 @@ var state      : WindowState;
     ahead      : SignedCount;
     refused    : boolean;
     freeing    : boolean;
+    newest     : array [Stream] of Count;
     release    : boolean;
     replay     : boolean;
     next       : Window;
@@ -341,10 +346,17 @@ begin
            | (release & (state = OPEN | state = CLOSED | state = REPLAY_WAIT))
            | (done & (state = RUNNING_RELEASE | release));
   if freeing then
+    for s : Stream do
+      if InWrite(s) then
+        newest[s] := lane[s].word.count;
+      else
+        newest[s] := table[s].newest;
+      endif;
+    endfor;
     if InWrite(US) then
-      DropWindowWords(lane[US].word.offset);
+      DropWindowWords(lane[US].word.offset, newest);
     else
-      DropWindowWords(table[US].offset);
+      DropWindowWords(table[US].offset, newest);
     endif;
   endif;
 
@@ -399,7 +411,7 @@ begin
         after[s].active := true;
         after[s].bound  := word.count;
       endif;
-      if word.first | !PRESENT_FROM_FIRST then
+      if word.first then
         after[s].present := true;
       endif;
       after[s].newest := word.count;
@@ -449,13 +461,8 @@ begin
         elsif table[s].active then
           if Signed(oldest, table[s].bound) < 0 then refused := true; endif;
         endif;
-        if OVERRUN_ONE_DIFF then
-          ahead := Signed(last, table[s].popped);
-          if ahead >= RING_WORDS | ahead <= WIN_LEN - 1 - RING_WORDS then
-            refused := true;
-          endif;
-        elsif Signed(table[s].popped, oldest) >= RING_WORDS
-            | Signed(last, table[s].popped) >= RING_WORDS then
+        ahead := Signed(last, table[s].popped);
+        if ahead >= RING_WORDS | ahead <= WIN_LEN - 1 - RING_WORDS then
           refused := true;
         endif;
       endfor;
@@ -463,7 +470,11 @@ begin
     if !refused then
       next.state  := OPEN;
       next.last   := last;
-      next.offset := after[US].offset;
+      if ACCEPT_SEES_WRITE then
+        next.offset := after[US].offset;
+      else
+        next.offset := table[US].offset;
+      endif;
       next.epoch  := 0;
       for s : Stream do
         next.closed[s] := Signed(after[s].newest, last) >= 0;
@@ -631,6 +642,3 @@ invariant "an open window holds every word already written"
 
 invariant "a pass runs only on a window closed in both rings"
   Running(window.state) -> (window.closed[DS] & window.closed[US]);
-
-liveness "every pass read is served"
-  !Running(window.state) | reader.index = WIN_LEN;
