@@ -1211,8 +1211,9 @@ order (no word is read out of turn or waited for more than two cycles) and
 deadlock (every held replay starts or is dropped, every pass ends, every offset
 reaches the upstream side).
 
-The sizes are scaled so that each model runs within five minutes. The scaled
-sizes are listed below.
+The sizes are scaled so that each model runs within five minutes (states, times
+and the runs of each model are given in model/README.rst). The scaled sizes are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1225,19 +1226,19 @@ sizes are listed below.
    * - ring words
      - 2048
      - 4
-     - 8
+     - 4
    * - count modulus
      - 2^19
      - 16
-     - 32
+     - 16
    * - window words
      - ``511 + TAPS``
      - 2
-     - 3
+     - 2
    * - words until a bound retires
      - 2048
      - 4
-     - 8
+     - 4
    * - channels
      - 4
      - 1
