@@ -277,6 +277,10 @@ A typical sequence after reset is:
 5. take the 512 cancelled samples of each channel from the replay link, then write
    ``CMD.release``.
 
+After an upstream restart the demodulator must drop the report of any burst that
+ended before the latest ``usin_zero``. A report carries no capture epoch, so the
+block would pair such a burst with samples of the new epoch.
+
 A report that reaches words aligned before the offset was applied is dropped as
 stale. The first window that lies wholly after that point, about 5.5 us after step
 3, is accepted.

@@ -508,7 +508,9 @@ A window that a stream has not closed can no longer fill in three cases:
 
 The window is then freed, any pending replay of the channel is dropped, the bounds
 are set as at a release, because words of the next lap were dropped while it was
-frozen, and ``WINDOW_CANCEL`` counts it. A window closed in both streams survives
+frozen, and ``WINDOW_CANCEL`` counts it. No word of the channel, in either stream,
+is suppressed in the cycle of the cancel, because the bound set in that cycle
+already counts it as written. A window closed in both streams survives
 all three. A running pass is never cancelled, because a pass starts only on a
 window closed in both streams.
 
@@ -1253,6 +1255,16 @@ the replay link, the sample values, the SEC-DED code, read-back and the cancelle
 The messages model takes each reset as one step, and checks the offset transfer in a
 run of its own without capture.
 
+The pipeline model reads both rings of a channel as one pair, which waits while
+either ring is written, so it allows a wait of two cycles. The RTL reads the two
+rings independently (section 5.1), so each waits at most one cycle and the wake
+path of section 9.4 keeps its eight edges. A paired read would take wake to nine
+cycles, exactly the limit.
+
+A report carries no capture epoch, so the models assume that the demodulator
+drops the report of a burst that ended before the latest ``usin_zero``. The block
+can't tell such a report from a current one.
+
 Counterexamples of the models changed the rules listed below, each with the
 failing case that it closes. Each rule is stated in the section named.
 
@@ -1266,14 +1278,18 @@ failing case that it closes. Each rule is stated in the section named.
    * - presence from the first word, cleared when capture stops
      - a word left from before a stop made a stream look present after a restart
      - 5.2
-   * - a report counts the word at the write stage
-     - a word written in the cycle of acceptance was neither closed nor suppressed
+   * - a report sees the word at the write stage with the offset, bound and
+       presence that it sets
+     - a word written in the cycle of acceptance was neither closed nor
+       suppressed, and a report aligned by the old offset closed a window whose
+       words the new offset had skipped
      - 5.3, 6.2
    * - a release counts the word at the write stage
      - the release's bound missed the word written in its own cycle
      - 5.2
-   * - a stream's first word is written past an open window
-     - the restart's first word was dropped, and the new epoch began with a hole
+   * - no word is suppressed in the cycle of a cancel
+     - the restart's first word, or the other stream's word in the same cycle,
+       was dropped while the bound counted it as written
      - 5.3
    * - cancel on an offset change
      - an open window took words aligned under two offsets
