@@ -39,7 +39,7 @@ include tools/tools.mk
 .PHONY: synth-canceller place-canceller global-place-canceller route-canceller \
         abstract-canceller layout-canceller signoff-canceller synth-top place-top \
         model early-canceller early-top equiv-canceller check-floorplan \
-        check-floorplan-fails ci-flow picture-canceller
+        check-floorplan-fails ci-flow picture-canceller signoff-top signoff
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -121,6 +121,31 @@ place-top:
 	@echo "place-top: the top's flow (flow/ecr_top/top.mk) is not in this checkout"
 	@exit 1
 endif
+
+signoff-top:
+	signoff run signoff/ecr_top.toml -j $(THREADS) --out $(TOP_BUILD)/signoff
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from their RTL to GDS, then the sign-off of each level, the
+# partition's first because the top's levels check reads its report, then the
+# clock report and the own checks. Every step runs even when an earlier check
+# fails, and the target fails if any did.
+SIGNOFF_LAYOUT := layout-canceller place-top route-top
+SIGNOFF_CHECKS := signoff-canceller signoff-top top-clock-report checks
+
+signoff:
+	@for step in $(SIGNOFF_LAYOUT); do \
+	    $(MAKE) --no-print-directory $$step FROM= || exit 1; \
+	done
+	@failed=""; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 # ----------------------------------------------------------------------------
 # Protocol models
