@@ -52,7 +52,8 @@
       "+test=reset_handshake +seed=8",
       "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=acceptance +seed=10",
-      "+test=start_reset +seed=11"
+      "+test=start_reset +seed=11",
+      "+test=cancel +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
