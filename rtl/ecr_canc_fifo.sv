@@ -65,8 +65,18 @@ module ecr_canc_fifo #(
   // Checks
   // ==========================================================================
 
+  // A simulation may start from a random state, so the checks begin only
+  // after an edge with the reset asserted has cleared it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst_n && reset_seen) begin
       no_overflow : assert (!(push && stays_full));
       no_underflow : assert (!(pop && !head_valid));
     end

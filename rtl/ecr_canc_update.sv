@@ -279,8 +279,18 @@ module ecr_canc_update
     $error("tap write-back of %0d cycles is too late for %0d taps", WRITE_LATENCY, TAPS);
   end
 
+  // A simulation may start from a random state, so the check begins only
+  // after an edge with the reset asserted has cleared it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (srst_n && reset_seen) begin
       access_when_empty : assert (!(access_valid && (valid_2 || valid_3 || valid_4 || valid_5 || valid_6)));
     end
   end

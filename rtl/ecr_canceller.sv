@@ -412,8 +412,18 @@ module ecr_canceller
   // Checks
   // ==========================================================================
 
+  // A simulation may start from a random state, so the checks begin only
+  // after an edge with the reset asserted has cleared it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (srst_n) begin
+    if (!srst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (srst_n && reset_seen) begin
       start_when_idle : assert (!(pass_request && running));
       taps_written_before_done : assert (!(pass_done && write_valid));
     end
