@@ -17,10 +17,12 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: checks checks-fail checks-cells checks-export-canceller checks-export-top \
         check-fourstate check-fourstate-fails check-scan check-scan-fails \
-        check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails
+        check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
+        check-top-floorplan check-top-floorplan-fails
 
-checks: check-fourstate check-scan check-vt check-flat-timing check-power
-checks-fail: check-fourstate-fails check-scan-fails check-vt-fails check-flat-timing-fails check-power-fails
+checks: check-fourstate check-scan check-vt check-top-floorplan check-flat-timing check-power
+checks-fail: check-fourstate-fails check-scan-fails check-vt-fails check-top-floorplan-fails \
+             check-flat-timing-fails check-power-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -138,6 +140,27 @@ check-vt-fails:
 	grep -q "^FAIL  block SLVT share 50.0%" $(CHECKS_DIR)/vt_bad.log
 	grep -q "^FAIL  ecr_canceller utilization" $(CHECKS_DIR)/vt_bad.log
 	@echo "check-vt-fails: the SLVT share and the utilization were refused, as expected"
+
+# ----------------------------------------------------------------------------
+# Top macro channels and port sides
+# ----------------------------------------------------------------------------
+
+CHECKS_RING_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
+
+check-top-floorplan: checks-export-top
+	python3 scripts/check_top_floorplan.py $(CHECKS_LEVELS)/ecr_top/layout.def \
+	    $(CHECKS_RING_LEF) $(or $(ECR_CANCELLER_LEF),build/ecr_canceller/abstract/ecr_canceller.lef) \
+	    | tee $(CHECKS_DIR)/top_floorplan.log; exit $${PIPESTATUS[0]}
+
+# A 14 um channel, a port on the wrong edge and an unplaced port
+check-top-floorplan-fails:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/check_top_floorplan.py tests/cases/checks_top_floorplan/top.def \
+	    tests/cases/checks_top_floorplan/macros.lef > $(CHECKS_DIR)/top_floorplan_bad.log
+	grep -q "^FAIL  channel u_ring_us_0.u_ram to u_canceller_0 is 14.00 um" $(CHECKS_DIR)/top_floorplan_bad.log
+	grep -q "^FAIL  port dsin_valid on the east edge" $(CHECKS_DIR)/top_floorplan_bad.log
+	grep -q "^FAIL  port rp_ready is not placed" $(CHECKS_DIR)/top_floorplan_bad.log
+	@echo "check-top-floorplan-fails: the wide channel and the misplaced ports were refused, as expected"
 
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy
