@@ -25,9 +25,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Function checks of the top, mutants included
+# Function checks of the top, mutants and coverage included
 ci-top-function:
-	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ecr_top
+	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ecr_top
 
 # The partition is tested where it stands, by the top's bench
 ci-canceller-function:
