@@ -24,6 +24,7 @@ module ecr_regs
 
   // Capture control and commands
   output logic                     capture_en,
+  output logic                     capture_stop,
   output logic                     cmd_valid,
   output logic [3:0]               cmd_replay,
   output logic [3:0]               cmd_release,
@@ -49,7 +50,7 @@ module ecr_regs
   input  logic                     drop_held,
   input  logic                     drop_stale,
   input  logic                     drop_overrun,
-  input  logic [1:0]               cancel_step,
+  input  logic [2:0]               cancel_step,
   input  logic [2:0]               reject_step,
   input  logic                     ds_overflow,
   input  logic                     us_overflow,
@@ -504,6 +505,15 @@ module ecr_regs
     end
   end
 
+  // High in the first cycle in which a cleared capture_en is seen
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      capture_stop <= 1'b0;
+    end else begin
+      capture_stop <= plain_write && (req_addr == ADDR_CTRL) && capture_en && !req_wdata[0];
+    end
+  end
+
   // The edge that loads cmd_valid is the one at which a command is written
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -657,7 +667,7 @@ module ecr_regs
     .count  (drop_overrun_count)
   );
 
-  ecr_ctrl_counter #(.WIDTH(16), .STEP_W(2)) u_cancel (
+  ecr_ctrl_counter #(.WIDTH(16), .STEP_W(3)) u_cancel (
     .clk    (clk),
     .srst_n (srst_n),
     .clear  (plain_write && (req_addr == ADDR_WINDOW_CANCEL)),

@@ -25,8 +25,12 @@ module ecr_replay_ctrl
   input  logic [1:0][CNT_W-1:0]    wr_count_next,
   input  logic [OFFS_W-1:0]        wr_offset,
   input  logic [1:0]               wr_reached_end,
+  input  logic                     next_valid,
+  input  logic [1:0]               next_chan,
+  input  logic [OFFS_W-1:0]        next_offset,
 
   // Commands and pass end
+  input  logic                     capture_stop,
   input  logic                     cmd_valid,
   input  logic [3:0]               cmd_replay,
   input  logic [3:0]               cmd_release,
@@ -46,12 +50,13 @@ module ecr_replay_ctrl
   output logic [3:0]               replay_pending,
   output logic [3:0]               pass_go,
   output logic [3:0]               cmd_start,
+  output logic [3:0]               cancel,
 
   // Events for the counters
   output logic                     drop_held,
   output logic                     drop_stale,
   output logic                     drop_overrun,
-  output logic [1:0]               cancel_step,
+  output logic [2:0]               cancel_step,
   output logic [2:0]               reject_step,
 
   // Regional clock gates
@@ -63,7 +68,11 @@ module ecr_replay_ctrl
   output logic                     read_enable
 );
 
-  localparam logic [CNT_W-1:0] WINDOW_BACK = CNT_W'(WIN_LEN - 1);
+  localparam int RING_WORDS = 1 << RING_AW;
+
+  localparam logic [CNT_W-1:0]        WINDOW_BACK = CNT_W'(WIN_LEN - 1);
+  localparam logic signed [CNT_W-1:0] AHEAD_MAX   = CNT_W'(RING_WORDS - 1);
+  localparam logic signed [CNT_W-1:0] AHEAD_MIN   = CNT_W'(WIN_LEN - RING_WORDS);
 
   // Per stream and channel bookkeeping
   logic [1:0][3:0][CNT_W-1:0]  head;
@@ -87,8 +96,9 @@ module ecr_replay_ctrl
   logic                        sel_valid;
   logic [1:0]                  sel_chan;
   logic [CNT_W-1:0]            sel_raw;
-  logic [CNT_W-1:0]            sel_offset;
-  logic [CNT_W-1:0]            sel_back;
+  logic [CNT_W-1:0]            sel_raw_first;
+  logic [OFFS_W-1:0]           sel_offset;
+  logic [CNT_W-1:0]            sel_shift;
   logic                        acc_valid;
   logic [1:0]                  acc_chan;
   logic [CNT_W-1:0]            acc_end;
@@ -110,11 +120,13 @@ module ecr_replay_ctrl
 
   // Window events
   logic [3:0]                  freeze;
-  logic [3:0]                  cancel;
+  logic [3:0]                  realign;
+  logic [3:0]                  stop;
   logic [3:0]                  finish;
   logic [3:0]                  release_cmd;
   logic [3:0]                  release_now;
   logic [3:0]                  release_later;
+  logic [3:0]                  unfreeze;
   logic [3:0]                  window_kept;
   logic [3:0]                  replay_ok;
   logic [3:0]                  replay_reject;
@@ -150,21 +162,36 @@ module ecr_replay_ctrl
     end
   end
 
-  // Reports carry raw upstream counts, so the applied offset is added here
   always_ff @(posedge clk) begin
     if (rep_valid) begin
-      sel_chan   <= rep_chan;
-      sel_raw    <= rep_raw;
-      sel_offset <= {{(CNT_W - OFFS_W){offset[rep_chan][OFFS_W-1]}}, offset[rep_chan]};
-      sel_back   <= {{(CNT_W - OFFS_W){offset[rep_chan][OFFS_W-1]}}, offset[rep_chan]} - WINDOW_BACK;
+      sel_chan      <= rep_chan;
+      sel_raw       <= rep_raw;
+      sel_raw_first <= rep_raw - WINDOW_BACK;
     end
   end
+
+  // Reports carry raw upstream counts, so the applied offset is added here.
+  // It must be the offset that the acceptance cycle's upstream word at the
+  // write stage leaves behind. That word is one stage earlier now, so the
+  // offset comes from it, else from the word at the write stage, else from
+  // the table.
+  always_comb begin
+    if (next_valid && (next_chan == sel_chan)) begin
+      sel_offset = next_offset;
+    end else if (wr_valid[1] && (wr_chan[1] == sel_chan)) begin
+      sel_offset = wr_offset;
+    end else begin
+      sel_offset = offset[sel_chan];
+    end
+  end
+
+  assign sel_shift = {{(CNT_W - OFFS_W){sel_offset[OFFS_W-1]}}, sel_offset};
 
   always_ff @(posedge clk) begin
     if (sel_valid) begin
       acc_chan  <= sel_chan;
-      acc_end   <= sel_raw + sel_offset;
-      acc_first <= sel_raw + sel_back;
+      acc_end   <= sel_raw + sel_shift;
+      acc_first <= sel_raw_first + sel_shift;
     end
   end
 
@@ -191,7 +218,17 @@ module ecr_replay_ctrl
   // Acceptance
   // ==========================================================================
 
-  assign offset_change = wr_valid[1] && (wr_offset != offset[wr_chan[1]]);
+  // Compared one stage early, because the change also cancels a window and
+  // so reaches the ring write enables in its own cycle. Words of a channel
+  // are at least four cycles apart, so the applied offset does not move in
+  // between.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      offset_change <= 1'b0;
+    end else begin
+      offset_change <= next_valid && (next_offset != offset[next_chan]);
+    end
+  end
 
   // The word at the write stage in this cycle counts as passed, with the
   // bound that it sets, because the freeze reaches only the words after it.
@@ -204,7 +241,6 @@ module ecr_replay_ctrl
     logic [CNT_W-1:0] before_bound;
     logic [CNT_W-1:0] before_word;
     logic             older;
-    logic [CNT_W-1:0] head_past;
     logic [CNT_W-1:0] end_ahead;
     logic [CNT_W-1:0] after_past;
     logic [CNT_W-1:0] next_past;
@@ -212,7 +248,10 @@ module ecr_replay_ctrl
 
     assign hit          = wr_valid[s] && (wr_chan[s] == acc_chan);
     assign bound_set    = hit && (wr_first[s] || ((s == 1) && offset_change));
-    assign word_present = acc_present[s] || (hit && wr_first[s]);
+
+    // A report taken in the cycle in which capture stops finds no stream
+    // present, because no later cancel would free its window.
+    assign word_present = capture_live && (acc_present[s] || (hit && wr_first[s]));
     assign word_active  = acc_active[s] || bound_set;
 
     // Compares against the copied state and against the word at the write
@@ -220,7 +259,6 @@ module ecr_replay_ctrl
     assign before_bound = acc_first - acc_bound[s];
     assign before_word  = acc_first - wr_count[s];
     assign older        = bound_set ? before_word[CNT_W-1] : before_bound[CNT_W-1];
-    assign head_past    = acc_head[s] - acc_first;
     assign end_ahead    = acc_end - acc_head[s];
     assign after_past   = acc_after[s] - acc_end;
     assign next_past    = wr_count_next[s] - acc_end;
@@ -228,8 +266,12 @@ module ecr_replay_ctrl
                               : (!after_past[CNT_W-1] && (after_past != '0));
 
     assign acc_stale[s]   = !word_present || (word_active && older);
-    assign acc_overrun[s] = (!head_past[CNT_W-1] && (head_past[CNT_W-2:RING_AW] != '0))
-                         || (!end_ahead[CNT_W-1] && (end_ahead[CNT_W-2:RING_AW] != '0));
+
+    // One difference bounds both ends, so that no compare can wrap. The end
+    // lies at most a ring ahead of the stream, and the oldest word is not
+    // yet overwritten.
+    assign acc_overrun[s] = ($signed(end_ahead) > AHEAD_MAX) || ($signed(end_ahead) < AHEAD_MIN);
+
     assign acc_closed[s]  = closed_now;
 
   end
@@ -272,13 +314,16 @@ module ecr_replay_ctrl
       assign after_next[s][c]   = hit ? wr_count_next[s] : after[s][c];
       assign present_next[s][c] = capture_live && (present[s][c] || (hit && wr_first[s]));
 
-      // Bound from which every word of the channel is in the ring
+      // Bound from which every word of the channel is in the ring. A release
+      // takes it past the word at the write stage, which the window may still
+      // drop in that cycle. A cancel drops no word, so a first word or an
+      // offset change in its cycle keeps its own count.
       always_comb begin
-        if (release_now[c]) begin
-          bound_next[s][c]  = after_next[s][c];
-          active_next[s][c] = 1'b1;
-        end else if (bound_set) begin
+        if (bound_set && (cancel[c] || !release_now[c])) begin
           bound_next[s][c]  = wr_count[s];
+          active_next[s][c] = 1'b1;
+        end else if (unfreeze[c]) begin
+          bound_next[s][c]  = after_next[s][c];
           active_next[s][c] = 1'b1;
         end else begin
           bound_next[s][c]  = bound[s][c];
@@ -303,7 +348,7 @@ module ecr_replay_ctrl
       end
 
       always_ff @(posedge clk) begin
-        if (!srst_n || release_now[c] || bound_set) begin
+        if (!srst_n || unfreeze[c] || bound_set) begin
           bound_age[s][c] <= '0;
         end else if (hit && bound_active[s][c]) begin
           bound_age[s][c] <= bound_age[s][c] + 11'd1;
@@ -339,13 +384,20 @@ module ecr_replay_ctrl
     end
 
     assign freeze[c]        = accept && (acc_chan == 2'(c));
-    assign cancel[c]        = frozen[c] && (|restart);
+
+    // A window that a stream has not closed can no longer fill after a new
+    // capture epoch, an offset change or a capture stop
+    assign realign[c]       = hit[1] && offset_change && !closed[1][c];
+    assign stop[c]          = capture_stop && !(closed[0][c] && closed[1][c]);
+    assign cancel[c]        = frozen[c] && ((|restart) || realign[c] || stop[c]);
+
     assign finish[c]        = running[c] && pass_done[c];
     assign release_cmd[c]   = cmd_valid && cmd_release[c] && frozen[c];
     assign release_later[c] = release_cmd[c] && running[c] && !pass_done[c];
     assign release_now[c]   = (release_cmd[c] && !running[c])
                            || (finish[c] && (release_pending[c] || release_cmd[c]));
-    assign window_kept[c]   = frozen[c] && !release_now[c] && !cancel[c];
+    assign unfreeze[c]      = release_now[c] || cancel[c];
+    assign window_kept[c]   = frozen[c] && !unfreeze[c];
 
     // Releases of one command act before its replays
     assign replay_ok[c]     = cmd_valid && cmd_replay[c] && window_kept[c]
@@ -360,7 +412,7 @@ module ecr_replay_ctrl
         frozen[c] <= 1'b0;
       end else if (freeze[c]) begin
         frozen[c] <= 1'b1;
-      end else if (release_now[c] || cancel[c]) begin
+      end else if (unfreeze[c]) begin
         frozen[c] <= 1'b0;
       end
     end
@@ -410,7 +462,7 @@ module ecr_replay_ctrl
     always_ff @(posedge clk) begin
       if (!srst_n) begin
         replay_pending[c] <= 1'b0;
-      end else if (start[c] || release_now[c] || cancel[c]) begin
+      end else if (start[c] || unfreeze[c]) begin
         replay_pending[c] <= 1'b0;
       end else if (replay_ok[c]) begin
         replay_pending[c] <= 1'b1;
@@ -432,7 +484,7 @@ module ecr_replay_ctrl
       cancel_step <= '0;
       reject_step <= '0;
     end else begin
-      cancel_step <= 2'(cancel[0]) + 2'(cancel[1]) + 2'(cancel[2]) + 2'(cancel[3]);
+      cancel_step <= 3'(cancel[0]) + 3'(cancel[1]) + 3'(cancel[2]) + 3'(cancel[3]);
       reject_step <= 3'(replay_reject[0]) + 3'(replay_reject[1])
                    + 3'(replay_reject[2]) + 3'(replay_reject[3]);
     end

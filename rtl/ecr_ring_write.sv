@@ -20,6 +20,7 @@ module ecr_ring_write
   // Window state, and the report under acceptance
   input  logic [3:0]               frozen,
   input  logic [1:0][3:0]          closed,
+  input  logic [3:0]               cancel,
   input  logic [3:0][CNT_W-1:0]    win_end,
   input  logic [3:0][RING_AW-1:0]  win_first_addr,
   input  logic                     cand_valid,
@@ -38,6 +39,9 @@ module ecr_ring_write
   output logic [1:0][CNT_W-1:0]    wr_count_next,
   output logic [OFFS_W-1:0]        wr_offset,
   output logic [1:0]               wr_reached_end,
+  output logic                     next_valid,
+  output logic [1:0]               next_chan,
+  output logic [OFFS_W-1:0]        next_offset,
 
   // Read requests
   output logic [7:0]               ring_busy,
@@ -174,6 +178,10 @@ module ecr_ring_write
     end
   end
 
+  assign next_valid  = a_valid[1];
+  assign next_chan   = a_chan[1];
+  assign next_offset = a_offset;
+
   // ==========================================================================
   // Write stage
   // ==========================================================================
@@ -202,11 +210,14 @@ module ecr_ring_write
       end
     end
 
-    // The first word of a new capture cancels an open window, so it is
-    // written even when it lands past the window's end.
+    // No word of a channel is dropped in the cycle in which its window is
+    // cancelled, in either stream, because the bounds set then count it as
+    // written. This also writes the first word of a new capture past an open
+    // window's end.
     assign suppress[s] = frozen[wr_chan[s]]
                       && b_in_window[s]
-                      && (closed[s][wr_chan[s]] || (b_past_end[s] && !wr_first[s]));
+                      && (closed[s][wr_chan[s]] || b_past_end[s])
+                      && !cancel[wr_chan[s]];
 
     assign write[s] = wr_valid[s] && !suppress[s];
 

@@ -54,6 +54,7 @@ module ecr_top
 
   // Capture
   logic                     capture_en;
+  logic                     capture_stop;
   logic                     capture_live;
   logic                     ds_started;
   logic                     us_started;
@@ -82,6 +83,9 @@ module ecr_top
   logic [1:0][CNT_W-1:0]    wr_count_next;
   logic [OFFS_W-1:0]        wr_offset;
   logic [1:0]               wr_reached_end;
+  logic                     next_valid;
+  logic [1:0]               next_chan;
+  logic [OFFS_W-1:0]        next_offset;
   logic [7:0]               ring_busy;
   logic [7:0]               read_go;
   logic [7:0][RING_AW-1:0]  read_addr;
@@ -112,13 +116,14 @@ module ecr_top
   logic [3:0]               replay_pending;
   logic [3:0]               pass_go;
   logic [3:0]               cmd_start;
+  logic [3:0]               cancel;
   logic                     cmd_valid;
   logic [3:0]               cmd_replay;
   logic [3:0]               cmd_release;
   logic                     drop_held;
   logic                     drop_stale;
   logic                     drop_overrun;
-  logic [1:0]               cancel_step;
+  logic [2:0]               cancel_step;
   logic [2:0]               reject_step;
 
   // Read side
@@ -321,6 +326,7 @@ module ecr_top
     .enc_word          (enc_word),
     .frozen            (frozen),
     .closed            (closed),
+    .cancel            (cancel),
     .win_end           (win_end),
     .win_first_addr    (win_first_addr),
     .cand_valid        (cand_valid),
@@ -337,6 +343,9 @@ module ecr_top
     .wr_count_next     (wr_count_next),
     .wr_offset         (wr_offset),
     .wr_reached_end    (wr_reached_end),
+    .next_valid        (next_valid),
+    .next_chan         (next_chan),
+    .next_offset       (next_offset),
     .ring_busy         (ring_busy),
     .read_go           (read_go),
     .read_addr         (read_addr),
@@ -449,6 +458,10 @@ module ecr_top
     .wr_count_next   (wr_count_next),
     .wr_offset       (wr_offset),
     .wr_reached_end  (wr_reached_end),
+    .next_valid      (next_valid),
+    .next_chan       (next_chan),
+    .next_offset     (next_offset),
+    .capture_stop    (capture_stop),
     .cmd_valid       (cmd_valid),
     .cmd_replay      (cmd_replay),
     .cmd_release     (cmd_release),
@@ -466,6 +479,7 @@ module ecr_top
     .replay_pending  (replay_pending),
     .pass_go         (pass_go),
     .cmd_start       (cmd_start),
+    .cancel          (cancel),
     .drop_held       (drop_held),
     .drop_stale      (drop_stale),
     .drop_overrun    (drop_overrun),
@@ -594,6 +608,7 @@ module ecr_top
     .reg_alive         (reg_alive_core),
     .us_alive          (us_alive_core),
     .capture_en        (capture_en),
+    .capture_stop      (capture_stop),
     .cmd_valid         (cmd_valid),
     .cmd_replay        (cmd_replay),
     .cmd_release       (cmd_release),
@@ -779,6 +794,21 @@ module ecr_top
                                || $past(smp_valid[c] && smp_ready[c], 6)
                                || $past(smp_valid[c] && smp_ready[c], 7)
                                || $past(smp_valid[c] && smp_ready[c], 8))
+    );
+
+  end
+
+  // ==========================================================================
+  // Cancel check
+  // ==========================================================================
+
+  // In the cycle in which a window is cancelled, every word of its channel
+  // at the write stage, in either stream, is written to its ring.
+  for (genvar r = 0; r < 8; r++) begin : g_cancel_write
+
+    cancel_keeps_word: assert property (
+      @(posedge core_clk) disable iff (!core_srst_n)
+      (cancel[r % 4] && wr_valid[r / 4] && (wr_chan[r / 4] == 2'(r % 4))) |=> ring_we[r]
     );
 
   end
