@@ -298,7 +298,7 @@ cleared by a write of any value). The registers are listed below.
    * - 0x00B
      - ``WINDOW_CANCEL``
      - RC
-     - windows freed by a capture restart
+     - windows freed before both streams closed them
    * - 0x00C
      - ``REPLAY_REJECT``
      - RC

@@ -1310,7 +1310,8 @@ failing case that it closes. Each rule is stated in the section named.
      - the upstream side kept offsets that the registers no longer held
      - 4.3
 
-The controller's RTL follows the rules of the first four rows and the last.
-Cancel on an offset change, cancel when capture stops, the bounds at a cancel and
-the one-difference overrun test are not yet in it, and the testbench has no case
-for them yet. Until both follow, these four rows are open.
+The controller's RTL follows every rule in the table. The testbench run
+``cancel`` has a case for each of the four rules added last, and an assertion in
+``ecr_top`` checks that no word is suppressed in the cycle of a cancel. The
+release bound of the third row has no bench case, because the bench can't place
+a register write on a chosen ``core_clk`` cycle.
