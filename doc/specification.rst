@@ -1149,6 +1149,39 @@ needs about 5,200 um2 at 60%. The pipelined canceller took more, and the routed
 partition is 78.57 x 82.89 um at 58% utilization, with the die at
 383.18 x 255.42 um, still 3:2, as recorded in the run records. The outline at RTL freeze is the one that sign-off holds.
 
+The RTL is frozen at commit 38796be. A later change of the RTL needs a reason from
+a report, a review or a failing test. The outline at freeze is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Width um
+     - Height um
+     - Area um2
+     - Aspect
+   * - ``ecr_top`` die
+     - 383.18
+     - 255.42
+     - 97,872
+     - 1.50
+   * - ``ecr_top`` core
+     - 378.86
+     - 251.10
+     - 95,132
+     - 1.51
+   * - ``ecr_canceller`` die
+     - 78.57
+     - 82.89
+     - 6,513
+     - 0.95
+   * - ``ecr_canceller`` core
+     - 74.25
+     - 78.57
+     - 5,834
+     - 0.94
+
 Floorplan and power grid
 ========================
 
