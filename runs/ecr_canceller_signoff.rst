@@ -147,3 +147,23 @@ netlist was compared with the RTL only with ``scan_en`` at 0, and without the
 scan outputs, so the chains themselves are left to the scan flush
 simulation. Power leaves out glitches. Flat timing across the hierarchy and
 the top's reading of the views were not part of this run.
+
+4. Second run on the frozen RTL (canc-r10)
+==========================================
+
+The whole sign-off ran again on the same database and GDS of run canc-r9, with
+the frozen RTL of 38796be (the partition's assertions guarded until reset, and
+the controller's new rules in the top's bench, which also tests the partition).
+The partition's netlist synthesized from the new RTL is identical byte for byte
+to the one that was laid out. The run took about 30 minutes on four cores, with the
+bench's twelfth run (``cancel``) and coverage included, and ended with:
+
+::
+
+   PASS  bench        15 of 15 items passed, 591 s
+   PASS  coverage     3 of 3 items passed, 605 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ecr_canceller: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every figure equals that of canc-r9, so runs/signoff.csv is unchanged. The top's
+levels check reads this run.

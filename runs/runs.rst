@@ -225,6 +225,17 @@ after.
      - 0
      - 3,384
      - ecr_canceller_outline.rst, ecr_canceller_signoff.rst
+   * - canc-r10
+     - ecr_canceller
+     - 38796be
+     - sign-off of canc-r9's GDS
+     - +49.6
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,385
+     - ecr_canceller_signoff.rst
    * - top-p7
      - ecr_top
      - 5cb972d
