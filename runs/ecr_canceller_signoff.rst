@@ -155,7 +155,7 @@ The whole sign-off ran again on the same database and GDS of run canc-r9, with
 the frozen RTL of 38796be (the partition's assertions guarded until reset, and
 the controller's new rules in the top's bench, which also tests the partition).
 The partition's netlist synthesized from the new RTL is identical byte for byte
-to the one that was laid out. The run took about 30 minutes on four cores, with the
+to the one that was laid out. The run took 15 minutes on four cores, with the
 bench's twelfth run (``cancel``) and coverage included, and ended with:
 
 ::
