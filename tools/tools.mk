@@ -128,11 +128,13 @@ canceller-timing:
 # Views of the routed partition for the top
 # ----------------------------------------------------------------------------
 
-# The abstract and each corner's timing view, each in a session of its own
-CANCELLER_VIEWS = $(CANCELLER_BUILD)/abstract
+# The abstract and each corner's timing view, each in a session of its own.
+# CANCELLER_VIEW_KINDS=lef writes the abstract alone.
+CANCELLER_VIEWS      = $(CANCELLER_BUILD)/abstract
+CANCELLER_VIEW_KINDS ?= lef slow fast typical
 
 canceller-views:
-	for view in lef slow fast typical; do \
+	for view in $(CANCELLER_VIEW_KINDS); do \
 	    $(call canceller_run,flow/common/write_views.tcl,write_views_$$view,VIEW_CORNER=$$view \
 	        VIEW_STAGE=6_final VIEW_SDC=constraints/ecr_canceller_views.sdc VIEW_DIR=$(CANCELLER_VIEWS)) || exit 1; \
 	done
