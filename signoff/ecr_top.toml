@@ -34,17 +34,17 @@ sdc  = ["constraints/ecr_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/ecr_top_shift.sdc"]
 
-# The placed top stands here until the flow routes it.
+# The routed top, with the partitions and rings merged into its GDS
 [files]
 synth = "build/ecr_top/synth/netlist.v"
 def   = "build/ecr_top/flow/results/asap7/ecr_top/base/6_final.def"
 gds   = "build/ecr_top/flow/results/asap7/ecr_top/base/6_final.gds"
 
-# The partition, hardened once and placed four times. Its views join this entry
-# once the partition is routed.
+# The partition, hardened once and placed four times, with the abstract and
+# timing views that the top's layout read
 [[macro]]
 name   = "ecr_canceller"
-lef    = "build/ecr_top/views/ecr_canceller.lef"
+lef    = "build/ecr_canceller/abstract/ecr_canceller.lef"
 gds    = "build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds"
 lib    = { slow = "build/ecr_canceller/abstract/ecr_canceller_slow.lib", typical = "build/ecr_canceller/abstract/ecr_canceller_typical.lib", fast = "build/ecr_canceller/abstract/ecr_canceller_fast.lib" }
 report = "build/ecr_canceller/signoff/report.json"

@@ -24,13 +24,8 @@ ECR_CANCELLER_FAST_LIB ?= build/ecr_canceller/abstract/ecr_canceller_fast.lib
 # The clock scripts read the partition's clock tree delay from its views.
 export ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB
 
-# The layout reads a copy of the partition's abstract with its pin edge open
-# (top.mk writes it with pin_access.tcl), because the router finds no way
-# into pins that the abstract's obstructions cover.
-ECR_CANCELLER_ACCESS_LEF ?= build/ecr_top/views/ecr_canceller.lef
-
 # The ring has a typical view only, which serves both corners.
-export ADDITIONAL_LEFS      = $(ECR_RING_LEF) $(ECR_CANCELLER_ACCESS_LEF)
+export ADDITIONAL_LEFS      = $(ECR_RING_LEF) $(ECR_CANCELLER_LEF)
 export ADDITIONAL_LIBS      = $(ECR_RING_LIB) $(ECR_CANCELLER_SLOW_LIB)
 export ADDITIONAL_SLOW_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_FAST_LIB)
@@ -49,6 +44,7 @@ export CORE_AREA = 2.16 2.16 381.024 253.26
 export MACRO_PLACEMENT_TCL  = flow/ecr_top/macro_place.tcl
 export POST_TAPCELL_TCL     = flow/ecr_top/clock_gates.tcl
 export PDN_TCL              = flow/ecr_top/pdn.tcl
+export POST_PDN_TCL         = flow/ecr_top/pdn_open.tcl
 export PRE_IO_PLACEMENT_TCL = flow/ecr_top/pins.tcl
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08

@@ -7,7 +7,7 @@
 #
 #   ring bank            8 x 20.33 + 4 x 11.88             210.16 x 166.60
 #   bank to partitions   channel                            11.56
-#   partition block      2 x 78.57 wide, abutting           157.14
+#   partition block      2 x 78.57 wide, 6 nm apart          157.15
 #                        2 x 78.57 + 11.88 high             169.02
 #   band under the bank  core height - bank - 4.32 margin   210.16 x 80.17
 #
@@ -124,8 +124,13 @@ for {set channel 0} {$channel < 4} {incr channel} {
 # the pins of all four face the channel between the rows. The block sits
 # against the north and east edges of the core.
 lassign [master_size [dict get $partitions 0]] part_width part_height
-set east_x [on_track [expr {$core_x1 - $part_width}] M5 x [pin_offset [dict get $partitions 0] core_clk x]]
-set west_x [expr {$east_x - $part_width}]
+# The partition is 78.57 um wide, not a whole number of M5 pitches, so the
+# west column stands 6 nm apart from the east one to keep its pins on the
+# tracks too. A pin off its track leaves the router only vias that overlap
+# the partition's own wire beside the pin.
+set pin_x  [pin_offset [dict get $partitions 0] core_clk x]
+set east_x [on_track [expr {$core_x1 - $part_width}] M5 x $pin_x]
+set west_x [on_track [expr {$east_x - $part_width}] M5 x $pin_x]
 
 # The upper row's south edge and the lower row's north edge stand on row
 # boundaries, so the channel between them holds whole rows.

@@ -50,6 +50,21 @@ add_pdn_connect -grid rings -layers {M4 M5}
 # Partitions
 # ----------------------------------------------------------------------------
 
+# The partition's abstract shows its own shapes along the pin edge, and the
+# core grid would lay straps into the gaps between them. Each outline is
+# blocked on M1 to M6 while the grid is built, and pdn_open.tcl takes the
+# blockages away again before the signals are placed and routed.
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ecr_canceller"} continue
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # Partition supply pins are M6 bars, joined from the top's M7 straps.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ecr_canceller \
   -halo {0 0 0 0}

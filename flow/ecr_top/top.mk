@@ -15,13 +15,6 @@ TOP_PICTURE ?= doc/images/ecr_top_placed.png
 TOP_VIEWS    = $(foreach name,ECR_CANCELLER_LEF ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB, \
                  $(if $($(name)),$(name)=$(abspath $($(name)))))
 
-# The partition's abstract with its pin edge open, which the layout reads
-TOP_ACCESS_LEF = $(TOP_BUILD)/views/ecr_canceller.lef
-TOP_VIEWS     += ECR_CANCELLER_ACCESS_LEF=$(abspath $(TOP_ACCESS_LEF))
-
-$(TOP_ACCESS_LEF): $(or $(ECR_CANCELLER_LEF),build/ecr_canceller/abstract/ecr_canceller.lef) flow/ecr_top/pin_access.tcl
-	tclsh flow/ecr_top/pin_access.tcl $< $@
-
 TOP_ORFS     = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS)
 
 .PHONY: top-floorplan top-global-place top-detail-place top-cts top-global-route top-route top-final route-top \
@@ -51,27 +44,27 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	$(call top_flow,floorplan)
 
-top-global-place: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+top-global-place: $(TOP_RESULTS)/1_2_yosys.v
 	$(call top_flow,3_3_place_gp)
 
-top-detail-place: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+top-detail-place: $(TOP_RESULTS)/1_2_yosys.v
 	$(call top_flow,place)
 
-top-cts: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+top-cts: $(TOP_RESULTS)/1_2_yosys.v
 	$(call top_flow,cts)
 
-top-global-route: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+top-global-route: $(TOP_RESULTS)/1_2_yosys.v
 	$(call top_flow,grt)
 
-top-route: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+top-route: $(TOP_RESULTS)/1_2_yosys.v
 	$(call top_flow,route)
 
 # Metal fill, the final database, its netlist and parasitics, and the GDS
 # with the rings and partitions merged
-top-final: $(TOP_RESULTS)/1_2_yosys.v $(TOP_ACCESS_LEF)
+top-final: $(TOP_RESULTS)/1_2_yosys.v
 	$(call top_flow,finish)
 
 # Each stage in a session of its own
