@@ -16,6 +16,10 @@ source flow/ecr_top/clock_even.tcl
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Scan enable tree to its slew limit
+source flow/ecr_top/scan_enable.tcl
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 

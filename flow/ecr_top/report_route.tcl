@@ -49,3 +49,9 @@ report_checks -path_delay min -corner fast -group_path_count 5 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
   [sta::max_fanout_violation_count] fanout violations"
+
+# The scan enable is held by case analysis in both modes, so the check above
+# passes its tree by. Sign-off holds that tree to the slew limit all the same.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -violators >> $report
+puts "electrical with scan_en free: [sta::max_slew_violation_count] slew violations"
