@@ -108,6 +108,10 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_ite
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = flow/ecr_top/repair_route.tcl
 
+# Extraction still moves the region means apart by 5 to 12 ps, so they are
+# evened out once more on the extracted detailed routes.
+export POST_DETAIL_ROUTE_TCL   = flow/ecr_top/clock_routed.tcl
+
 # ----------------------------------------------------------------------------
 # Final stage
 # ----------------------------------------------------------------------------
