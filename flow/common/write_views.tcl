@@ -22,7 +22,73 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # layer closed over the whole die shuts the pins in, and one opened along
 # the pins let the top's wires short to those of the partition.
 if {$corner eq "lef"} {
-    write_abstract_lef -bloat_factor 0 -edge_detail 1 $::env(VIEW_DIR)/$name.lef
+    set lef $::env(VIEW_DIR)/$name.lef
+    write_abstract_lef -bloat_factor 0 -edge_detail 1 $lef
+
+    # The obstructions also hold each pin's own metal. The rule check of the
+    # sign-off takes that as a foreign shape against the top's wire on the
+    # pin (an end-of-line keep-out at every pin), so each signal pin is cut
+    # out of the obstructions on its layer.
+    set handle [open $lef]
+    set lines [split [read $handle] \n]
+    close $handle
+
+    set pins {}
+    set pin ""
+    foreach line $lines {
+        if {[regexp {^  PIN (\S+)} $line -> pin]} {
+            set signal 0
+        } elseif {$pin ne "" && [regexp {^  END } $line]} {
+            set pin ""
+        } elseif {$pin ne ""} {
+            if {[string match "*USE SIGNAL*" $line]} { set signal 1 }
+            regexp {LAYER (\S+)} $line -> layer
+            if {$signal && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+                dict lappend pins $layer [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * 1000)} }]
+            }
+        }
+    }
+
+    set result {}
+    set obstructions 0
+    set cut 0
+    foreach line $lines {
+        if {[regexp {^  OBS} $line]} { set obstructions 1 }
+        if {$obstructions && [regexp {^    LAYER (\S+)} $line -> layer]} {
+            set holes [expr {[dict exists $pins $layer] ? [dict get $pins $layer] : {}}]
+        }
+        if {!$obstructions || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x0 y0 x1 y1]} {
+            lappend result $line
+            continue
+        }
+        set pieces [list [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * 1000)} }]]
+        foreach hole $holes {
+            lassign $hole hx0 hy0 hx1 hy1
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece px0 py0 px1 py1
+                if {$hx0 >= $px1 || $hx1 <= $px0 || $hy0 >= $py1 || $hy1 <= $py0} {
+                    lappend kept $piece
+                    continue
+                }
+                incr cut
+                set mx0 [expr {max($px0, $hx0)}]
+                set mx1 [expr {min($px1, $hx1)}]
+                if {$hx0 > $px0} { lappend kept [list $px0 $py0 $hx0 $py1] }
+                if {$hx1 < $px1} { lappend kept [list $hx1 $py0 $px1 $py1] }
+                if {$hy0 > $py0} { lappend kept [list $mx0 $py0 $mx1 $hy0] }
+                if {$hy1 < $py1} { lappend kept [list $mx0 $hy1 $mx1 $py1] }
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            lappend result "${indent}RECT  [join [lmap value $piece { format %.3f [expr {$value / 1000.0}] }] { }] ;"
+        }
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $result \n]
+    close $handle
+    puts "abstract: $cut obstruction shapes cut round the signal pins"
     exit
 }
 
