@@ -12,6 +12,14 @@ source flow/ecr_top/clock_regions.tcl
 set block [ord::get_db_block]
 set tolerance 2.0
 set slew_limit 60.0
+
+# The tree builder left the always-on region 65 to 81 ps wide after routing
+# in otherwise equal runs, against its share of 70 ps. Its leaf buffers that
+# lie more than 15 ps from the region's mean are sized toward it in the same
+# rounds, with the slew at their registers held to 75 ps at the slow corner.
+set skew_aim   55.0
+set leaf_band  15.0
+set sink_slew  75.0
 set spef $::env(RESULTS_DIR)/5_2_clock_routed.spef
 
 proc extract_routes {spef} {
@@ -29,6 +37,23 @@ proc all_means {} {
     dict set means $region [lindex [region_figures $sinks] 0]
   }
   return $means
+}
+
+proc region_skew {region} {
+  lassign [region_figures [dict get [region_latencies slow] $region]] mean earliest latest
+  expr {$latest - $earliest}
+}
+
+proc leaf_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin slow]}] }
+  expr {$sum / [llength $pins]}
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins { set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}] }
+  return $worst
 }
 
 proc spread {means} {
@@ -79,9 +104,10 @@ set rounds 4
 for {set round 1} {1} {incr round} {
   extract_routes $spef
   set means [all_means]
-  puts [format "clock routed: round %d, region means %s, spread %.1f ps" $round \
-    [join [lmap {region mean} $means { format "%s %.1f" $region $mean }] ", "] [spread $means]]
-  if {[spread $means] <= $tolerance || $round > $rounds} break
+  set always_on_skew [region_skew always_on]
+  puts [format "clock routed: round %d, region means %s, spread %.1f ps, always-on skew %.1f ps" $round \
+    [join [lmap {region mean} $means { format "%s %.1f" $region $mean }] ", "] [spread $means] $always_on_skew]
+  if {([spread $means] <= $tolerance && $always_on_skew <= $skew_aim) || $round > $rounds} break
 
   # Each region aims at the middle between the latest and the earliest mean,
   # so that both ends may move.
@@ -93,6 +119,47 @@ for {set round 1} {1} {incr round} {
   set locations {}
   foreach inst [$block getInsts] { dict set locations [$inst getName] [$inst getLocation] }
   set changed {}
+
+  # Always-on leaves far from the region's mean
+  if {$always_on_skew > $skew_aim} {
+    set always_on_mean [dict get $means always_on]
+    set leaves {}
+    foreach pin [dict get $region_sinks always_on] {
+      set driver [driver_of [[iterm_of $pin] getNet]]
+      if {$driver ne ""} { dict lappend leaves [[$driver getInst] getName] $pin }
+    }
+    dict for {name pins} $leaves {
+      set inst [$block findInst $name]
+      set original [[$inst getMaster] getName]
+      if {![regexp {^BUF\S*_ASAP7_75t_(\w+)$} $original -> flavour]} continue
+      set offset [expr {[leaf_arrival $pins] - $always_on_mean}]
+      if {abs($offset) <= $leaf_band} continue
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set cap [expr {max($sink_slew, [worst_slew $pins])}]
+      set best [list $offset $original]
+      foreach size {2 3 4 5 6f 8 10 12f 16f 24} {
+        set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        set left [expr {[leaf_arrival $pins] - $always_on_mean}]
+        if {abs($left) < abs([lindex $best 0]) && [worst_slew $pins] <= $cap} {
+          set best [list $left [$master getName]]
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      $inst setDoNotTouch $kept
+      if {[lindex $best 1] ne $original} {
+        lappend changed $name
+        puts [format "clock routed: always_on  leaf %s %s to %s, %+.1f ps from the mean (was %+.1f)" \
+          $name $original [lindex $best 1] [lindex $best 0] $offset]
+      }
+    }
+    set means [all_means]
+    set values [dict values $means]
+    set target [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+  }
+
   dict for {region mean} $means {
     set missing [expr {$target - $mean}]
     if {abs($missing) <= $tolerance / 2} continue
