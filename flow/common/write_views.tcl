@@ -25,10 +25,12 @@ if {$corner eq "lef"} {
     set lef $::env(VIEW_DIR)/$name.lef
     write_abstract_lef -bloat_factor 0 -edge_detail 1 $lef
 
-    # The obstructions also hold each pin's own metal. The rule check of the
-    # sign-off takes that as a foreign shape against the top's wire on the
-    # pin (an end-of-line keep-out at every pin), so each signal pin is cut
-    # out of the obstructions on its layer.
+    # The obstructions also hold each pin's own metal: the pin itself and the
+    # wire that carries it on into the partition. The rule check of the
+    # sign-off takes both as foreign shapes against the top's wire in the pin
+    # (an end-of-line keep-out at every pin). Each signal pin is therefore cut
+    # out of the obstructions on its layer, and the obstruction shapes that
+    # touch it go to the pin, since they are the pin's own net.
     set handle [open $lef]
     set lines [split [read $handle] \n]
     close $handle
@@ -44,51 +46,76 @@ if {$corner eq "lef"} {
             if {[string match "*USE SIGNAL*" $line]} { set signal 1 }
             regexp {LAYER (\S+)} $line -> layer
             if {$signal && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-                dict lappend pins $layer [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * 1000)} }]
+                dict lappend pins $layer [list $pin {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * 1000)} }]]
             }
         }
     }
 
-    set result {}
+    set kept {}
+    set extended {}
     set obstructions 0
-    set cut 0
     foreach line $lines {
         if {[regexp {^  OBS} $line]} { set obstructions 1 }
         if {$obstructions && [regexp {^    LAYER (\S+)} $line -> layer]} {
             set holes [expr {[dict exists $pins $layer] ? [dict get $pins $layer] : {}}]
         }
         if {!$obstructions || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x0 y0 x1 y1]} {
-            lappend result $line
+            lappend kept $line
             continue
         }
         set pieces [list [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * 1000)} }]]
         foreach hole $holes {
-            lassign $hole hx0 hy0 hx1 hy1
-            set kept {}
+            lassign $hole pin hx0 hy0 hx1 hy1
+            set left {}
             foreach piece $pieces {
                 lassign $piece px0 py0 px1 py1
                 if {$hx0 >= $px1 || $hx1 <= $px0 || $hy0 >= $py1 || $hy1 <= $py0} {
-                    lappend kept $piece
+                    lappend left $piece
                     continue
                 }
-                incr cut
                 set mx0 [expr {max($px0, $hx0)}]
                 set mx1 [expr {min($px1, $hx1)}]
-                if {$hx0 > $px0} { lappend kept [list $px0 $py0 $hx0 $py1] }
-                if {$hx1 < $px1} { lappend kept [list $hx1 $py0 $px1 $py1] }
-                if {$hy0 > $py0} { lappend kept [list $mx0 $py0 $mx1 $hy0] }
-                if {$hy1 < $py1} { lappend kept [list $mx0 $hy1 $mx1 $py1] }
+                if {$hx0 > $px0} { lappend left [list $px0 $py0 $hx0 $py1] }
+                if {$hx1 < $px1} { lappend left [list $hx1 $py0 $px1 $py1] }
+                if {$hy0 > $py0} { lappend left [list $mx0 $py0 $mx1 $hy0] }
+                if {$hy1 < $py1} { lappend left [list $mx0 $hy1 $mx1 $py1] }
             }
-            set pieces $kept
+            set pieces $left
         }
         foreach piece $pieces {
-            lappend result "${indent}RECT  [join [lmap value $piece { format %.3f [expr {$value / 1000.0}] }] { }] ;"
+            lassign $piece px0 py0 px1 py1
+            set owner ""
+            foreach hole $holes {
+                lassign $hole pin hx0 hy0 hx1 hy1
+                if {$px0 <= $hx1 && $px1 >= $hx0 && $py0 <= $hy1 && $py1 >= $hy0
+                    && (min($px1, $hx1) > max($px0, $hx0) || min($py1, $hy1) > max($py0, $hy0))} {
+                    set owner $pin
+                    break
+                }
+            }
+            set text "RECT  [join [lmap value $piece { format %.3f [expr {$value / 1000.0}] }] { }] ;"
+            if {$owner eq ""} {
+                lappend kept "$indent$text"
+            } else {
+                dict lappend extended $owner $text
+            }
         }
+    }
+
+    set result {}
+    set pin ""
+    foreach line $kept {
+        lappend result $line
+        if {[regexp {^  PIN (\S+)} $line -> pin]} continue
+        if {$pin ne "" && [dict exists $extended $pin] && [regexp {^(\s*)RECT} $line -> indent]} {
+            foreach text [dict get $extended $pin] { lappend result "$indent$text" }
+            dict unset extended $pin
+        }
+        if {[regexp {^  END } $line]} { set pin "" }
     }
     set handle [open $lef w]
     puts -nonewline $handle [join $result \n]
     close $handle
-    puts "abstract: $cut obstruction shapes cut round the signal pins"
     exit
 }
 
