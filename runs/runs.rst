@@ -313,3 +313,91 @@ after.
      - 10 LVS shorts
      - see record
      - ecr_top_signoff_r4.rst
+   * - top-a1
+     - ecr_top
+     - before ee9cfb5
+     - detailed route (failed)
+     - -
+     - -
+     - -
+     - -
+     - n/a
+     - -
+     - ecr_top_layout_r7.rst
+   * - top-a2
+     - ecr_top
+     - before ee9cfb5
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 13 router
+     - -
+     - ecr_top_layout_r7.rst
+   * - top-a3
+     - ecr_top
+     - before ee9cfb5
+     - detailed route (failed)
+     - -
+     - -
+     - -
+     - -
+     - n/a
+     - -
+     - ecr_top_layout_r7.rst
+   * - top-a4
+     - ecr_top
+     - before ee9cfb5
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 83 router
+     - -
+     - ecr_top_layout_r7.rst
+   * - top-a5
+     - ecr_top
+     - before ee9cfb5
+     - GDS
+     - +57.1
+     - 0
+     - +8.9
+     - -
+     - 0 router
+     - 4,433
+     - ecr_top_layout_r7.rst
+   * - top-r5
+     - ecr_top
+     - edb421d
+     - GDS
+     - +93.5
+     - 0
+     - +10.3
+     - 3 tracks
+     - 322 rule check
+     - 4,547
+     - ecr_top_layout_r7.rst
+   * - top-r6
+     - ecr_top
+     - 97dd255
+     - GDS
+     - +92.0
+     - 0
+     - +7.2
+     - 3 tracks
+     - 990 rule check
+     - 4,571
+     - ecr_top_layout_r7.rst
+   * - top-r7
+     - ecr_top
+     - b4ebb00
+     - GDS
+     - +35.2
+     - 0
+     - +6.3
+     - 1 track
+     - 0 router
+     - 4,508
+     - ecr_top_layout_r7.rst
