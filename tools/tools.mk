@@ -136,7 +136,8 @@ CANCELLER_VIEW_KINDS ?= lef slow fast typical
 canceller-views:
 	for view in $(CANCELLER_VIEW_KINDS); do \
 	    $(call canceller_run,flow/common/write_views.tcl,write_views_$$view,VIEW_CORNER=$$view \
-	        VIEW_STAGE=6_final VIEW_SDC=constraints/ecr_canceller_views.sdc VIEW_DIR=$(CANCELLER_VIEWS)) || exit 1; \
+	        VIEW_STAGE=6_final VIEW_SDC=constraints/ecr_canceller_views.sdc VIEW_DIR=$(CANCELLER_VIEWS) \
+	        VIEW_ABSTRACT=tools/abstract_lef.tcl) || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
