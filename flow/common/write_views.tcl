@@ -17,13 +17,15 @@ if {$corner ne "lef"} {
 read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The abstract keeps the real shapes within 1 um of the outline and closes
-# the busy layers inside. The partition's own wires run along its pin edge on
-# M4 and M6, and the top's router can only keep clear of what it sees. A
-# layer closed over the whole die shuts the pins in, and one opened along
-# the pins let the top's wires short to those of the partition.
+# the busy layers inside (VIEW_ABSTRACT writes it to VIEW_LEF). The
+# partition's own wires run along its pin edge on M4 and M6, and the top's
+# router can only keep clear of what it sees. A layer closed over the whole
+# die shuts the pins in, and one opened along the pins let the top's wires
+# short to those of the partition.
 if {$corner eq "lef"} {
     set lef $::env(VIEW_DIR)/$name.lef
-    write_abstract_lef -bloat_factor 0 -edge_detail 1 $lef
+    set ::env(VIEW_LEF) $lef
+    source $::env(VIEW_ABSTRACT)
 
     # The obstructions also hold each pin's own metal: the pin itself and the
     # wire that carries it on into the partition. The rule check of the
