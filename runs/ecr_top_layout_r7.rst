@@ -22,10 +22,10 @@ The partition routes its own M4 and M6 wires in that strip, along the edge
 and under and over its pins, and the top's vias into the pins landed on
 them. All 292 DRC markers of top-r4 and its 10 LVS shorts lie there.
 
-The abstract is now written with the partition's real shapes within 1 um of
-its outline and the busy layers closed inside (write_abstract_lef
--bloat_factor 0 -edge_detail 1), and the top reads it directly. The table
-gives the variants that were routed.
+The abstract is now written with the partition's real shapes, unmerged,
+within 1 um of its outline and the busy layers closed inside (the writer's
+options are in ``tools/abstract_lef.tcl``), and the top reads it directly.
+The table gives the variants that were routed.
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +133,10 @@ resized buffer held FIRM overlapped its neighbour and left six M1 shorts.
 
 The always-on region came out 67.7 ps wide in top-r5 and 81.3 ps in top-r6,
 against its share of 70 ps, although the two placements differ only through
-the abstract. The tree builder reports such a tree as within -max_skew 40,
-and neither -no_timing, -may_skew 0 nor smaller sink clusters kept it under
-65 ps in five trials. The same step therefore also sizes every always-on
+the abstract. The tree builder reports such a tree as within its skew
+bound of 40 ps, and neither a build without regard to timing, nor one with
+no skew on purpose, nor smaller sink clusters kept it under 65 ps in five
+trials. The same step therefore also sizes every always-on
 leaf buffer whose registers lie more than 15 ps from the region mean toward
 it, with the slew at those registers held to 75 ps at the slow corner. The
 log of top-r6 shows the rounds:
