@@ -400,4 +400,4 @@ after.
      - 1 track
      - 0 router
      - 4,508
-     - ecr_top_layout_r7.rst
+     - ecr_top_layout_r7.rst, ecr_top_signoff_r7.rst
