@@ -18,11 +18,11 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 .PHONY: checks checks-fail checks-cells checks-export-canceller checks-export-top \
         check-fourstate check-fourstate-fails check-scan check-scan-fails \
         check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
-        check-top-floorplan check-top-floorplan-fails
+        check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails
 
-checks: check-fourstate check-scan check-vt check-top-floorplan check-flat-timing check-power
+checks: check-fourstate check-scan check-vt check-top-floorplan check-flat-timing check-power check-release-bound
 checks-fail: check-fourstate-fails check-scan-fails check-vt-fails check-top-floorplan-fails \
-             check-flat-timing-fails check-power-fails
+             check-flat-timing-fails check-power-fails check-release-bound-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -90,6 +90,50 @@ check-fourstate-fails: checks-cells
 	    $(call CHECKS_FOURSTATE_SOURCES,$(addprefix $(CHECKS_FOURSTATE_BAD)/rtl/,$(notdir $(CHECKS_RTL)))),fourstate.log))
 	grep -q "^unknown: u_canceller_[0-3].smp_valid" $(CHECKS_FOURSTATE_BAD)/fourstate.log
 	@echo "check-fourstate-fails: the unknown smp_valid was found, as expected"
+
+# ----------------------------------------------------------------------------
+# Release bounds inside the controller
+# ----------------------------------------------------------------------------
+
+# The bench with its monitor bound into ecr_replay_ctrl, on the RTL, in every
+# run that releases a window. Sign-off's bench may not reach inside the design,
+# and its mutant runs read the RTL flattened, so this check carries the monitor.
+CHECKS_RELEASE       = $(CHECKS_DIR)/release_bound
+CHECKS_RELEASE_RUNS  = freeze,3 release,4 alignment,5 acceptance,10 cancel,12
+CHECKS_RELEASE_BENCH = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_release_check.sv tb/ecr_tb.sv \
+    models/fakeram7_2048x39.sv)
+
+# A run passes with BENCH PASS and the monitor's count of checked releases.
+# $(1) run folder, $(2) RTL files
+checks_release_runs = rm -rf $(1); mkdir -p $(1); status=0; \
+    for run in $(CHECKS_RELEASE_RUNS); do \
+        test=$${run%,*}; seed=$${run\#*,}; \
+        ( $(call checks_simulate,$(1),ecr_tb,$(abspath $(2)) $(CHECKS_RELEASE_BENCH) \
+            +test=$$test +seed=$$seed +period_ns=1.0,$$test.log) ) > /dev/null || status=1; \
+        grep -q "^BENCH PASS" $(1)/$$test.log || status=1; \
+        grep -q "^RELEASES [0-9]* checked" $(1)/$$test.log || status=1; \
+        grep -h "^ERROR" $(1)/$$test.log | head -20; \
+        echo "test=$$test,seed=$$seed: $$(grep -h '^RELEASES\|^BENCH' $(1)/$$test.log | tr '\n' ' ')"; \
+    done; \
+    exit $$status
+
+check-release-bound: checks-cells
+	$(call checks_release_runs,$(CHECKS_RELEASE),$(CHECKS_RTL))
+
+# A release bound that leaves out the word at the write stage must be found.
+CHECKS_RELEASE_BAD = $(CHECKS_DIR)/release_bound_bad
+
+check-release-bound-fails: checks-cells
+	rm -rf $(CHECKS_RELEASE_BAD)
+	mkdir -p $(CHECKS_RELEASE_BAD)/rtl
+	cp $(CHECKS_RTL) $(CHECKS_RELEASE_BAD)/rtl/
+	sed -f tests/cases/checks_release_bound_word/ecr_replay_ctrl.sed rtl/ecr_replay_ctrl.sv \
+	    > $(CHECKS_RELEASE_BAD)/rtl/ecr_replay_ctrl.sv
+	! cmp -s rtl/ecr_replay_ctrl.sv $(CHECKS_RELEASE_BAD)/rtl/ecr_replay_ctrl.sv
+	! ( $(call checks_release_runs,$(CHECKS_RELEASE_BAD)/runs,$(addprefix $(CHECKS_RELEASE_BAD)/rtl/,$(notdir $(CHECKS_RTL)))) )
+	grep -q "^ERROR .*release of channel .* one past the word .* at the write stage in that cycle" \
+	    $(CHECKS_RELEASE_BAD)/runs/release.log
+	@echo "check-release-bound-fails: the release bound without the word at the write stage was found, as expected"
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -5,7 +5,7 @@
 CI_OUT := build/ci
 
 # Each step runs even when an earlier one fails, and the summary counts them.
-CI_STEPS := ci-top-function ci-canceller-function ci-flow
+CI_STEPS := ci-top-function ci-canceller-function ci-release-bound ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
@@ -28,6 +28,10 @@ ci:
 # Function checks of the top, mutants and coverage included
 ci-top-function:
 	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ecr_top
+
+# The release bound monitor on the RTL, and its failing case
+ci-release-bound:
+	$(MAKE) --no-print-directory check-release-bound check-release-bound-fails
 
 # The partition is tested where it stands, by the top's bench
 ci-canceller-function:

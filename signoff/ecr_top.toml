@@ -137,24 +137,6 @@ stage  = "layout"
 reason = "the layout flow swaps every flop but the synchronizers for its scan twin and stitches one chain a clock, then joins the partitions' chains"
 
 # ----------------------------------------------------------------------------
-# Bench with the release bound monitor inside the controller
-# ----------------------------------------------------------------------------
-
-# The monitor is bound into ecr_replay_ctrl. The main bench may not reach
-# inside the design, and a netlist has no such module, so the monitor runs
-# in this second build of the same bench and tests.
-
-[[extra_bench]]
-top      = "ecr_tb"
-files    = ["tb/ecr_ref_pkg.sv", "tb/ecr_release_check.sv", "tb/ecr_tb.sv"]
-inc      = ["tb"]
-plusargs = ["+test=workload +seed=1", "+test=registers +seed=2", "+test=freeze +seed=3",
-            "+test=release +seed=4", "+test=alignment +seed=5", "+test=wrap +seed=6",
-            "+test=reset_alone +seed=7", "+test=reset_handshake +seed=8",
-            "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-            "+test=acceptance +seed=10", "+test=start_reset +seed=11", "+test=cancel +seed=12"]
-
-# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 
