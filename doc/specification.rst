@@ -1346,5 +1346,7 @@ failing case that it closes. Each rule is stated in the section named.
 The controller's RTL follows every rule in the table. The testbench run
 ``cancel`` has a case for each of the four rules added last, and an assertion in
 ``ecr_top`` checks that no word is suppressed in the cycle of a cancel. The
-release bound of the third row has no bench case, because the bench can't place
-a register write on a chosen ``core_clk`` cycle.
+release bound of the third row is compared at every release by a monitor that the
+testbench binds into ``ecr_replay_ctrl``, and the run ``release`` steps its release
+writes over a channel's sample period, so that many releases meet a word at the
+write stage.
