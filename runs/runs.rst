@@ -401,3 +401,25 @@ after.
      - 0 router
      - 4,508
      - ecr_top_layout_r7.rst, ecr_top_signoff_r7.rst
+   * - rebuild-2
+     - ecr_canceller
+     - 08de66a
+     - routed, GDS, from an empty build
+     - +47.9
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,384
+     - rebuild_clean.rst
+   * - rebuild-2
+     - ecr_top
+     - 08de66a
+     - GDS, from an empty build
+     - +35.2
+     - 0
+     - +6.3
+     - 1 track
+     - 0 router
+     - 4,508
+     - rebuild_clean.rst
