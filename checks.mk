@@ -16,11 +16,13 @@ CHECKS_CELL_MODELS        = $(wildcard $(CHECKS_CELLS)/*.v)
 CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: checks checks-fail checks-cells checks-export-canceller checks-export-top \
-        check-fourstate check-fourstate-fails check-scan check-scan-fails \
+        check-fourstate check-fourstate-fails check-fourstate-netlists \
+        check-scan check-scan-fails \
         check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
         check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails
 
-checks: check-fourstate check-scan check-vt check-top-floorplan check-flat-timing check-power check-release-bound
+checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-floorplan check-flat-timing \
+        check-power check-release-bound
 checks-fail: check-fourstate-fails check-scan-fails check-vt-fails check-top-floorplan-fails \
              check-flat-timing-fails check-power-fails check-release-bound-fails
 
@@ -69,7 +71,8 @@ checks-export-top:
 # Four-state simulation after reset
 # ----------------------------------------------------------------------------
 
-CHECKS_FOURSTATE_SOURCES = $(abspath $(1) models/fakeram7_2048x39.sv scripts/fourstate_sim.sv) --seed $(CHECKS_SEED)
+CHECKS_FOURSTATE_SOURCES = $(abspath $(1) models/fakeram7_2048x39.sv scripts/fourstate_sim.sv) \
+    --seed $(CHECKS_SEED) +seed=$(CHECKS_SEED)
 
 check-fourstate: checks-cells
 	mkdir -p $(CHECKS_DIR)/fourstate
@@ -90,6 +93,32 @@ check-fourstate-fails: checks-cells
 	    $(call CHECKS_FOURSTATE_SOURCES,$(addprefix $(CHECKS_FOURSTATE_BAD)/rtl/,$(notdir $(CHECKS_RTL)))),fourstate.log))
 	grep -q "^unknown: u_canceller_[0-3].smp_valid" $(CHECKS_FOURSTATE_BAD)/fourstate.log
 	@echo "check-fourstate-fails: the unknown smp_valid was found, as expected"
+
+# ----------------------------------------------------------------------------
+# Four-state simulation of the final netlists
+# ----------------------------------------------------------------------------
+
+# The partition alone under its own bench, then the top with its partitions
+# under the bench of the RTL check. The package only lends the benches their
+# sizes.
+CHECKS_FOURSTATE_CANCELLER = $(CHECKS_LEVELS)/ecr_canceller/netlist.v
+CHECKS_FOURSTATE_TOP       = $(CHECKS_LEVELS)/ecr_top/netlist.v
+CHECKS_FOURSTATE_PARTITION = $(abspath rtl/ecr_pkg.sv $(1) scripts/fourstate_canceller.sv) \
+    --seed $(CHECKS_SEED) +seed=$(CHECKS_SEED)
+
+# $(1) run folder, $(2) partition netlist, $(3) log name, $(4) plusargs
+checks_fourstate_canceller = $(call checks_simulate,$(1),ecr_fourstate_canceller,\
+    $(call CHECKS_FOURSTATE_PARTITION,$(2)) $(4),$(3))
+
+# $(1) run folder, $(2) partition netlist, $(3) log name, $(4) plusargs
+checks_fourstate_top = $(call checks_simulate,$(1),ecr_fourstate_sim,\
+    $(call CHECKS_FOURSTATE_SOURCES,rtl/ecr_pkg.sv $(CHECKS_FOURSTATE_TOP) $(2)) $(4),$(3))
+
+check-fourstate-netlists: checks-cells checks-export-canceller checks-export-top
+	rm -rf $(CHECKS_DIR)/fourstate_canceller $(CHECKS_DIR)/fourstate_top
+	mkdir -p $(CHECKS_DIR)/fourstate_canceller $(CHECKS_DIR)/fourstate_top
+	$(call checks_fourstate_canceller,$(CHECKS_DIR)/fourstate_canceller,$(CHECKS_FOURSTATE_CANCELLER),fourstate.log)
+	$(call checks_fourstate_top,$(CHECKS_DIR)/fourstate_top,$(CHECKS_FOURSTATE_CANCELLER),fourstate.log)
 
 # ----------------------------------------------------------------------------
 # Release bounds inside the controller
