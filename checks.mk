@@ -16,15 +16,15 @@ CHECKS_CELL_MODELS        = $(wildcard $(CHECKS_CELLS)/*.v)
 CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: checks checks-fail checks-cells checks-export-canceller checks-export-top \
-        check-fourstate check-fourstate-fails check-fourstate-netlists \
+        check-fourstate check-fourstate-fails check-fourstate-netlists check-fourstate-netlists-fails \
         check-scan check-scan-fails \
         check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
         check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails
 
 checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-floorplan check-flat-timing \
         check-power check-release-bound
-checks-fail: check-fourstate-fails check-scan-fails check-vt-fails check-top-floorplan-fails \
-             check-flat-timing-fails check-power-fails check-release-bound-fails
+checks-fail: check-fourstate-fails check-fourstate-netlists-fails check-scan-fails check-vt-fails \
+             check-top-floorplan-fails check-flat-timing-fails check-power-fails check-release-bound-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -119,6 +119,30 @@ check-fourstate-netlists: checks-cells checks-export-canceller checks-export-top
 	mkdir -p $(CHECKS_DIR)/fourstate_canceller $(CHECKS_DIR)/fourstate_top
 	$(call checks_fourstate_canceller,$(CHECKS_DIR)/fourstate_canceller,$(CHECKS_FOURSTATE_CANCELLER),fourstate.log)
 	$(call checks_fourstate_top,$(CHECKS_DIR)/fourstate_top,$(CHECKS_FOURSTATE_CANCELLER),fourstate.log)
+
+# A partition netlist whose pass_done flop holds its own output leaves
+# pass_done unknown at both levels. A partition run with a single pass is
+# too little traffic to judge. The top run of that netlist skips the replay,
+# because the unknown values then flood the top and the full sequence takes
+# about four minutes.
+CHECKS_FOURSTATE_NETLIST_BAD = $(CHECKS_DIR)/fourstate_netlists_bad
+
+check-fourstate-netlists-fails: checks-cells checks-export-canceller checks-export-top
+	rm -rf $(CHECKS_FOURSTATE_NETLIST_BAD)
+	mkdir -p $(CHECKS_FOURSTATE_NETLIST_BAD)
+	sed -f tests/cases/checks_fourstate_netlist_hold/ecr_canceller.sed $(CHECKS_FOURSTATE_CANCELLER) \
+	    > $(CHECKS_FOURSTATE_NETLIST_BAD)/ecr_canceller.v
+	! cmp -s $(CHECKS_FOURSTATE_CANCELLER) $(CHECKS_FOURSTATE_NETLIST_BAD)/ecr_canceller.v
+	! ($(call checks_fourstate_canceller,$(CHECKS_FOURSTATE_NETLIST_BAD),\
+	    $(CHECKS_FOURSTATE_NETLIST_BAD)/ecr_canceller.v,canceller.log))
+	grep -q "^unknown: pass_done at" $(CHECKS_FOURSTATE_NETLIST_BAD)/canceller.log
+	! ($(call checks_fourstate_top,$(CHECKS_FOURSTATE_NETLIST_BAD),\
+	    $(CHECKS_FOURSTATE_NETLIST_BAD)/ecr_canceller.v,top.log,+capture_ns=500 +replay_ns=0))
+	grep -q "^unknown: u_canceller_[0-3].pass_done at" $(CHECKS_FOURSTATE_NETLIST_BAD)/top.log
+	! ($(call checks_fourstate_canceller,$(CHECKS_FOURSTATE_NETLIST_BAD),\
+	    $(CHECKS_FOURSTATE_CANCELLER),quiet.log,+passes=0))
+	grep -q "FOURSTATE FAIL: too little traffic" $(CHECKS_FOURSTATE_NETLIST_BAD)/quiet.log
+	@echo "check-fourstate-netlists-fails: the held pass_done and the quiet run were refused, as expected"
 
 # ----------------------------------------------------------------------------
 # Release bounds inside the controller
