@@ -19,7 +19,8 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
         check-fourstate check-fourstate-fails check-fourstate-netlists check-fourstate-netlists-fails \
         check-scan check-scan-fails \
         check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
-        check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails
+        check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails \
+        area-use
 
 checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-floorplan check-flat-timing \
         check-power check-release-bound
@@ -344,3 +345,13 @@ check-power-fails: checks-export-top
 	! ($(call checks_power_level,ecr_top,TOP/ecr_tb/dut,$(CHECKS_POWER_BAD)/empty,$(CHECKS_POWER_BAD)))
 	grep -q "^POWER FAIL: no .*idle.saif" $(CHECKS_POWER_BAD)/ecr_top.log
 	@echo "check-power-fails: the busy idle window, the failed run and the missing activity were refused, as expected"
+
+# ----------------------------------------------------------------------------
+# Area use of the top's die
+# ----------------------------------------------------------------------------
+
+# A report beside the checks, with no limit of its own
+area-use:
+	mkdir -p $(CHECKS_DIR)
+	$(call checks_layout,scripts/area_use.tcl,$(CHECKS_DIR)/area_use.log,\
+	    AREA_DB=$(CHECKS_TOP_RESULTS)/6_final.odb)

@@ -1132,6 +1132,123 @@ and 20,008 at 56, with about 23,000 in the top. ``TAPS`` is therefore 56, and th
 block of about 103,000 cells stays some 21,000 cells under the estimate. Nothing is
 added to reach it.
 
+The frozen design measures as follows beside the estimates. Cells are counted
+after synthesis, and cell area and utilization on the routed layout, taps and
+tree and repair buffers included, as the sign-off reports them (run closure-1,
+the same figures as run rebuild-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Part
+     - Cells, estimate
+     - Cells, measured
+     - Cell area, estimate
+     - Cell area, measured
+     - Area, estimate
+     - Area, measured
+   * - partition, each
+     - 27,000
+     - 19,295
+     - 4,192 um2
+     - 3,385 um2
+     - 7,000 um2
+     - 6,513 um2 at 58.5%
+   * - top logic
+     - 16,000
+     - 22,207
+     - 2,484 um2
+     - 4,508 um2
+     - 2,500 um2 of cells
+     - 16,846 um2 of band
+   * - rings, 8
+     - macro
+     - macro
+     -
+     -
+     - 27,096 um2
+     - 27,096 um2
+   * - block
+     - 124,000
+     - 99,387
+     -
+     -
+     - 91,020 um2
+     - 97,873 um2
+
+A cell of the routed partition takes 0.175 um2 on average, against the estimate of
+0.155 um2 with growth, because a quarter of its cells are scan flops (4,715
+registers). The top has 38% more cells than estimated, 5,421 of them registers,
+and its routed cell area comes to 0.203 um2 for each synthesized cell, taps and
+tree and repair buffers included.
+
+The top's die is used as listed below, measured on the routed top by
+``make area-use`` (run closure-1). The macro field runs from the bank's west edge
+to the partitions' east edge and from the partitions' south edge to the core's
+north edge. Its channels are the ring pair channels, the channel between the bank
+and the partitions and the one between the partition rows. Fill counts the filler
+and decap cells in rows that hold no logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 11 12 11 11
+
+   * - Part
+     - Area um2
+     - Share
+     - Cells um2
+     - Taps um2
+     - Fill um2
+   * - edge between die and core
+     - 2,740
+     - 2.8%
+     -
+     -
+     -
+   * - rings, 8
+     - 27,096
+     - 27.7%
+     -
+     -
+     -
+   * - partitions, 4
+     - 26,051
+     - 26.6%
+     -
+     -
+     -
+   * - channels of the macro field
+     - 12,749
+     - 13.0%
+     - 1,161
+     - 187
+     - 8,976
+   * - band of top logic, three regions
+     - 16,846
+     - 17.2%
+     - 2,050
+     - 44
+     - 14,762
+   * - rest of the core, under the partitions
+     - 12,391
+     - 12.7%
+     - 1,297
+     - 35
+     - 10,886
+   * - die
+     - 97,873
+     - 100%
+     - 4,508
+     - 266
+     - 34,624
+
+The standard cells take 10.7% of the core outside the macros, so the outline is
+not set by the logic. Its width is the ring bank (8 x 20.33 um of macro and four
+pair channels of 11.88 um), the channel to the partitions (11.56 um) and two
+partition columns (157.15 um). Its height follows from the 3:2 aspect, and the
+band of top logic is what the height leaves under the bank.
+
 Outline
 -------
 
