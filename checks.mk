@@ -20,12 +20,13 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
         check-scan check-scan-fails \
         check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
         check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails \
-        area-use
+        check-cancel-bound-fails area-use
 
 checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-floorplan check-flat-timing \
         check-power check-release-bound
 checks-fail: check-fourstate-fails check-fourstate-netlists-fails check-scan-fails check-vt-fails \
-             check-top-floorplan-fails check-flat-timing-fails check-power-fails check-release-bound-fails
+             check-top-floorplan-fails check-flat-timing-fails check-power-fails check-release-bound-fails \
+             check-cancel-bound-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -146,18 +147,26 @@ check-fourstate-netlists-fails: checks-cells checks-export-canceller checks-expo
 	@echo "check-fourstate-netlists-fails: the held pass_done and the quiet run were refused, as expected"
 
 # ----------------------------------------------------------------------------
-# Release bounds inside the controller
+# Release and cancel bounds inside the controller
 # ----------------------------------------------------------------------------
 
 # The bench with its monitor bound into ecr_replay_ctrl, on the RTL, in every
-# run that releases a window. Sign-off's bench may not reach inside the design,
-# and its mutant runs read the RTL flattened, so this check carries the monitor.
+# run that releases or cancels a window. Sign-off's bench may not reach inside
+# the design, and its mutant runs read the RTL flattened, so this check carries
+# the monitor.
 CHECKS_RELEASE       = $(CHECKS_DIR)/release_bound
 CHECKS_RELEASE_RUNS  = freeze,3 release,4 alignment,5 acceptance,10 cancel,12
 CHECKS_RELEASE_BENCH = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_release_check.sv tb/ecr_tb.sv \
     models/fakeram7_2048x39.sv)
 
-# A run passes with BENCH PASS and the monitor's count of checked releases.
+# The cancel run must check cancels of every cause, and some that meet a word
+# at the write stage
+CHECKS_CANCEL_RUN    = cancel
+CHECKS_CANCEL_COUNTS = ^CANCELS [1-9][0-9]* checked, on a first word [1-9][0-9]* downstream and [1-9][0-9]* upstream, \
+    on an offset change [1-9][0-9]*, on a capture stop [1-9][0-9]*, [1-9][0-9]* with a word
+
+# A run passes with BENCH PASS and the monitor's counts of checked releases
+# and cancels.
 # $(1) run folder, $(2) RTL files
 checks_release_runs = rm -rf $(1); mkdir -p $(1); status=0; \
     for run in $(CHECKS_RELEASE_RUNS); do \
@@ -166,8 +175,13 @@ checks_release_runs = rm -rf $(1); mkdir -p $(1); status=0; \
             +test=$$test +seed=$$seed +period_ns=1.0,$$test.log) ) > /dev/null || status=1; \
         grep -q "^BENCH PASS" $(1)/$$test.log || status=1; \
         grep -q "^RELEASES [0-9]* checked" $(1)/$$test.log || status=1; \
+        grep -q "^CANCELS [0-9]* checked" $(1)/$$test.log || status=1; \
+        if [ $$test = $(CHECKS_CANCEL_RUN) ] && ! grep -q "$(CHECKS_CANCEL_COUNTS)" $(1)/$$test.log; then \
+            echo "test=$$test: a cancel cause, or a cancel with a word at the write stage, was not checked"; \
+            status=1; \
+        fi; \
         grep -h "^ERROR" $(1)/$$test.log | head -20; \
-        echo "test=$$test,seed=$$seed: $$(grep -h '^RELEASES\|^BENCH' $(1)/$$test.log | tr '\n' ' ')"; \
+        echo "test=$$test,seed=$$seed: $$(grep -h '^RELEASES\|^CANCELS\|^BOUNDS\|^BENCH' $(1)/$$test.log | tr '\n' ' ')"; \
     done; \
     exit $$status
 
@@ -188,6 +202,21 @@ check-release-bound-fails: checks-cells
 	grep -q "^ERROR .*release of channel .* one past the word .* at the write stage in that cycle" \
 	    $(CHECKS_RELEASE_BAD)/runs/release.log
 	@echo "check-release-bound-fails: the release bound without the word at the write stage was found, as expected"
+
+# A cancel bound that leaves out the word at the write stage must be found.
+CHECKS_CANCEL_BAD = $(CHECKS_DIR)/cancel_bound_bad
+
+check-cancel-bound-fails: checks-cells
+	rm -rf $(CHECKS_CANCEL_BAD)
+	mkdir -p $(CHECKS_CANCEL_BAD)/rtl
+	cp $(CHECKS_RTL) $(CHECKS_CANCEL_BAD)/rtl/
+	sed -f tests/cases/checks_cancel_bound_word/ecr_replay_ctrl.sed rtl/ecr_replay_ctrl.sv \
+	    > $(CHECKS_CANCEL_BAD)/rtl/ecr_replay_ctrl.sv
+	! cmp -s rtl/ecr_replay_ctrl.sv $(CHECKS_CANCEL_BAD)/rtl/ecr_replay_ctrl.sv
+	! ( $(call checks_release_runs,$(CHECKS_CANCEL_BAD)/runs,$(addprefix $(CHECKS_CANCEL_BAD)/rtl/,$(notdir $(CHECKS_RTL)))) )
+	grep -q "^ERROR .*cancel on a capture stop of channel .* one past the word .* at the write stage in that cycle" \
+	    $(CHECKS_CANCEL_BAD)/runs/cancel.log
+	@echo "check-cancel-bound-fails: the cancel bound without the word at the write stage was found, as expected"
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
