@@ -64,9 +64,10 @@ corner or in the project's own checks.
        replayed word (specification, sections 4.4, 5.2 and 6.2).
      - ``test=freeze`` and ``test=reset_alone``: reports just after a release
        and after a ds or us reset dropped as stale. ``test=workload``: read-back
-       of each frozen window, ``TAG_MISMATCH`` 0. The release bound monitor
-       (``make check-release-bound``) at every release, with the release sweep of
-       ``test=release``
+       of each frozen window, ``TAG_MISMATCH`` 0. The bound monitor
+       (``make check-release-bound``) at every release and cancel, with the
+       release sweep of ``test=release`` and the capture stop sweep of
+       ``test=cancel``
    * - L2
      - serious
      - Each stream started at its own first channel-0 sample, so the pairing of the

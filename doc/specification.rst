@@ -1462,8 +1462,11 @@ failing case that it closes. Each rule is stated in the section named.
 
 The controller's RTL follows every rule in the table. The testbench run
 ``cancel`` has a case for each of the four rules added last, and an assertion in
-``ecr_top`` checks that no word is suppressed in the cycle of a cancel. The
-release bound of the third row is compared at every release by a monitor that the
-testbench binds into ``ecr_replay_ctrl``, and the run ``release`` steps its release
-writes over a channel's sample period, so that many releases meet a word at the
-write stage.
+``ecr_top`` checks that no word is suppressed in the cycle of a cancel. The bounds
+that a release or a cancel sets (third and seventh rows) are compared at every
+release and every cancel by a monitor that the testbench binds into
+``ecr_replay_ctrl``. The monitor also checks that a cancel occurs exactly on the
+three causes of section 6.3, and that presence is clear after a capture stop. The
+run ``release`` steps its release writes, and the run ``cancel`` its capture stops,
+over a channel's sample period, so that many of them meet a word at the write
+stage.
