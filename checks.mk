@@ -167,9 +167,9 @@ CHECKS_CANCEL_COUNTS = ^CANCELS [1-9][0-9]* checked, on a first word [1-9][0-9]*
 
 # A run passes with BENCH PASS and the monitor's counts of checked releases
 # and cancels.
-# $(1) run folder, $(2) RTL files
+# $(1) run folder, $(2) RTL files, $(3) runs other than the usual ones
 checks_release_runs = rm -rf $(1); mkdir -p $(1); status=0; \
-    for run in $(CHECKS_RELEASE_RUNS); do \
+    for run in $(or $(3),$(CHECKS_RELEASE_RUNS)); do \
         test=$${run%,*}; seed=$${run\#*,}; \
         ( $(call checks_simulate,$(1),ecr_tb,$(abspath $(2)) $(CHECKS_RELEASE_BENCH) \
             +test=$$test +seed=$$seed +period_ns=1.0,$$test.log) ) > /dev/null || status=1; \
@@ -203,8 +203,10 @@ check-release-bound-fails: checks-cells
 	    $(CHECKS_RELEASE_BAD)/runs/release.log
 	@echo "check-release-bound-fails: the release bound without the word at the write stage was found, as expected"
 
-# A cancel bound that leaves out the word at the write stage must be found.
-CHECKS_CANCEL_BAD = $(CHECKS_DIR)/cancel_bound_bad
+# A cancel bound that leaves out the word at the write stage must be found,
+# and so must one past a first word or re-aligned word that the cancel keeps.
+CHECKS_CANCEL_BAD  = $(CHECKS_DIR)/cancel_bound_bad
+CHECKS_CANCEL_ONLY = cancel,12
 
 check-cancel-bound-fails: checks-cells
 	rm -rf $(CHECKS_CANCEL_BAD)
@@ -216,7 +218,14 @@ check-cancel-bound-fails: checks-cells
 	! ( $(call checks_release_runs,$(CHECKS_CANCEL_BAD)/runs,$(addprefix $(CHECKS_CANCEL_BAD)/rtl/,$(notdir $(CHECKS_RTL)))) )
 	grep -q "^ERROR .*cancel on a capture stop of channel .* one past the word .* at the write stage in that cycle" \
 	    $(CHECKS_CANCEL_BAD)/runs/cancel.log
-	@echo "check-cancel-bound-fails: the cancel bound without the word at the write stage was found, as expected"
+	sed -f tests/cases/checks_cancel_bound_own_count/ecr_replay_ctrl.sed rtl/ecr_replay_ctrl.sv \
+	    > $(CHECKS_CANCEL_BAD)/rtl/ecr_replay_ctrl.sv
+	! cmp -s rtl/ecr_replay_ctrl.sv $(CHECKS_CANCEL_BAD)/rtl/ecr_replay_ctrl.sv
+	! ( $(call checks_release_runs,$(CHECKS_CANCEL_BAD)/own_count,\
+	    $(addprefix $(CHECKS_CANCEL_BAD)/rtl/,$(notdir $(CHECKS_RTL))),$(CHECKS_CANCEL_ONLY)) )
+	grep -q "^ERROR .*cancel on .*the count of the .* word .* at the write stage, which the cancel keeps" \
+	    $(CHECKS_CANCEL_BAD)/own_count/cancel.log
+	@echo "check-cancel-bound-fails: the cancel bounds without the word at the write stage and past a kept first word were found, as expected"
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

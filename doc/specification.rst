@@ -424,6 +424,11 @@ The bound is set, made active and its word count cleared in three cases:
 - upstream only, when a word's offset differs from that of the previous word of
   the channel, with ``B_s`` equal to that word's aligned count.
 
+When a stream's ``first`` word or an upstream word with a new offset reaches the
+write stage in the cycle of a cancel, that stream's bound is the word's own count,
+because a cancel drops no word. In the cycle of a release that is not a cancel it
+is one past the word, because the window may still drop it.
+
 The word count counts the channel's words of that stream at the write stage. At
 2048 the bound retires and is no longer compared, because every address of the
 ring has then been rewritten since it was set. A bound is therefore never compared
@@ -1466,7 +1471,9 @@ The controller's RTL follows every rule in the table. The testbench run
 that a release or a cancel sets (third and seventh rows) are compared at every
 release and every cancel by a monitor that the testbench binds into
 ``ecr_replay_ctrl``. The monitor also checks that a cancel occurs exactly on the
-three causes of section 6.3, and that presence is clear after a capture stop. The
+three causes of section 6.3, that a first word or a re-aligned word meeting a
+cancel sets the bound to its own count, and that presence is clear after a
+capture stop. The
 run ``release`` steps its release writes, and the run ``cancel`` its capture stops,
 over a channel's sample period, so that many of them meet a word at the write
 stage.
