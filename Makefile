@@ -131,10 +131,10 @@ signoff-top:
 
 # Both levels from their RTL to GDS, then the sign-off of each level, the
 # partition's first because the top's levels check reads its report, then the
-# clock report and the own checks. Every step runs even when an earlier check
-# fails, and the target fails if any did.
+# clock report, the own checks and the area use of the top. Every step runs
+# even when an earlier check fails, and the target fails if any did.
 SIGNOFF_LAYOUT := layout-canceller place-top route-top
-SIGNOFF_CHECKS := signoff-canceller signoff-top top-clock-report checks
+SIGNOFF_CHECKS := signoff-canceller signoff-top top-clock-report checks area-use
 
 signoff:
 	@for step in $(SIGNOFF_LAYOUT); do \
