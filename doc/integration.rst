@@ -233,7 +233,7 @@ from a clean checkout.
 Some figures of the top rest on models other than its layout and are estimates.
 The rings have a typical timing view only, which sign-off derates by 10% each way
 at both corners, so slack at ring pins is an estimate (+105.7 ps setup at SS and
-+17.1 ps hold at FF in run recheck-1). The top is timed through the partitions'
++17.1 ps hold at FF in run closure-2). The top is timed through the partitions'
 Liberty views, and slack at partition pins (+120.6 ps and +51.8 ps) is an
 estimate too. The top's worst paths lie in its own logic: +49.7 ps of setup and
 +8.1 ps of hold in sign-off, and +35.2 ps and +8.2 ps when both routed levels are

@@ -1139,7 +1139,7 @@ added to reach it.
 
 The frozen design measures as follows beside the estimates. Cells are counted
 after synthesis, and cell area and utilization on the routed layout, taps and
-tree and repair buffers included, as the sign-off reports them (run closure-1,
+tree and repair buffers included, as the sign-off reports them (run closure-2,
 the same figures as run rebuild-2).
 
 .. list-table::
@@ -1189,7 +1189,7 @@ and its routed cell area comes to 0.203 um2 for each synthesized cell, taps and
 tree and repair buffers included.
 
 The top's die is used as listed below, measured on the routed top by
-``make area-use`` (run closure-1). The macro field runs from the bank's west edge
+``make area-use`` (run closure-2). The macro field runs from the bank's west edge
 to the partitions' east edge and from the partitions' south edge to the core's
 north edge. Its channels are the ring pair channels, the channel between the bank
 and the partitions and the one between the partition rows. Fill counts the filler

@@ -95,7 +95,8 @@ are estimates. The rings have a typical view only, which sign-off derates by
 and drawn by their abstract, and each adds the power of its own run. The table
 gives what each figure rests on, read from the reports of run recheck-1 (the
 layout of rebuild-2, whose figures equal those of top-r7) and from a flat
-timing run on the same layout.
+timing run on the same layout. The reports of run closure-2 give the same
+figures.
 
 .. list-table::
    :header-rows: 1

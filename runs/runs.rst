@@ -423,3 +423,47 @@ after.
      - 0 router
      - 4,508
      - rebuild_clean.rst
+   * - closure-1
+     - ecr_canceller
+     - 6467e5b
+     - routed, GDS, from an empty build
+     - +47.9
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,384
+     - closure.rst
+   * - closure-1
+     - ecr_top
+     - 6467e5b
+     - GDS, from an empty build
+     - +35.2
+     - 0
+     - +6.3
+     - 1 track
+     - 0 router
+     - 4,508
+     - closure.rst
+   * - closure-2
+     - ecr_canceller
+     - f8dd79b
+     - routed, GDS, from an empty build
+     - +47.9
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,384
+     - closure.rst
+   * - closure-2
+     - ecr_top
+     - f8dd79b
+     - GDS, from an empty build
+     - +35.2
+     - 0
+     - +6.3
+     - 1 track
+     - 0 router
+     - 4,508
+     - closure.rst
