@@ -36,17 +36,17 @@ figure of the sign-offs, the clock report and the own checks equals that of
 rebuild-2 (runs/rebuild_clean.rst). The record check found no figure moved,
 so runs/signoff.csv was not renewed.
 
-2. Findings of a reading of the landed design
-=============================================
+2. Weaknesses of the landed design
+==================================
 
-A reading of the landed design raised five findings. Each is answered as
-listed below.
+Five weaknesses of the landed design and its records were answered as listed
+below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 46 24
 
-   * - Finding
+   * - Weakness
      - Answer
      - Where
    * - Figures that rest on the rings' typical-only view or the partition's
