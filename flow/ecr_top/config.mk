@@ -15,11 +15,12 @@ export SYNTH_NETLIST_FILES = build/ecr_top/synth/netlist.v
 export SDC_FILE            = constraints/ecr_top_func.sdc
 
 # Ring macro, and the abstract and timing views of the routed partition
-ECR_RING_LEF           ?= $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
-ECR_RING_LIB           ?= $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
-ECR_CANCELLER_LEF      ?= build/ecr_canceller/abstract/ecr_canceller.lef
-ECR_CANCELLER_SLOW_LIB ?= build/ecr_canceller/abstract/ecr_canceller_slow.lib
-ECR_CANCELLER_FAST_LIB ?= build/ecr_canceller/abstract/ecr_canceller_fast.lib
+ECR_RING_LEF              ?= $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+ECR_RING_LIB              ?= $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+ECR_CANCELLER_LEF         ?= build/ecr_canceller/abstract/ecr_canceller.lef
+ECR_CANCELLER_SLOW_LIB    ?= build/ecr_canceller/abstract/ecr_canceller_slow.lib
+ECR_CANCELLER_FAST_LIB    ?= build/ecr_canceller/abstract/ecr_canceller_fast.lib
+ECR_CANCELLER_TYPICAL_LIB ?= build/ecr_canceller/abstract/ecr_canceller_typical.lib
 
 # The clock scripts read the partition's clock tree delay from its views.
 export ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB
@@ -29,6 +30,9 @@ export ADDITIONAL_LEFS      = $(ECR_RING_LEF) $(ECR_CANCELLER_LEF)
 export ADDITIONAL_LIBS      = $(ECR_RING_LIB) $(ECR_CANCELLER_SLOW_LIB)
 export ADDITIONAL_SLOW_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_FAST_LIB)
+
+# The typical corner serves the block's own timing views alone.
+export ADDITIONAL_TYPICAL_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_TYPICAL_LIB)
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -12,13 +12,13 @@ TOP_PICTURE ?= doc/images/ecr_top_placed.png
 
 # The partition's views default to the partition flow's output (see config.mk).
 # Naming other views here passes them on to every stage.
-TOP_VIEWS    = $(foreach name,ECR_CANCELLER_LEF ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB, \
+TOP_VIEWS    = $(foreach name,ECR_CANCELLER_LEF ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB ECR_CANCELLER_TYPICAL_LIB, \
                  $(if $($(name)),$(name)=$(abspath $($(name)))))
 
 TOP_ORFS     = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS)
 
 .PHONY: top-floorplan top-global-place top-detail-place top-cts top-global-route top-route top-final route-top \
-        top-defs top-report top-report-route top-check-place top-clock-report top-clock-report-fails picture-top
+        top-defs top-report top-report-route top-check-place top-clock-report top-clock-report-fails top-views picture-top
 
 # A new netlist starts the flow again from the floorplan. FROM=floorplan,
 # place, cts or route restarts it from that stage after a change of its
@@ -119,6 +119,23 @@ top-clock-report:
 # An insertion limit of 100 ps, which the trunk alone exceeds, must be refused.
 top-clock-report-fails:
 	! $(call top_run,scripts/clock_report.tcl,clock_report_fails,CLOCK_STAGE=$(TOP_CLOCK_STAGE) CLOCK_LIMITS=insertion=100)
+
+# ----------------------------------------------------------------------------
+# Views of the routed top for the chip
+# ----------------------------------------------------------------------------
+
+# The abstract and each corner's timing view of mode func, each in a session
+# of its own, as for the partition. TOP_VIEW_KINDS=lef writes the abstract
+# alone.
+TOP_VIEWS_DIR   = $(TOP_BUILD)/abstract
+TOP_VIEW_KINDS ?= lef slow fast typical
+
+top-views:
+	for view in $(TOP_VIEW_KINDS); do \
+	    $(call top_run,flow/common/write_views.tcl,write_views_$$view,VIEW_CORNER=$$view \
+	        VIEW_STAGE=6_final VIEW_SDC=constraints/ecr_top_views.sdc VIEW_DIR=$(TOP_VIEWS_DIR) \
+	        VIEW_ABSTRACT=tools/abstract_lef.tcl) || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Picture
