@@ -43,6 +43,11 @@ proc check {label value limit {kind max}} {
   puts [format "  %-34s %9.1f %9.1f  %s" $label $value $limit [expr {$met ? "met" : "MISSED"}]]
 }
 
+# A figure that the specification gives no limit
+proc show {label value} {
+  puts [format "  %-34s %9.1f %9s" $label $value -]
+}
+
 # ----------------------------------------------------------------------------
 # Design, constraints and parasitics
 # ----------------------------------------------------------------------------
@@ -93,7 +98,7 @@ check "spread" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*
 # A partition's sink is its clock pin, and its latency adds the tree inside
 # it from the partition's view.
 puts "\nregions of core_clk, slow corner (ps)"
-puts [format "  %-10s %6s %9s %9s %9s" region sinks mean earliest latest]
+puts [format "  %-10s %6s %9s %9s %9s" region sinks mean earliest insertion]
 set means {}
 set skews {}
 set earliest_all ""
@@ -140,12 +145,19 @@ proc stream_sinks {clock} {
   return $pins
 }
 
-puts "\nstream clocks, slow corner (ps)"
+# The specification limits the two stream clocks only. reg_clk is reported
+# beside them for the chip's own timing.
+puts "\nstream and register clocks, slow corner (ps)"
 puts [format "  %-34s %9s %9s" figure value limit]
-foreach clock {ds_clk us_clk} {
+foreach clock {ds_clk us_clk reg_clk} {
   set latencies [lmap pin [stream_sinks $clock] { clock_arrival $pin slow $clock }]
   set latest [tcl::mathfunc::max {*}$latencies]
   set earliest [tcl::mathfunc::min {*}$latencies]
+  if {$clock eq "reg_clk"} {
+    show "$clock insertion ([llength $latencies] sinks)" $latest
+    show "$clock skew" [expr {$latest - $earliest}]
+    continue
+  }
   check "$clock insertion ([llength $latencies] sinks)" $latest [dict get $limits stream_insertion]
   check "$clock skew" [expr {$latest - $earliest}] [dict get $limits stream_skew]
 }
