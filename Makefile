@@ -87,7 +87,7 @@ layout-canceller: place-canceller
 # The whole sign-off of the routed partition. It takes a while and much of the
 # machine's memory, so only one runs at a time.
 signoff-canceller:
-	signoff run signoff/ecr_canceller.toml -j $(THREADS) --out $(CANCELLER_BUILD)/signoff
+	signoff run signoff/ecr_canceller.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CANCELLER_BUILD)/signoff
 
 equiv-canceller:
 	$(MAKE) canceller-equiv
@@ -123,7 +123,7 @@ place-top:
 endif
 
 signoff-top:
-	signoff run signoff/ecr_top.toml -j $(THREADS) --out $(TOP_BUILD)/signoff
+	signoff run signoff/ecr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -131,10 +131,13 @@ signoff-top:
 
 # Both levels from their RTL to GDS, then the sign-off of each level, the
 # partition's first because the top's levels check reads its report, then the
-# clock report, the own checks and the area use of the top. Every step runs
-# even when an earlier check fails, and the target fails if any did.
+# clock report, the own checks, the area use of the top and the hand-off
+# views. Every step runs even when an earlier check fails, and the target
+# fails if any did. SIGNOFF_FLAGS=--release runs each sign-off with the
+# release bars, and VIEWS_RUN names the run in the views.
 SIGNOFF_LAYOUT := layout-canceller place-top route-top
-SIGNOFF_CHECKS := signoff-canceller signoff-top top-clock-report checks area-use
+SIGNOFF_CHECKS := signoff-canceller signoff-top top-clock-report checks area-use views
+SIGNOFF_FLAGS  ?=
 
 signoff:
 	@for step in $(SIGNOFF_LAYOUT); do \
@@ -186,3 +189,9 @@ ci-flow:
 
 -include checks.mk
 include ci.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+include views.mk
