@@ -20,7 +20,7 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
         check-scan check-scan-fails \
         check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
         check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails \
-        check-cancel-bound-fails area-use
+        check-cancel-bound-fails check-views check-views-fails area-use
 
 checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-floorplan check-flat-timing \
         check-power check-release-bound
@@ -383,6 +383,92 @@ check-power-fails: checks-export-top
 	! ($(call checks_power_level,ecr_top,TOP/ecr_tb/dut,$(CHECKS_POWER_BAD)/empty,$(CHECKS_POWER_BAD)))
 	grep -q "^POWER FAIL: no .*idle.saif" $(CHECKS_POWER_BAD)/ecr_top.log
 	@echo "check-power-fails: the busy idle window, the failed run and the missing activity were refused, as expected"
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+
+# Each level's LEF and Liberty views in one session, then each of its SDC files
+# on its final netlist in a session of its own. VIEWS_DIR is only read.
+VIEWS_DIR             ?= build/views
+CHECKS_VIEWS           = $(CHECKS_DIR)/views
+CHECKS_VIEWS_LEVELS   ?= ecr_top ecr_canceller
+CHECKS_VIEWS_MODES    := func shift
+CHECKS_VIEWS_CORNERS  := slow typical fast
+
+# Outline from the flow setting, strap layer of the supply pins, planned edge
+# of the signal pins by name, and the partitions that a level holds
+checks_views_die = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/$(1)/config.mk)
+
+CHECKS_VIEWS_STRAP_ecr_top        := M9
+CHECKS_VIEWS_STRAP_ecr_canceller  := M6
+CHECKS_VIEWS_SIDES_ecr_top        := dsin_* west usin_* west csr_* west ds_* west us_* west reg_* west \
+                                     bf_* east rp_* east core_* south scan_* south
+CHECKS_VIEWS_SIDES_ecr_canceller  := * south
+CHECKS_VIEWS_MACROS_ecr_top       := ecr_canceller
+CHECKS_VIEWS_MACROS_ecr_canceller :=
+
+# $(1) level, $(2) views folder, $(3) log
+checks_views_lef = $(call checks_layout,scripts/check_views_lef.tcl,$(3),\
+    VIEWS_LEVEL=$(1) VIEWS_DIR=$(2) VIEWS_DIE="$(call checks_views_die,$(1))" \
+    VIEWS_STRAP=$(CHECKS_VIEWS_STRAP_$(1)) VIEWS_SIDES="$(CHECKS_VIEWS_SIDES_$(1))")
+
+# $(1) level, $(2) mode, $(3) corner, $(4) views folder, $(5) log
+checks_views_sdc = $(call checks_layout,scripts/check_views_sdc.tcl,$(5),\
+    VIEWS_LEVEL=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_DIR=$(4) \
+    VIEWS_MACROS="$(CHECKS_VIEWS_MACROS_$(1))")
+
+# A session passes only with its verdict line, so that a crash or a script
+# that stops early fails.
+# $(1) level, $(2) views folder, $(3) log folder
+checks_views_level = \
+    ($(call checks_views_lef,$(1),$(2),$(3)/$(1)_lef.log)) && grep -q "^VIEWS PASS" $(3)/$(1)_lef.log \
+        || failed="$$failed $(1).lef"; \
+    for mode in $(CHECKS_VIEWS_MODES); do \
+        for corner in $(CHECKS_VIEWS_CORNERS); do \
+            log=$(3)/$(1)_$${mode}_$${corner}.log; \
+            ($(call checks_views_sdc,$(1),$$mode,$$corner,$(2),$$log)) && grep -q "^VIEWS PASS" $$log \
+                || failed="$$failed $(1)_$${mode}_$${corner}.sdc"; \
+        done; \
+    done;
+
+check-views:
+	rm -rf $(CHECKS_VIEWS)
+	mkdir -p $(CHECKS_VIEWS)
+	@failed=""; \
+	$(foreach level,$(CHECKS_VIEWS_LEVELS),$(call checks_views_level,$(level),$(VIEWS_DIR),$(CHECKS_VIEWS))) \
+	if [ -n "$$failed" ]; then echo "check-views: VIEWS FAIL in$$failed"; exit 1; fi; \
+	echo "check-views: VIEWS PASS, $(CHECKS_VIEWS_LEVELS) in $(VIEWS_DIR)"
+
+# The partition's LEF with cfg_ack renamed and its VSS pin removed, and its
+# functional slow-corner SDC with smp_valid misspelt, the delays of pass_done
+# removed and a source command added, must each be refused.
+CHECKS_VIEWS_BAD       = $(CHECKS_DIR)/views_bad
+CHECKS_VIEWS_BAD_CASES = tests/cases/checks_views_bad
+
+check-views-fails:
+	rm -rf $(CHECKS_VIEWS_BAD)
+	mkdir -p $(CHECKS_VIEWS_BAD)/views
+	cp $(addprefix $(VIEWS_DIR)/ecr_canceller,.v _slow.lib _typical.lib _fast.lib) $(CHECKS_VIEWS_BAD)/views/
+	sed -f $(CHECKS_VIEWS_BAD_CASES)/ecr_canceller.lef.sed $(VIEWS_DIR)/ecr_canceller.lef \
+	    > $(CHECKS_VIEWS_BAD)/views/ecr_canceller.lef
+	! cmp -s $(VIEWS_DIR)/ecr_canceller.lef $(CHECKS_VIEWS_BAD)/views/ecr_canceller.lef
+	sed -f $(CHECKS_VIEWS_BAD_CASES)/ecr_canceller_func.sdc.sed $(VIEWS_DIR)/ecr_canceller_func_slow.sdc \
+	    > $(CHECKS_VIEWS_BAD)/views/ecr_canceller_func_slow.sdc
+	! cmp -s $(VIEWS_DIR)/ecr_canceller_func_slow.sdc $(CHECKS_VIEWS_BAD)/views/ecr_canceller_func_slow.sdc
+	! ($(call checks_views_lef,ecr_canceller,$(CHECKS_VIEWS_BAD)/views,$(CHECKS_VIEWS_BAD)/lef.log))
+	grep -q "^FAIL  ecr_canceller: LEF pin cfg_akk is not in ecr_canceller_slow.lib" $(CHECKS_VIEWS_BAD)/lef.log
+	grep -q "^FAIL  ecr_canceller: pin cfg_ack of ecr_canceller_fast.lib is not in the LEF" $(CHECKS_VIEWS_BAD)/lef.log
+	grep -q "^FAIL  ecr_canceller: no supply pin VSS" $(CHECKS_VIEWS_BAD)/lef.log
+	grep -q "^VIEWS FAIL ecr_canceller LEF and Liberty: 4 of 10 items failed" $(CHECKS_VIEWS_BAD)/lef.log
+	! ($(call checks_views_sdc,ecr_canceller,func,slow,$(CHECKS_VIEWS_BAD)/views,$(CHECKS_VIEWS_BAD)/sdc.log))
+	grep -q "^FAIL  ecr_canceller_func_slow.sdc: line [0-9]* sources a file" $(CHECKS_VIEWS_BAD)/sdc.log
+	grep -q "^FAIL  ecr_canceller_func_slow.sdc: sourced constraints/ecr_canceller_common.sdc" $(CHECKS_VIEWS_BAD)/sdc.log
+	grep -q "^FAIL  ecr_canceller_func_slow.sdc: get_ports smp_vaild matches nothing" $(CHECKS_VIEWS_BAD)/sdc.log
+	grep -q "^FAIL  ecr_canceller_func_slow.sdc: warning: .*smp_vaild" $(CHECKS_VIEWS_BAD)/sdc.log
+	grep -q "^FAIL  ecr_canceller_func_slow.sdc: unconstrained endpoint pass_done$$" $(CHECKS_VIEWS_BAD)/sdc.log
+	grep -q "^VIEWS FAIL ecr_canceller_func_slow.sdc" $(CHECKS_VIEWS_BAD)/sdc.log
+	@echo "check-views-fails: the renamed pin, the missing VSS pin, the misspelt port, the output without delays and the source command were refused, as expected"
 
 # ----------------------------------------------------------------------------
 # Area use of the top's die
