@@ -214,9 +214,12 @@ set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 judge "clocks defined: [join $clocks {, }]" \
     [expr {[llength $clocks] ? {} : [list "no clock is defined"]}]
 
+# check_setup answers 1 when it finds no gap. Any line of its report other than
+# the count and the endpoints is a warning of its own, and fails apart.
 set clean [with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }]
 set faults {}
-set count 0
+set others {}
+set count  0
 set listed 0
 foreach line [split $report \n] {
     if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> count]} continue
@@ -224,13 +227,14 @@ foreach line [split $report \n] {
         incr listed
         if {$listed <= 40} { lappend faults "unconstrained endpoint $endpoint" }
     } elseif {[string trim $line] ne ""} {
-        lappend faults "check_setup: [string trim $line]"
+        lappend others "check_setup: [string trim $line]"
     }
 }
 if {$listed > 40} { lappend faults "and [expr {$listed - 40}] more unconstrained endpoints" }
 if {$count != $listed} { lappend faults "check_setup counts $count unconstrained endpoints and lists $listed" }
-if {!$clean && ![llength $faults]} { lappend faults "check_setup fails without a reason that this check reads" }
+if {!$clean && ![llength $faults]} { lappend faults "check_setup finds a gap without naming an endpoint" }
 judge "no unconstrained endpoint" $faults
+judge "no other warning of check_setup" $others
 
 # ----------------------------------------------------------------------------
 # Verdict
