@@ -32,3 +32,13 @@ checks_layout = $(3) $(CHECKS_LAYOUT) -threads $(CHECKS_THREADS) -no_init -exit 
 # $(1) build folder, $(2) top module, $(3) sources and options, $(4) program
 checks_compile = poppy verilate --cc --exe --build --timing --trace-saif --trace-underscore -j $(CHECKS_THREADS) \
     -Wno-fatal --top-module $(2) -Mdir $(1) $(3) -o $(4) > $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ----------------------------------------------------------------------------
+
+# laypnr warns (STA-3793) that the constant scan_en of the top's modes reaches
+# the partitions' scan_en pins, which their timing models cannot follow. The
+# models then keep the arcs of both scan_en values, which is the pessimistic
+# side, and the sign-off times the top through the same models.
+CHECKS_VIEWS_ALLOWED := STA-3793
