@@ -26,7 +26,7 @@ checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-f
         check-power check-release-bound
 checks-fail: check-fourstate-fails check-fourstate-netlists-fails check-scan-fails check-vt-fails \
              check-top-floorplan-fails check-flat-timing-fails check-power-fails check-release-bound-fails \
-             check-cancel-bound-fails
+             check-cancel-bound-fails check-views-fails views-sdc-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -416,7 +416,7 @@ checks_views_lef = $(call checks_layout,scripts/check_views_lef.tcl,$(3),\
 # $(1) level, $(2) mode, $(3) corner, $(4) views folder, $(5) log
 checks_views_sdc = $(call checks_layout,scripts/check_views_sdc.tcl,$(5),\
     VIEWS_LEVEL=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_DIR=$(4) \
-    VIEWS_MACROS="$(CHECKS_VIEWS_MACROS_$(1))")
+    VIEWS_MACROS="$(CHECKS_VIEWS_MACROS_$(1))" VIEWS_ALLOWED="$(CHECKS_VIEWS_ALLOWED)")
 
 # A session passes only with its verdict line, so that a crash or a script
 # that stops early fails.

@@ -33,7 +33,7 @@ views:
 	$(MAKE) --no-print-directory check-views
 
 # ----------------------------------------------------------------------------
-# Layout, abstracts, timing views, routed netlists and parasitics
+# Layout, abstracts, timing views and parasitics
 # ----------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, so every corner's SPEF is the same
@@ -42,10 +42,8 @@ views-collect:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	cp $(TOP_FINAL).gds $(VIEWS_DIR)/ecr_top.gds
-	cp $(TOP_FINAL).v $(VIEWS_DIR)/ecr_top.v
 	cp $(TOP_VIEWS_DIR)/ecr_top.lef $(VIEWS_DIR)/
 	cp $(CANCELLER_FINAL).gds $(VIEWS_DIR)/ecr_canceller.gds
-	cp $(CANCELLER_FINAL).v $(VIEWS_DIR)/ecr_canceller.v
 	cp $(CANCELLER_VIEWS)/ecr_canceller.lef $(VIEWS_DIR)/
 	for corner in $(VIEWS_CORNERS); do \
 	    cp $(TOP_VIEWS_DIR)/ecr_top_$$corner.lib $(VIEWS_DIR)/ || exit 1; \
@@ -55,14 +53,17 @@ views-collect:
 	done
 
 # ----------------------------------------------------------------------------
-# Netlists for simulation
+# Netlists
 # ----------------------------------------------------------------------------
 
+# The routed netlist with every cell, and the one for simulation without fill,
+# decap and tap cells. The flow's own final netlist keeps those cells at the
+# top and drops them in the partition.
 views-netlists:
 	$(call top_run,flow/common/write_netlist.tcl,write_netlist,NETLIST_STAGE=6_final \
-	    NETLIST_FILE=$(abspath $(VIEWS_DIR))/ecr_top_sim.v)
+	    NETLIST_FILE=$(abspath $(VIEWS_DIR))/ecr_top.v NETLIST_SIM_FILE=$(abspath $(VIEWS_DIR))/ecr_top_sim.v)
 	$(call canceller_run,flow/common/write_netlist.tcl,write_netlist,NETLIST_STAGE=6_final \
-	    NETLIST_FILE=$(abspath $(VIEWS_DIR))/ecr_canceller_sim.v)
+	    NETLIST_FILE=$(abspath $(VIEWS_DIR))/ecr_canceller.v NETLIST_SIM_FILE=$(abspath $(VIEWS_DIR))/ecr_canceller_sim.v)
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -216,13 +216,22 @@ judge "clocks defined: [join $clocks {, }]" \
 
 # check_setup answers 1 when it finds no gap. Any line of its report other than
 # the count and the endpoints is a warning of its own, and fails apart.
+# A message named in VIEWS_ALLOWED is counted and not failed. The layout
+# tool's make include names each with its reason.
+set allowed [expr {[info exists ::env(VIEWS_ALLOWED)] ? $::env(VIEWS_ALLOWED) : {}}]
 set clean [with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }]
 set faults {}
 set others {}
+set passed {}
 set count  0
 set listed 0
 foreach line [split $report \n] {
     if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $line -> count]} continue
+    set known [lsearch -inline -all -exact $allowed [lindex [regexp -inline {[A-Z]+-[0-9]+} $line] 0]]
+    if {[llength $known] && [lindex $known 0] ne ""} {
+        lappend passed [lindex $known 0]
+        continue
+    }
     if {[regexp {^\s+(\S+)$} $line -> endpoint]} {
         incr listed
         if {$listed <= 40} { lappend faults "unconstrained endpoint $endpoint" }
@@ -234,7 +243,8 @@ if {$listed > 40} { lappend faults "and [expr {$listed - 40}] more unconstrained
 if {$count != $listed} { lappend faults "check_setup counts $count unconstrained endpoints and lists $listed" }
 if {!$clean && ![llength $faults]} { lappend faults "check_setup finds a gap without naming an endpoint" }
 judge "no unconstrained endpoint" $faults
-judge "no other warning of check_setup" $others
+set note [expr {[llength $passed] ? " ([llength $passed] allowed: [join [lsort -unique $passed] {, }])" : ""}]
+judge "no other warning of check_setup$note" $others
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -30,7 +30,7 @@ foreach level $levels {
     dict set kinds $level.lef \
         "abstract of the final layout, written by flow/common/write_views.tcl"
     dict set kinds $level.v \
-        "routed netlist with every cell, from the final stage of the flow (6_final.v)"
+        "routed netlist with every cell, fill, decap and tap cells included, written by flow/common/write_netlist.tcl"
     dict set kinds ${level}_sim.v \
         "routed netlist without fill, decap and tap cells, written by flow/common/write_netlist.tcl"
     foreach corner $corners {

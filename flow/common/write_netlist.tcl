@@ -1,11 +1,13 @@
 # ============================================================================
-# write_netlist.tcl : netlist of a level without physical-only cells
+# write_netlist.tcl : routed netlists of a level, with and without fill
 # ============================================================================
+
+read_db $::env(RESULTS_DIR)/$::env(NETLIST_STAGE).odb
+
+write_verilog $::env(NETLIST_FILE)
 
 # Fill, decap and tap cells carry no function and have no simulation model,
 # so the netlist for simulation leaves them out.
-read_db $::env(RESULTS_DIR)/$::env(NETLIST_STAGE).odb
-
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -14,4 +16,4 @@ foreach library [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical $::env(NETLIST_FILE)
+write_verilog -remove_cells $physical $::env(NETLIST_SIM_FILE)
