@@ -157,6 +157,103 @@ the sample bus's budget as output budget. The replay link's ``rp_valid`` does no
 depend on ``rp_ready`` in the same cycle, so no path runs from the one port to the
 other.
 
+Budgets at the pins
+-------------------
+
+For the chip's own timing the budgets are also given at the block's pins,
+relative to the clock edge at the block's clock pin. An input must arrive no
+later than its budget plus the clock's mean arrival at the block's registers at
+the slow corner, and may change no earlier than that mean arrival at the fast
+corner. An output is valid at the latest one period, less its budget, plus the
+mean arrival at the slow corner, and holds until at least the mean arrival at
+the fast corner. The mean arrivals below were measured on the final layout by
+``make views`` in run release-1, over every register of the clock, and the
+insertion of each port group's clock tree is that of the clock report of the
+same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 11 11 12 11 11
+
+   * - Ports
+     - Clock
+     - Budget
+     - Mean arrival SS
+     - Mean arrival FF
+     - Insertion SS (clock report)
+     - Latest at the pin, SS
+     - Earliest change, FF
+   * - ``dsin_*`` in
+     - ``ds_clk``
+     - 1,100 ps
+     - 98.8 ps
+     - 59.2 ps
+     - 114.2 ps
+     - 1,198.8 ps
+     - 59.2 ps
+   * - ``usin_*`` in
+     - ``us_clk``
+     - 1,100 ps
+     - 119.5 ps
+     - 68.3 ps
+     - 134.3 ps
+     - 1,219.5 ps
+     - 68.3 ps
+   * - ``usin_zero`` out
+     - ``us_clk``
+     - 1,100 ps
+     - 119.5 ps
+     - 68.3 ps
+     - 134.3 ps
+     - 1,460.9 ps
+     - 68.3 ps
+   * - ``csr_*`` in
+     - ``reg_clk``
+     - 4,000 ps
+     - 106.4 ps
+     - 64.6 ps
+     - 119.9 ps
+     - 4,106.4 ps
+     - 64.6 ps
+   * - ``csr_ack``, ``csr_rdata`` out
+     - ``reg_clk``
+     - 4,000 ps
+     - 106.4 ps
+     - 64.6 ps
+     - 119.9 ps
+     - 6,106.4 ps
+     - 64.6 ps
+   * - ``bf_valid``, ``bf_report`` in
+     - ``core_clk``
+     - 450 ps
+     - 336.3 ps
+     - 203.3 ps
+     - 409.6 ps (always-on)
+     - 786.3 ps
+     - 203.3 ps
+   * - ``rp_ready`` in
+     - ``core_clk``
+     - 500 ps
+     - 336.3 ps
+     - 203.3 ps
+     - 365.3 ps (read side)
+     - 836.3 ps
+     - 203.3 ps
+   * - ``rp_valid``, ``rp_data`` out
+     - ``core_clk``
+     - 500 ps
+     - 336.3 ps
+     - 203.3 ps
+     - 365.3 ps (read side)
+     - 836.3 ps
+     - 203.3 ps
+
+Sign-off times each budget from the register whose arrival lies nearest the mean,
+with its early and late arrival under 5% derates, and the hand-off SDC carries
+those two arrivals as numbers for each corner. The registers of each port group
+lie within 30 ps of the mean, so a pin figure above holds to within that margin
+for every register of the group.
+
 Drivers and loads
 =================
 
@@ -189,8 +286,9 @@ Supply
 ======
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are
-its M9 straps, and the chip must feed them at points on a 50 um grid, which stand
-for the bumps in sign-off. The top's mesh runs on M8 and M9 over the partitions and
+its M9 straps, 1.6 um wide, upright and alternating, 12.8 um apart for each
+net. The chip must feed them at points on a 50 um grid, which stand for the
+bumps in sign-off. The top's mesh runs on M8 and M9 over the partitions and
 comes down onto the partitions' supply pins on M6. The static IR drop limit of 3%
 per rail is shared as 2.0% from the M9 straps to the partitions and the top's
 cells, and 1.0% inside a partition. A chip feed coarser than the 50 um grid must
@@ -224,50 +322,94 @@ In functional mode ``scan_en`` must be held low. The reset synchronizers, the fi
 stages of the data synchronizers and the rings are not on any chain. Chain lengths
 are reported from the stitched netlist in the run records.
 
+Placement and keep-outs
+=======================
+
+The block is placed in orientation R0, so that its pins face the sides above.
+Its abstract closes every layer from M1 to M9 inside 1 um of its outline, and
+the chip routes no wire over the block. Chip wires meet the west and east pins
+on M4 and the south pins on M5, at the die edge. The block's own rows start
+2.16 um inside its outline, so chip cells may abut the outline. The die is
+383.184 um x 255.42 um.
+
 Views handed over
 =================
 
-The block is handed over with the views listed below, each built by the Makefile
-from a clean checkout.
-
-Some figures of the top rest on models other than its layout and are estimates.
-The rings have a typical timing view only, which sign-off derates by 10% each way
-at both corners, so slack at ring pins is an estimate (+105.7 ps setup at SS and
-+17.1 ps hold at FF in run closure-2). The top is timed through the partitions'
-Liberty views, and slack at partition pins (+120.6 ps and +51.8 ps) is an
-estimate too. The top's worst paths lie in its own logic: +49.7 ps of setup and
-+8.1 ps of hold in sign-off, and +35.2 ps and +8.2 ps when both routed levels are
-timed flat with the flow's extraction. The top's static IR drop (1.08%) draws the
-partitions' current at their supply pins through the abstract and counts 4 mW
-for each ring, and the clock report takes the tree inside each partition from
-its timing view. Both are estimates.
+``make views`` writes the hand-off set of both levels into ``build/views``
+from their routed databases, and ``make signoff`` ends with it. The partition's
+files describe ``ecr_canceller`` as placed four times inside the top, for a chip
+that times or checks the block flat. The files are listed below, with ``LEVEL``
+standing for ``ecr_top`` and ``ecr_canceller``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - LEF
-     - outline, pins and blockages of ``ecr_top``, and of ``ecr_canceller`` as used
-       inside it
-   * - Liberty
-     - one timing model per corner (SS 0.63 V 100 C, and FF), each written in a
-       session of its own from an SDC without driving cells, so that the fast view
-       keeps the fast clock-to-output
-   * - netlist
-     - routed Verilog netlist of the top, with the partitions and rings as
-       instances, and that of the partition
-   * - SPEF
-     - extracted parasitics per corner, of the top and of the partition
-   * - SDC
-     - constraints for mode ``func`` and mode ``shift``
-   * - GDS
-     - the top with the partitions and the rings merged
-   * - reports
-     - the clock report (arrival at each regional gate, each region's insertion
-       and skew) and the ratio of idle to full-load standard-cell power from the
-       testbench's activity
+   * - ``LEVEL.gds``
+     - layout of the final stage. The top's holds the partition's layout
+       merged, and the rings as empty cells, because the kit has no layout of
+       the ring macro.
+   * - ``LEVEL.lef``
+     - abstract: outline, pins with their layers, obstructions by layer and
+       the supply pins (M9 straps for the top, M6 for the partition)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of mode ``func`` at SS 0.63 V 100 C, TT and FF, each
+       written in a session of its own from an SDC with the clocks and the
+       mode alone, so that each view keeps its own corner's clock-to-output
+       and no driving cell enters its arcs
+   * - ``LEVEL.v``
+     - routed netlist with every cell, the top's with the partitions and
+       rings as instances
+   * - ``LEVEL_sim.v``
+     - the same netlist without fill, decap and tap cells, for simulation
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the final routes. The kit has one set of extraction
+       rules, so the three files are the same extraction.
+   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - constraints of each mode at each corner, standalone. The clock
+       arrivals that the port budgets count from are written as numbers,
+       with the run and commit that measured them, and the derivation of
+       each budget is in the specification.
+   * - ``clock_report.txt``
+     - the clock report: arrival at each of the five regional gates, each
+       region's insertion and skew, the stream and register clocks and the
+       gate enable paths
+   * - ``power_ratio.txt``
+     - idle to full-load standard-cell power from the testbench's idle and
+       full-load windows
+   * - ``MANIFEST.rst``
+     - every file with its size, SHA-256, generator, run and commit
+
+Each view is read back once in a fresh tool session by ``make check-views``.
+The LEF is loaded with the three Liberty views, and their pins, directions,
+supply pins, pin sides and outline must agree. Each SDC is read onto the routed
+netlist and must match every object it names and leave no endpoint
+unconstrained. ``make views`` also reads each SDC back onto the final layout and
+compares the worst slack of every port with that of the project's own
+constraints. Inputs agree to 0.01 ps. Outputs lose the credit for the clock path
+that their launch shares with the reference register, up to 35.6 ps at the slow
+corner in run release-1, so the hand-off SDC is the more pessimistic of the two
+at the outputs. The simulation netlists are written in the same way as those of
+the four-state check, which runs on its own copy. The GDS is the file that
+sign-off judged in the same run, and the netlists and SPEF come from the same
+final database, whose DEF sign-off read and extracted again for its own timing.
+
+Some figures of the top rest on models other than its layout and are estimates.
+The rings have a typical timing view only, which sign-off derates by 10% each
+way at both corners, so slack at ring pins is an estimate (+105.7 ps setup at SS
+and +17.1 ps hold at FF in run closure-2, whose layout equals that of
+release-1). The top is timed through the partitions' Liberty views, and slack at
+partition pins (+120.6 ps and +51.8 ps) is an estimate too. The top's worst
+paths lie in its own logic: +49.7 ps of setup and +8.1 ps of hold in sign-off,
+and +35.2 ps and +8.2 ps when both routed levels are timed flat with the flow's
+extraction, both in run release-1. The top's static IR drop (1.08%) draws the
+partitions' current at their supply pins through the abstract and counts 4 mW
+for each ring, and the clock report takes the tree inside each partition from
+its timing view. The top's own Liberty views take the rings' typical view,
+without derates, at every corner and the partitions' views of their corner, so
+they are estimates in the same way.
 
 Using the block
 ===============

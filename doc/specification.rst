@@ -1304,6 +1304,31 @@ a report, a review or a failing test. The outline at freeze is listed below.
      - 5,834
      - 0.94
 
+Port budgets
+------------
+
+The budgets of the block's ports are the chip's, and each counts from the mean
+clock arrival at the registers of its clock, so the block's own tree latency
+does not consume it. Sign-off takes, for each clock and corner, the register
+whose arrival lies nearest that mean, and times every port of the clock from its
+arrival, the late one for an input's setup and an output's hold and the early
+one for the other two. The registers of one port group sit on one leaf near
+their pins, within 30 ps of the mean.
+
+The hand-off constraints carry these two arrivals as numbers. An input delay
+becomes its budget plus the arrival, and an output delay its budget less the
+arrival, so that the input side of every port times as in sign-off. An output
+then loses the credit for the clock path that its launch register shares with
+the reference register, at most the spread between that register's early and
+late arrival (49.9 ps for ``core_clk`` at the slow corner in run release-1).
+
+Each partition port joins a register of the top and one of the partition in one
+cycle. The top's side holds its clock-to-output, the wire across the channel
+between the two rows of partitions and the skew between regions, so it takes
+600 ps of the 1000 ps period, and the partition keeps 400 ps for its boundary
+register and a pin buffer. In mode ``shift`` every port gets 40% of the 10 ns
+shift period on its own clock.
+
 Floorplan and power grid
 ========================
 
