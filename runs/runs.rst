@@ -467,3 +467,25 @@ after.
      - 0 router
      - 4,508
      - closure.rst
+   * - release-1
+     - ecr_canceller
+     - 67d5182
+     - routed, GDS, release bars
+     - +47.9
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,384
+     - release_1.rst
+   * - release-1
+     - ecr_top
+     - 67d5182
+     - GDS, release bars
+     - +35.2
+     - 0
+     - +6.3
+     - 1 track
+     - 0 router
+     - 4,508
+     - release_1.rst
