@@ -21,13 +21,30 @@ TOP_RTL             ?= rtl/ecr_pkg.sv $(filter-out rtl/ecr_pkg.sv,$(sort $(wildc
 TOP_SDC             := constraints/ecr_top_func.sdc
 
 # ----------------------------------------------------------------------------
-# Build folders
+# Releases and build folders
 # ----------------------------------------------------------------------------
 
-CANCELLER_BUILD := build/ecr_canceller
+# Release 1.0 builds into build/. VARIANT=compact builds release 1.1, the same
+# RTL and testbench in the compact outline, into build/compact/, with the layout
+# settings of that variant. Its sign-off runs each level's configuration with
+# the variant's name (ecr_canceller-compact, ecr_top-compact) and its goals.
+VARIANT ?= base
+ifeq ($(filter base compact,$(VARIANT)),)
+$(error VARIANT=$(VARIANT): the variants are base and compact)
+endif
+ifeq ($(VARIANT),base)
+ECR_BUILD    := build
+SIGNOFF_VARS :=
+else
+ECR_BUILD    := build/$(VARIANT)
+SIGNOFF_VARS := -D variant=-$(VARIANT) -D build=$(ECR_BUILD)
+endif
+export VARIANT ECR_BUILD
+
+CANCELLER_BUILD := $(ECR_BUILD)/ecr_canceller
 CANCELLER_SYNTH := $(CANCELLER_BUILD)/synth
 CANCELLER_WORK  := $(CANCELLER_BUILD)/flow
-TOP_BUILD       := build/ecr_top
+TOP_BUILD       := $(ECR_BUILD)/ecr_top
 TOP_SYNTH       := $(TOP_BUILD)/synth
 
 # Stage whose database the checks read: 3_place after place-canceller, or
@@ -73,7 +90,7 @@ route-canceller:
 	$(MAKE) canceller-defs
 	$(MAKE) canceller-timing CANCELLER_TIMING_STAGE=6_final
 
-# Views for the top and the hand-off set, in build/ecr_canceller/abstract
+# Views for the top and the hand-off set, in $(CANCELLER_BUILD)/abstract
 abstract-canceller:
 	$(MAKE) canceller-views
 	for view in gds v spef; do \
@@ -87,13 +104,13 @@ layout-canceller: place-canceller
 # The whole sign-off of the routed partition. It takes a while and much of the
 # machine's memory, so only one runs at a time.
 signoff-canceller:
-	signoff run signoff/ecr_canceller.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CANCELLER_BUILD)/signoff
+	signoff run signoff/ecr_canceller.toml $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CANCELLER_BUILD)/signoff
 
 equiv-canceller:
 	$(MAKE) canceller-equiv
 
 early-canceller:
-	signoff run signoff/ecr_canceller.toml --early $(CANCELLER_BUILD)/placed.def \
+	signoff run signoff/ecr_canceller.toml $(SIGNOFF_VARS) --early $(CANCELLER_BUILD)/placed.def \
 	    --out $(CANCELLER_BUILD)/early
 
 picture-canceller:
@@ -112,7 +129,7 @@ picture-canceller:
 synth-top: $(TOP_SYNTH)/netlist.v
 
 early-top: synth-top
-	signoff run signoff/ecr_top.toml --early $(TOP_SYNTH)/netlist.v --out $(TOP_BUILD)/early
+	signoff run signoff/ecr_top.toml $(SIGNOFF_VARS) --early $(TOP_SYNTH)/netlist.v --out $(TOP_BUILD)/early
 
 ifneq ($(wildcard flow/ecr_top/top.mk),)
 include flow/ecr_top/top.mk
@@ -123,7 +140,7 @@ place-top:
 endif
 
 signoff-top:
-	signoff run signoff/ecr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
+	signoff run signoff/ecr_top.toml $(SIGNOFF_VARS) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -162,7 +179,8 @@ model:
 # ----------------------------------------------------------------------------
 
 check-floorplan:
-	tclsh scripts/check_floorplan.tcl $(CANCELLER_BUILD)/placed.def flow/ecr_canceller/config.mk
+	tclsh scripts/check_floorplan.tcl $(CANCELLER_BUILD)/placed.def flow/ecr_canceller/config.mk \
+	    $(wildcard flow/ecr_canceller/$(VARIANT).mk)
 
 # A placement with a pin on the wrong edge, a short chain and an unchained flop
 # must be refused.

@@ -4,11 +4,11 @@
 
 include tools/checks_tools.mk
 
-CHECKS_DIR               := build/checks
+CHECKS_DIR               := $(ECR_BUILD)/checks
 CHECKS_STAGE             ?= final
 CHECKS_LEVELS             = $(CHECKS_DIR)/levels_$(CHECKS_STAGE)
-CHECKS_CANCELLER_RESULTS ?= build/ecr_canceller/flow/results/asap7/ecr_canceller/base
-CHECKS_TOP_RESULTS       ?= build/ecr_top/flow/results/asap7/ecr_top/base
+CHECKS_CANCELLER_RESULTS ?= $(CANCELLER_BUILD)/flow/results/asap7/ecr_canceller/base
+CHECKS_TOP_RESULTS       ?= $(TOP_BUILD)/flow/results/asap7/ecr_top/base
 CHECKS_RTL                = $(TOP_RTL)
 CHECKS_SEED              ?= 1
 CHECKS_CELLS             := $(CHECKS_DIR)/cells
@@ -285,7 +285,7 @@ CHECKS_RING_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
 
 check-top-floorplan: checks-export-top
 	python3 scripts/check_top_floorplan.py $(CHECKS_LEVELS)/ecr_top/layout.def \
-	    $(CHECKS_RING_LEF) $(or $(ECR_CANCELLER_LEF),build/ecr_canceller/abstract/ecr_canceller.lef) \
+	    $(CHECKS_RING_LEF) $(or $(ECR_CANCELLER_LEF),$(CANCELLER_BUILD)/abstract/ecr_canceller.lef) \
 	    | tee $(CHECKS_DIR)/top_floorplan.log; exit $${PIPESTATUS[0]}
 
 # A 14 um channel, a port on the wrong edge and an unplaced port
@@ -390,7 +390,7 @@ check-power-fails: checks-export-top
 
 # Each level's LEF and Liberty views in one session, then each of its SDC files
 # on its final netlist in a session of its own. VIEWS_DIR is only read.
-VIEWS_DIR             ?= build/views
+VIEWS_DIR             ?= $(ECR_BUILD)/views
 CHECKS_VIEWS           = $(CHECKS_DIR)/views
 CHECKS_VIEWS_LEVELS   ?= ecr_top ecr_canceller
 CHECKS_VIEWS_MODES    := func shift

@@ -6,7 +6,7 @@
 # databases the views are written from. VIEWS_RUN names the run in the
 # manifest and in each SDC, for example VIEWS_RUN=release-1.
 
-VIEWS_DIR     ?= build/views
+VIEWS_DIR     ?= $(ECR_BUILD)/views
 VIEWS_RUN     ?= unnamed
 VIEWS_COMMIT  := $(shell git rev-parse --short=7 HEAD 2>/dev/null || echo none)$(shell \
                    git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo +changes)
@@ -72,7 +72,7 @@ views-netlists:
 # One file for each mode and corner, each measured in a session of its own.
 # A second session reads the written file and compares every port's worst
 # slack with that under the project's SDC, which must agree to 0.01 ps.
-VIEWS_WORK        = build/views_work
+VIEWS_WORK        = $(ECR_BUILD)/views_work
 HANDOFF_TOLERANCE = 0.01
 
 # $(1) run macro, $(2) level, $(3) mode, $(4) corner, $(5) log suffix, $(6) more settings

@@ -17,11 +17,13 @@
 #   SCAN_CHAINS chains, each from scan_in[i] to scan_out[i], lengths within 1%
 #   every flop on a chain, except those that SCAN_KEEP_PLAIN names
 
-if {[llength $argv] != 2} {
-    puts stderr "usage: check_floorplan.tcl PLACED.def CONFIG.mk"
+# Settings of a variant, named after the config.mk, override those before them.
+if {[llength $argv] < 2} {
+    puts stderr "usage: check_floorplan.tcl PLACED.def CONFIG.mk \[VARIANT.mk\]"
     exit 2
 }
-lassign $argv def_file config_file
+set def_file [lindex $argv 0]
+set config_files [lrange $argv 1 end]
 set failures {}
 
 proc fail {message} {
@@ -53,7 +55,10 @@ proc read_settings {file} {
     return $settings
 }
 
-set settings [read_settings $config_file]
+set settings {}
+foreach config_file $config_files {
+    set settings [dict merge $settings [read_settings $config_file]]
+}
 proc setting {name {default ""}} {
     if {[dict exists $::settings $name]} { return [dict get $::settings $name] }
     return $default

@@ -2,8 +2,15 @@
 # ecr_canceller.toml : sign-off configuration of the canceller partition
 # ============================================================================
 
-include = "signoff/ecr_canceller.limits.toml"
+include = ["signoff/ecr_canceller.limits.toml", "signoff/goals/ecr_canceller$variant.toml"]
+name    = "ecr_canceller$variant"
 design  = "designs/ecr_canceller.json"
+
+# Release 1.0 by default. The compact variant of release 1.1 runs with
+# -D variant=-compact -D build=build/compact and adds its own goals.
+[vars]
+variant = ""
+build   = "build"
 
 # ----------------------------------------------------------------------------
 # Ring macro, simulated in the top's testbench
@@ -27,9 +34,9 @@ sdc  = ["constraints/ecr_canceller_shift.sdc"]
 
 # Routed partition, as the flow's final stage leaves it
 [files]
-synth = "build/ecr_canceller/synth/netlist.v"
-def   = "build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.def"
-gds   = "build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds"
+synth = "$build/ecr_canceller/synth/netlist.v"
+def   = "$build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.def"
+gds   = "$build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets, taken from the top (constraints/ecr_canceller_func.sdc)

@@ -2,8 +2,15 @@
 # ecr_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/ecr_top.limits.toml"
+include = ["signoff/ecr_top.limits.toml", "signoff/goals/ecr_top$variant.toml"]
+name    = "ecr_top$variant"
 design  = "design.json"
+
+# Release 1.0 by default. The compact variant of release 1.1 runs with
+# -D variant=-compact -D build=build/compact and adds its own goals.
+[vars]
+variant = ""
+build   = "build"
 
 # ----------------------------------------------------------------------------
 # Ring macro
@@ -36,18 +43,18 @@ sdc  = ["constraints/ecr_top_shift.sdc"]
 
 # The routed top, with the partitions and rings merged into its GDS
 [files]
-synth = "build/ecr_top/synth/netlist.v"
-def   = "build/ecr_top/flow/results/asap7/ecr_top/base/6_final.def"
-gds   = "build/ecr_top/flow/results/asap7/ecr_top/base/6_final.gds"
+synth = "$build/ecr_top/synth/netlist.v"
+def   = "$build/ecr_top/flow/results/asap7/ecr_top/base/6_final.def"
+gds   = "$build/ecr_top/flow/results/asap7/ecr_top/base/6_final.gds"
 
 # The partition, hardened once and placed four times, with the abstract and
 # timing views that the top's layout read
 [[macro]]
 name   = "ecr_canceller"
-lef    = "build/ecr_canceller/abstract/ecr_canceller.lef"
-gds    = "build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds"
-lib    = { slow = "build/ecr_canceller/abstract/ecr_canceller_slow.lib", typical = "build/ecr_canceller/abstract/ecr_canceller_typical.lib", fast = "build/ecr_canceller/abstract/ecr_canceller_fast.lib" }
-report = "build/ecr_canceller/signoff/report.json"
+lef    = "$build/ecr_canceller/abstract/ecr_canceller.lef"
+gds    = "$build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds"
+lib    = { slow = "$build/ecr_canceller/abstract/ecr_canceller_slow.lib", typical = "$build/ecr_canceller/abstract/ecr_canceller_typical.lib", fast = "$build/ecr_canceller/abstract/ecr_canceller_fast.lib" }
+report = "$build/ecr_canceller/signoff/report.json"
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones

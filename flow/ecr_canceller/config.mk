@@ -11,7 +11,7 @@ include flow/common/config.mk
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES = build/ecr_canceller/synth/netlist.v
+export SYNTH_NETLIST_FILES = $(ECR_BUILD)/ecr_canceller/synth/netlist.v
 export SDC_FILE            = constraints/ecr_canceller_func.sdc
 
 # ----------------------------------------------------------------------------
@@ -67,3 +67,10 @@ export CANCELLER_FUNC_SDC     = constraints/ecr_canceller_func.sdc
 # hold repair aims at 20 ps at the fast corner.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 20
+
+# ----------------------------------------------------------------------------
+# Variant
+# ----------------------------------------------------------------------------
+
+# The settings of a variant other than release 1.0 override the ones above.
+-include flow/ecr_canceller/$(VARIANT).mk

@@ -11,16 +11,16 @@ include flow/common/config.mk
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES = build/ecr_top/synth/netlist.v
+export SYNTH_NETLIST_FILES = $(ECR_BUILD)/ecr_top/synth/netlist.v
 export SDC_FILE            = constraints/ecr_top_func.sdc
 
 # Ring macro, and the abstract and timing views of the routed partition
 ECR_RING_LEF              ?= $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 ECR_RING_LIB              ?= $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
-ECR_CANCELLER_LEF         ?= build/ecr_canceller/abstract/ecr_canceller.lef
-ECR_CANCELLER_SLOW_LIB    ?= build/ecr_canceller/abstract/ecr_canceller_slow.lib
-ECR_CANCELLER_FAST_LIB    ?= build/ecr_canceller/abstract/ecr_canceller_fast.lib
-ECR_CANCELLER_TYPICAL_LIB ?= build/ecr_canceller/abstract/ecr_canceller_typical.lib
+ECR_CANCELLER_LEF         ?= $(ECR_BUILD)/ecr_canceller/abstract/ecr_canceller.lef
+ECR_CANCELLER_SLOW_LIB    ?= $(ECR_BUILD)/ecr_canceller/abstract/ecr_canceller_slow.lib
+ECR_CANCELLER_FAST_LIB    ?= $(ECR_BUILD)/ecr_canceller/abstract/ecr_canceller_fast.lib
+ECR_CANCELLER_TYPICAL_LIB ?= $(ECR_BUILD)/ecr_canceller/abstract/ecr_canceller_typical.lib
 
 # The clock scripts read the partition's clock tree delay from its views.
 export ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB
@@ -44,6 +44,11 @@ export ADDITIONAL_TYPICAL_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_TYPICAL_LIB)
 # height from the 3:2 outline, rounded to 930 rows: 383.18 x 255.42 um.
 export DIE_AREA  = 0 0 383.184 255.42
 export CORE_AREA = 2.16 2.16 381.024 253.26
+
+# The west end of the band, beside the sample and register pins, holds the
+# register port below capture.
+export TOP_WEST_WIDTH = 64.80
+export TOP_WEST_SPLIT = 40.50
 
 export MACRO_PLACEMENT_TCL  = flow/ecr_top/macro_place.tcl
 export POST_TAPCELL_TCL     = flow/ecr_top/clock_gates.tcl
@@ -128,6 +133,13 @@ export GND_NETS_VOLTAGES =
 # The kit has no layout of the ring macro. The partition's GDS is merged once
 # its flow has written it, and until then the partition stands as its
 # abstract, an empty cell.
-ECR_CANCELLER_GDS ?= build/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds
+ECR_CANCELLER_GDS ?= $(ECR_BUILD)/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds
 export ADDITIONAL_GDS  = $(abspath $(wildcard $(ECR_CANCELLER_GDS)))
 export GDS_ALLOW_EMPTY = fakeram.*$(if $(wildcard $(ECR_CANCELLER_GDS)),,|ecr_canceller)
+
+# ----------------------------------------------------------------------------
+# Variant
+# ----------------------------------------------------------------------------
+
+# The settings of a variant other than release 1.0 override the ones above.
+-include flow/ecr_top/$(VARIANT).mk

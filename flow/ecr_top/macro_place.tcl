@@ -174,8 +174,8 @@ if {$bank_channel > 12.0 || $bank_channel < 0} {
 # whole. The regions stop 4.32 um short of the bank, where the wires turn up
 # into the pair channels.
 set band_top   [expr {$bank_y - $band_margin}]
-set west_width 64.80
-set west_split 40.50
+set west_width $::env(TOP_WEST_WIDTH)
+set west_split $::env(TOP_WEST_SPLIT)
 
 proc make_region {name box units {except {}}} {
   set block [ord::get_db_block]

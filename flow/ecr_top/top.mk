@@ -149,6 +149,6 @@ picture-top:
 	mkdir -p $(dir $(TOP_PICTURE))
 	TOP_DEF=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).def TOP_IMAGE=$(TOP_PICTURE) \
 	TOP_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
-	  $(abspath $(or $(ECR_CANCELLER_LEF),build/ecr_canceller/abstract/ecr_canceller.lef))" \
+	  $(abspath $(or $(ECR_CANCELLER_LEF),$(CANCELLER_BUILD)/abstract/ecr_canceller.lef))" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -log $(TOP_BUILD)/picture.log \
 	  flow/ecr_top/picture.tcl

@@ -1,0 +1,22 @@
+# ============================================================================
+# compact.mk : top settings of the compact variant
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core width is the ring bank (210.16 um), the channel to the partitions
+# (11.56 um) and two columns of the upright partition (2 x 63.94 um), rounded
+# to 6,474 sites: 349.60 um. Core height is two partition rows and their
+# channel (2 x 101.79 + 11.88 um) over an east strip of 17.28 um (64 rows)
+# for the report and replay link ports: 232.74 um, 862 rows. The die adds
+# 2.16 um on each side: 353.92 x 237.06 um (83,899 um2, aspect 1.49).
+export DIE_AREA  = 0 0 353.916 237.06
+export CORE_AREA = 2.16 2.16 351.756 234.9
+
+# The band under the bank is 61.8 um high. Capture needs 2,067 um2 at 45% for
+# its 930 um2 of placed cells, so it takes the west end down to 14.31 um, and
+# the register port, with 40 um2 of cells and 84 pins, the 12.15 um below.
+export TOP_WEST_WIDTH = 64.80
+export TOP_WEST_SPLIT = 14.31
