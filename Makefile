@@ -182,11 +182,13 @@ check-floorplan:
 	tclsh scripts/check_floorplan.tcl $(CANCELLER_BUILD)/placed.def flow/ecr_canceller/config.mk \
 	    $(wildcard flow/ecr_canceller/$(VARIANT).mk)
 
-# A placement with a pin on the wrong edge, a short chain and an unchained flop
-# must be refused.
+# A placement whose die differs from its settings, with a pin on the wrong
+# edge, a short chain and an unchained flop, must be refused.
 check-floorplan-fails:
+	mkdir -p $(CANCELLER_BUILD)
 	! tclsh scripts/check_floorplan.tcl tests/cases/floorplan_bad/placed.def \
-	    tests/cases/floorplan_bad/config.mk
+	    tests/cases/floorplan_bad/config.mk > $(CANCELLER_BUILD)/floorplan_bad.log
+	grep -q "^FAIL  die 0 0 14 14 differs from DIE_AREA 0 0 20 20" $(CANCELLER_BUILD)/floorplan_bad.log
 	@echo "check-floorplan-fails: the bad placement was refused, as it must be"
 
 # ----------------------------------------------------------------------------

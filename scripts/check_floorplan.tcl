@@ -3,9 +3,10 @@
 # check_floorplan.tcl : placed partition against floorplan and scan targets
 # ============================================================================
 
-# Usage: tclsh scripts/check_floorplan.tcl PLACED.def CONFIG.mk
+# Usage: tclsh scripts/check_floorplan.tcl PLACED.def CONFIG.mk [VARIANT.mk]
 #
 # The rules, for the placed partition before its clock tree:
+#   the die as DIE_AREA of the settings, within 1 nm
 #   utilization of cells and taps over the core between 50% and 60%, so that
 #     the clock tree and hold repair end near the specification's 60%
 #   every cell inside the core, and a keep-out band of at least 2 um between
@@ -152,6 +153,27 @@ dict for {net members} $nets {
 }
 
 proc um {value} { expr {$value / double($::dbu)} }
+
+# ----------------------------------------------------------------------------
+# Die against the settings
+# ----------------------------------------------------------------------------
+
+set die_corners [lmap value [list $die_x0 $die_y0 $die_x1 $die_y1] { format %g [um $value] }]
+set die_size [format "%.3f x %.3f um" [um [expr {$die_x1 - $die_x0}]] [um [expr {$die_y1 - $die_y0}]]]
+set die_area [setting DIE_AREA]
+if {[llength $die_area] != 4 || [lsearch -not [lmap value $die_area { string is double -strict $value }] 1] >= 0} {
+    fail "no DIE_AREA of four numbers in the settings (read \"$die_area\")"
+} else {
+    set differs 0
+    foreach planned $die_area actual $die_corners {
+        if {abs($actual - $planned) > 0.001} { set differs 1 }
+    }
+    if {$differs} {
+        fail "die $die_corners differs from DIE_AREA $die_area"
+    } else {
+        pass "die $die_size as DIE_AREA"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Utilization and keep-out
