@@ -278,25 +278,35 @@ check-vt-fails:
 	@echo "check-vt-fails: the SLVT share and the utilization were refused, as expected"
 
 # ----------------------------------------------------------------------------
-# Top macro channels and port sides
+# Top outline, macro channels and pin edges
 # ----------------------------------------------------------------------------
 
 CHECKS_RING_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
 
 check-top-floorplan: checks-export-top
 	python3 scripts/check_top_floorplan.py $(CHECKS_LEVELS)/ecr_top/layout.def \
+	    flow/ecr_top/config.mk $(wildcard flow/ecr_top/$(VARIANT).mk) \
 	    $(CHECKS_RING_LEF) $(or $(ECR_CANCELLER_LEF),$(CANCELLER_BUILD)/abstract/ecr_canceller.lef) \
 	    | tee $(CHECKS_DIR)/top_floorplan.log; exit $${PIPESTATUS[0]}
 
-# A 14 um channel, a port on the wrong edge and an unplaced port
+# A die off its settings and outside the outline targets, a 14 um channel, a
+# port on the wrong edge, an unplaced port, ports above their strips and
+# core_clk away from the middle
 check-top-floorplan-fails:
 	mkdir -p $(CHECKS_DIR)
 	! python3 scripts/check_top_floorplan.py tests/cases/checks_top_floorplan/top.def \
-	    tests/cases/checks_top_floorplan/macros.lef > $(CHECKS_DIR)/top_floorplan_bad.log
+	    tests/cases/checks_top_floorplan/config.mk tests/cases/checks_top_floorplan/macros.lef \
+	    > $(CHECKS_DIR)/top_floorplan_bad.log
+	grep -q "^FAIL  die 0 0 200 120 differs from DIE_AREA 0 0 200 110" $(CHECKS_DIR)/top_floorplan_bad.log
+	grep -q "^FAIL  die area 24000 um2 over 20000" $(CHECKS_DIR)/top_floorplan_bad.log
+	grep -q "^FAIL  aspect 1.667 outside 1.45 to 1.55" $(CHECKS_DIR)/top_floorplan_bad.log
 	grep -q "^FAIL  channel u_ring_us_0.u_ram to u_canceller_0 is 14.00 um" $(CHECKS_DIR)/top_floorplan_bad.log
 	grep -q "^FAIL  port dsin_valid on the east edge" $(CHECKS_DIR)/top_floorplan_bad.log
 	grep -q "^FAIL  port rp_ready is not placed" $(CHECKS_DIR)/top_floorplan_bad.log
-	@echo "check-top-floorplan-fails: the wide channel and the misplaced ports were refused, as expected"
+	grep -q "^FAIL  port bf_valid reaches 70.05 um, above the lowest partition" $(CHECKS_DIR)/top_floorplan_bad.log
+	grep -q "^FAIL  port dsin_valid reaches 60.05 um, above the ring bank" $(CHECKS_DIR)/top_floorplan_bad.log
+	grep -q "^FAIL  core_clk 10.00 um from the middle of the south edge" $(CHECKS_DIR)/top_floorplan_bad.log
+	@echo "check-top-floorplan-fails: the outline, the wide channel and the misplaced ports were refused, as expected"
 
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy

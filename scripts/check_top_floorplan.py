@@ -1,12 +1,19 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_top_floorplan.py : top's macro channels and port sides
+# check_top_floorplan.py : top's outline, macro channels and pin edges
 # ============================================================================
 
 import re
 import sys
 
 CHANNEL_LIMIT_UM = 12.0
+DIE_TOLERANCE_UM = 0.001
+CLOCK_OFFSET_UM  = 5.0
+PARTITION_MASTER = "ecr_canceller"
+RING_MASTER      = "fakeram7_2048x39"
+
+# Flow settings read, all but DIE_AREA optional
+SETTINGS_READ = ("DIE_AREA", "TOP_DIE_AREA_MAX", "TOP_ASPECT_MIN", "TOP_ASPECT_MAX")
 
 # Port sides of the floorplan, by name prefix
 SIDES = [
@@ -16,6 +23,24 @@ SIDES = [
     ("bf_", "east"), ("rp_", "east"),
     ("core_", "south"), ("scan_", "south"),
 ]
+
+
+def read_settings(paths):
+    settings = {}
+    problems = []
+    for path in paths:
+        with open(path) as config:
+            for number, line in enumerate(config, 1):
+                plain = re.match(r"export\s+([A-Z][A-Z0-9_]*)\s*=\s*(.*?)\s*$", line)
+                if plain:
+                    settings[plain.group(1)] = plain.group(2)
+                    continue
+                # A setting that this check reads, given in another form, would
+                # be passed over unseen, so it is refused.
+                other = re.match(r"\s*(?:override\s+)?(?:export\s+)?(%s)\s*[:?+!]?=" % "|".join(SETTINGS_READ), line)
+                if other:
+                    problems.append(f"{path}:{number} sets {other.group(1)} in a form other than export NAME = VALUE")
+    return settings, problems
 
 
 def read_sizes(lef_files):
@@ -51,7 +76,7 @@ def read_def(path, sizes):
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         x0, y0 = float(x) / units, float(y) / units
-        macros.append((name, x0, y0, x0 + width, y0 + height))
+        macros.append((name, x0, y0, x0 + width, y0 + height, master))
 
     pins = []
     block = re.search(r"^PINS.*?^END PINS", text, re.S | re.M).group(0)
@@ -61,9 +86,13 @@ def read_def(path, sizes):
         name = entry.split()[0]
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", entry)
         if not placed:
-            pins.append((name, None, None))
+            pins.append((name, None, None, None))
             continue
-        pins.append((name, float(placed.group(1)) / units, float(placed.group(2)) / units))
+        # Shapes count at their largest extent, whatever the pin's orientation.
+        extent = max((abs(float(v)) for shape in re.findall(r"LAYER \S+ \( (\S+) (\S+) \) \( (\S+) (\S+) \)", entry)
+                      for v in shape), default=0.0)
+        x, y = float(placed.group(1)) / units, float(placed.group(2)) / units
+        pins.append((name, x, y, y + extent / units))
     return die, macros, pins
 
 
@@ -98,13 +127,80 @@ def side_of(x, y, die):
     return min(distances, key=distances.get)
 
 
+def verdict(passed, message):
+    print(f"{'ok  ' if passed else 'FAIL'}  {message}")
+    return 0 if passed else 1
+
+
+def numbers(settings, name, count):
+    """Values of a setting, None if unset; ValueError if not count numbers."""
+    if name not in settings:
+        return None
+    values = [float(v) for v in settings[name].split()]
+    if len(values) != count:
+        raise ValueError
+    return values
+
+
 def main():
-    if len(sys.argv) < 3:
-        print("usage: check_top_floorplan.py TOP.def MACRO.lef...", file=sys.stderr)
+    # Settings files (.mk) are read in the order given, so a variant's file
+    # follows config.mk and overrides it.
+    arguments = sys.argv[1:]
+    configs = [a for a in arguments[1:] if a.endswith(".mk")]
+    lefs = [a for a in arguments[1:] if a.endswith(".lef")]
+    if not configs or not lefs or len(configs) + len(lefs) != len(arguments) - 1:
+        print("usage: check_top_floorplan.py TOP.def CONFIG.mk [VARIANT.mk] MACRO.lef...", file=sys.stderr)
         return 2
-    sizes = read_sizes(sys.argv[2:])
-    die, macros, pins = read_def(sys.argv[1], sizes)
+    settings, problems = read_settings(configs)
+    sizes = read_sizes(lefs)
+    die, macros, pins = read_def(arguments[0], sizes)
     failures = 0
+    for problem in problems:
+        failures += verdict(False, problem)
+
+    # Die against its settings
+    width, height = die[2] - die[0], die[3] - die[1]
+    area, aspect = width * height, width / height
+    targets = {}
+    for name in SETTINGS_READ:
+        try:
+            targets[name] = numbers(settings, name, 4 if name == "DIE_AREA" else 1)
+        except ValueError:
+            failures += verdict(False, f"{name} = {settings[name]} is not a number setting")
+            targets[name] = None
+    planned = targets["DIE_AREA"]
+    if planned is None:
+        failures += verdict(False, f"no DIE_AREA read from {' '.join(configs)}")
+    else:
+        matches = all(abs(a - b) <= DIE_TOLERANCE_UM for a, b in zip(die, planned))
+        corners = " ".join(f"{v:g}" for v in die)
+        if matches:
+            verdict(True, f"die {corners} as DIE_AREA ({width:.2f} x {height:.2f} um)")
+        else:
+            failures += verdict(False, f"die {corners} differs from DIE_AREA {settings['DIE_AREA']}")
+
+    # Outline targets
+    area_max = targets["TOP_DIE_AREA_MAX"]
+    if "TOP_DIE_AREA_MAX" not in settings:
+        print(f"note  die area {area:.0f} um2 not judged, TOP_DIE_AREA_MAX not set")
+    elif area_max:
+        small = area <= area_max[0]
+        failures += verdict(small, f"die area {area:.0f} um2 {'within' if small else 'over'} {area_max[0]:g} "
+                                   f"(TOP_DIE_AREA_MAX)")
+    aspect_min, aspect_max = targets["TOP_ASPECT_MIN"], targets["TOP_ASPECT_MAX"]
+    if "TOP_ASPECT_MIN" not in settings and "TOP_ASPECT_MAX" not in settings:
+        print(f"note  aspect {aspect:.3f} not judged, TOP_ASPECT_MIN and TOP_ASPECT_MAX not set")
+    elif aspect_min or aspect_max:
+        low = aspect_min[0] if aspect_min else 0.0
+        high = aspect_max[0] if aspect_max else float("inf")
+        if aspect_min and aspect_max:
+            bounds = f"{low:g} to {high:g} (TOP_ASPECT_MIN, TOP_ASPECT_MAX)"
+        elif aspect_min:
+            bounds = f"at least {low:g} (TOP_ASPECT_MIN, no TOP_ASPECT_MAX)"
+        else:
+            bounds = f"at most {high:g} (TOP_ASPECT_MAX, no TOP_ASPECT_MIN)"
+        inside = low <= aspect <= high
+        failures += verdict(inside, f"aspect {aspect:.3f} {'within' if inside else 'outside'} {bounds}")
 
     # Macro channels
     if not macros:
@@ -121,8 +217,10 @@ def main():
 
     # Port sides
     wrong = 0
-    for name, x, y in pins:
+    planned_side = {}
+    for name, x, y, top in pins:
         expected = next((side for prefix, side in SIDES if name.startswith(prefix)), None)
+        planned_side[name] = expected
         if expected is None:
             print(f"FAIL  port {name} has no planned side")
             wrong += 1
@@ -141,6 +239,39 @@ def main():
     print(f"{'ok  ' if wrong == 0 else 'FAIL'}  {len(pins) - wrong} of {len(pins)} ports on their planned sides")
     failures += wrong
 
+    # East ports under the partitions, west ports under the ring bank
+    for side, master, region in (("east", PARTITION_MASTER, "the lowest partition"),
+                                 ("west", RING_MASTER, "the ring bank")):
+        bottoms = [m[2] for m in macros if m[5] == master]
+        if not bottoms:
+            failures += verdict(False, f"no {master} placed, so {side} ports cannot be held under {region}")
+            continue
+        edge = min(bottoms)
+        placed = [(name, top) for name, x, y, top in pins if planned_side[name] == side and x is not None]
+        above = [(name, top) for name, top in placed if top >= edge]
+        for name, top in above:
+            failures += verdict(False, f"port {name} reaches {top:.2f} um, above {region} "
+                                       f"(south edge {edge:.2f} um)")
+        highest = max((top for name, top in placed), default=0.0)
+        if not placed:
+            failures += verdict(False, f"no placed {side} port")
+        elif not above:
+            verdict(True, f"{len(placed)} {side} ports under {region}, highest at {highest:.2f} um "
+                          f"(south edge {edge:.2f} um)")
+
+    # Clock pin at the middle of the south edge
+    clock = next((p for p in pins if p[0] == "core_clk" and p[1] is not None), None)
+    if clock is None:
+        failures += verdict(False, "core_clk is not placed")
+    else:
+        offset = abs(clock[1] - (die[0] + die[2]) / 2)
+        failures += verdict(offset <= CLOCK_OFFSET_UM, f"core_clk {offset:.2f} um from the middle of the south "
+                                                       f"edge (limit {CLOCK_OFFSET_UM:.0f})")
+
+    print(f"FIGURE top_die_width_um {width:.3f}")
+    print(f"FIGURE top_die_height_um {height:.3f}")
+    print(f"FIGURE top_die_area_um2 {area:.0f}")
+    print(f"FIGURE top_aspect {aspect:.3f}")
     print(f"FIGURE top_widest_channel_um {widest:.2f}")
     print("TOP FLOORPLAN PASS" if failures == 0 else f"TOP FLOORPLAN FAIL ({failures})")
     return 0 if failures == 0 else 1

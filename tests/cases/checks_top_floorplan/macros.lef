@@ -4,14 +4,14 @@
 
 VERSION 5.8 ;
 
-MACRO ring_stub
+MACRO fakeram7_2048x39
   CLASS BLOCK ;
   SIZE 30.000 BY 80.000 ;
-END ring_stub
+END fakeram7_2048x39
 
-MACRO partition_stub
+MACRO ecr_canceller
   CLASS BLOCK ;
   SIZE 78.570 BY 82.890 ;
-END partition_stub
+END ecr_canceller
 
 END LIBRARY
