@@ -20,3 +20,12 @@ export CORE_AREA = 2.16 2.16 351.756 234.9
 # the register port, with 40 um2 of cells and 84 pins, the 12.15 um below.
 export TOP_WEST_WIDTH = 64.80
 export TOP_WEST_SPLIT = 14.31
+
+# ----------------------------------------------------------------------------
+# Outline targets
+# ----------------------------------------------------------------------------
+
+# The variant's outline targets, read by the floorplan check and ignored by the flow
+export TOP_DIE_AREA_MAX = 85000
+export TOP_ASPECT_MIN   = 1.45
+export TOP_ASPECT_MAX   = 1.55
