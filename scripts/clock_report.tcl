@@ -91,6 +91,19 @@ dict for {region gate} $gates {
 check "spread" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
   [dict get $limits gate_spread]
 
+# Trunk padding that is mostly cell delay shrinks at the fast corner, where
+# the spread can open up, so the trunk is judged there as well.
+puts "\ntrunk of core_clk: arrival at the regional gates, fast corner (ps)"
+puts [format "  %-34s %9s %9s" figure value limit]
+set arrivals {}
+dict for {region gate} $gates {
+  set arrival [clock_arrival "[$gate getName]/CLK" fast]
+  lappend arrivals $arrival
+  check "$region gate ([$gate getName])" $arrival [dict get $limits gate_arrival]
+}
+check "spread" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+  [dict get $limits gate_spread]
+
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
