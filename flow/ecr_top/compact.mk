@@ -29,3 +29,13 @@ export TOP_WEST_SPLIT = 14.31
 export TOP_DIE_AREA_MAX = 85000
 export TOP_ASPECT_MIN   = 1.45
 export TOP_ASPECT_MAX   = 1.55
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# With release 1.0's hold margin of 10 ps the ring inputs ended at -1.2 ps at
+# the fast corner after extraction, since the rings stand closer to their
+# write registers than in 1.0. A margin of 22 ps on the global routes leaves
+# every hold path at least as far from zero as in release 1.0.
+export HOLD_SLACK_MARGIN = 22
