@@ -222,3 +222,97 @@ each fix is in the specification.
        section 10).
      - ``test=reset_handshake``: ``core_rst_n`` in each ``core_clk`` cycle of a
        read, the acknowledge crossing included, read data checked
+
+Review of the compact outline
+=============================
+
+The compact outline of release 1.1 changes the floorplan, so it was reviewed as
+the architecture was. The plan's own reading found rows C1 to C4 before the
+outline was derived. One reviewer with only the requirements and the new
+floorplan section (specification, section 14.1) then hunted budget faults and
+found rows D1 to D5. The rows are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 30 22
+
+   * - ID
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - Outlines that filled the core height with partitions left the 61 east
+       ports no edge beside the rows, since no horizontal signal layer crosses a
+       partition.
+     - An east strip of 17.28 um under the lower partition row holds the ports,
+       their registers and the replay output stage (specification, section
+       14.1).
+     - the top's floorplan check of the compact variant (east ports under the
+       lowest partition) and the sign-off timing of the port budgets of
+       ``ecr_top-compact`` at both corners
+   * - C2
+     - serious
+     - Four partitions stacked in one column need a pin channel beside each pair
+       of rows, and the die falls below an aspect of 1.45.
+     - Two columns of upright partitions. A column of four is 435 um tall
+       against 290 um of width (specification, section 14.1).
+     - the outline derivation in the specification, section 14.1
+   * - C3
+     - minor
+     - Pooling the top's cells over the whole band hid a capture region at 73%
+       utilization beside its pins.
+     - Each region is sized from its own cells of release 1.0's placement at no
+       more than 45%. Capture takes 3,213 um2 for 930 um2 of cells.
+     - the region utilizations of the compact top's placement report and its
+       global-route overflow and congestion report (runs/compact.rst)
+   * - C4
+     - minor
+     - Example partition shapes of 6,527 and 6,552 um2 broke the partition's
+       area goal of 6,513 um2.
+     - The partition is 63.94 x 101.79 um (6,508 um2), snapped to sites, rows
+       and M5 pitches, at 58.3% of its core with release 1.0's cells.
+     - the goals ``die_area_um2`` and ``utilization`` of the
+       ``ecr_canceller-compact`` sign-off
+   * - D1
+     - minor
+     - If the partitions' inputs could reach the channel between the rows only
+       through its west end, 564 input nets would need 130% of the channel's
+       433 horizontal tracks.
+     - No fault in the layout, because the router also brings inputs up over the
+       lower row on M7 and drops them into the channel, as in release 1.0. The
+       specification now says so.
+     - global-route overflow, the congestion report and the routed DRC of the
+       compact top (runs/compact.rst)
+   * - D2
+     - minor
+     - The partition column at 223.88 um is not on the top's M5 track grid, so
+       the text that both columns stand on the pin tracks did not hold as
+       written.
+     - The macro placement snaps the east column so that the partition pins stand
+       on the top's M5 tracks, and the west column abuts it, since the width is a
+       whole number of pitches. The channel to the bank becomes 11.55 um.
+     - the macro placement log and the top's floorplan check (widest channel)
+   * - D3
+     - minor
+     - The static drop was said to fall with the smaller die, but the feed
+       points stay 50 um apart, and the top's cells are 1.5 times denser.
+     - The specification now estimates the drop from the density, at most about
+       1.6% of the top's 2.0% share.
+     - the static IR check of the ``ecr_top-compact`` sign-off
+   * - D4
+     - minor
+     - Figures of the derivation were off: the farthest gate is 276 um from the
+       root, the read side has about 7,300 um2 outside the regions and pair
+       channels, the aspect passes 1.55 below a strip of 8.6 um, and a column of
+       four is 435.2 um tall.
+     - Corrected in the specification, section 14.1.
+     - the clock report of the compact top (gate arrivals and spread)
+   * - D5
+     - none
+     - Balanced at the slow corner, trunk padding that is mostly cell delay could
+       open the spread to about 17 ps at the fast corner.
+     - No fault, 17 ps is inside 25 ps. The clock report now also gives the gate
+       arrivals and their spread at the fast corner, against the same limits.
+     - the clock report of the compact top and of release 1.0, fast corner

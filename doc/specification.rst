@@ -1372,6 +1372,178 @@ The kit's simulation model of the ring ORs each write into the stored word. The
 project has its own model of ``fakeram7_2048x39``, which writes plainly and returns
 the old word on a write. It is named as the macro's model in every simulation.
 
+Compact outline of release 1.1
+------------------------------
+
+Release 1.1 is the same frozen RTL in a smaller outline. The die of release 1.0
+is set by the ring bank, one channel and two columns of the square partition
+in width, and by the 3:2 aspect in height, so that its standard cells fill
+10.7% of the core outside the macros. Release 1.1 keeps the ring bank and
+stands the partition upright at the same area, so that the partition field east
+of the bank gets narrower and the two partition rows set the height. The
+target is a die of at most 85,000 um2 at an aspect of 1.45 to 1.55, wider than
+tall, with every other target of section 1 unchanged. The variant is built with
+``VARIANT=compact`` and signed off as ``ecr_canceller-compact`` and
+``ecr_top-compact``.
+
+The width is fixed by the macro field. The ring bank stays as in release 1.0,
+8 x 20.33 um of macro and four pair channels of 11.88 um (210.16 um), against
+the west and north edges of the core. With the die edge of 2.16 um on each side
+and the channel of 11.56 um to the partitions, the die is 226.04 um wide plus
+two partition widths ``w``. Its height is two partition heights ``h``, the
+channel of 11.88 um between the rows, the east strip ``s`` and the two die
+edges. A partition keeps ``w x h`` of about 6,508 um2, so the aspect is
+
+::
+
+   (226.04 + 2 w) / (2 x 6,508 / w + 11.88 + s + 4.32)
+
+and equals 1.5 at ``w`` = 64.2 um for a strip of 17.28 um. The square partition
+of release 1.0 gives 1.92 at the same strip, which is why the height of 1.0 was
+padded to 3:2. A column of four partitions needs a pin channel beside each pair
+of rows, 4 x 101.79 + 2 x 11.88 + 4.32 = 435.2 um against a width of 290 um,
+and falls far below 1.45.
+
+The partition width is a whole number of sites (0.054 um) and of M5 pin pitches
+(0.048 um), so that both columns stand on the top's pin tracks and abut. The
+macro placement snaps the columns to those tracks, which leaves 11.55 um for the
+channel to the bank. The core is 138 x 0.432 = 59.62 um wide. Its height is the largest number of rows
+(0.27 um) that keeps the die inside the partition's area goal of 6,513 um2,
+361 rows or 97.47 um. The partition measures as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Width um
+     - Height um
+     - Area um2
+     - Aspect
+   * - ``ecr_canceller`` die
+     - 63.94
+     - 101.79
+     - 6,508
+     - 0.63
+   * - ``ecr_canceller`` core
+     - 59.62
+     - 97.47
+     - 5,811
+     - 0.61
+   * - ``ecr_top`` die
+     - 353.92
+     - 237.06
+     - 83,899
+     - 1.49
+   * - ``ecr_top`` core
+     - 349.60
+     - 232.74
+     - 81,365
+     - 1.50
+
+At the 3,385 um2 of routed cells of release 1.0 the partition core is 58.3%
+full, 1.7 points under the specification's 60%. Its pins stay on the south
+edge, which faces the channel between the rows in both orientations, with the
+sample pairs and tap access in its west half, the clock at its middle and the
+cancelled samples in its east half. The edge of 63.94 um holds about 170 pins
+at two M5 tracks each in 16 um.
+
+The height of the top core is 2 x 101.79 + 11.88 um of partition rows over an
+east strip of 17.28 um (64 rows), 232.74 um. The strip holds the 61 ports of
+the burst reports and the replay link, their port registers and the output
+stage of ``ecr_replay_out``, because no horizontal signal layer crosses a
+partition and the ports cannot sit beside the rows. The ports need 5.9 um of
+edge at two M4 tracks each and get the strip's 12.4 um. The strip of
+127.9 x 17.28 um (2,210 um2) holds 995 um2 of cells at 45%, against the port
+registers and the output stage of about 150 um2 in release 1.0's placement, so
+it also takes part of the read side. A strip of 20.4 um would reach the area
+target, and one under 8.6 um would leave the aspect above 1.55.
+
+The band under the ring bank is the core height less the bank (166.6 um) and a
+margin of 4.32 um where wires turn into the pair channels, 61.8 um. Each region
+of top logic is sized from its own cells of release 1.0's placement at no more
+than 45%, as listed below. The read side (decoders, read sequencing and the
+replay output) is not a region. It stays free, as in release 1.0, and takes the
+free part of the control region, the channel to the bank, the margin under the
+bank, the channel between the partition rows and the east strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 14 14 16
+
+   * - Region
+     - Box um
+     - Area um2
+     - Cells um2
+     - Utilization
+   * - register port
+     - 2.16 to 66.96, 2.16 to 14.31
+     - 787
+     - 40
+     - 5%
+   * - capture
+     - 2.16 to 66.96, 14.31 to 63.9
+     - 3,213
+     - 930
+     - 29%
+   * - control
+     - 66.96 to 212.32, 2.16 to 63.9
+     - 8,974
+     - 1,400
+     - 16%
+   * - east strip, free
+     - 223.9 to 351.8, 2.16 to 19.44
+     - 2,210
+     - about 150
+     - 7%
+   * - read side, free
+     - channels, margin and strip
+     - about 7,300
+     - 2,001
+     - 27%
+
+The trunk of ``core_clk`` starts at the middle of the south edge (x = 177 um).
+The partition gates stand in the channel between the rows next to each
+partition's clock pin, at about x = 256 and 320 um and y = 121 to 133 um, and
+the read-side gate at the bank's east edge at its south end (about 218, 68 um).
+The farthest gate is then 276 um of Manhattan distance from the root, against
+about 320 um in release 1.0, whose trunk reached its gates at 158.1 to 162.7 ps. The
+trunk is balanced by delaying the nearer gates, so arrival and spread are
+expected inside 200 ps and 25 ps as before.
+
+Each partition port keeps its split of 600 ps in the top and 400 ps in the
+partition. The sample pairs and tap access reach the channel between the rows
+from the bank side on M4 and M6 and from below over the lower row on M7, as in
+release 1.0. The output stage in the strip takes the cancelled samples about
+120 um below the channel over the lower partition on M7, about 65 ps of buffered
+wire. With 50 ps of clock-to-output, 100 ps of skew between regions and 30 ps of
+uncertainty the top's side needs about 250 ps of its 600 ps.
+
+The supply grid keeps its straps and their pitches, and the top's feed points
+stay on the 50 um grid, so no point lies farther from a feed than before. The
+top's cells are 1.5 times denser outside the macros than in release 1.0, so the
+top's static drop is estimated at no more than 1.5 x 1.08% = 1.6% of the 2.0%
+share, the rings and partitions drawing the same current as before. The partition's M5 and M6 straps keep their pitch of 5.4 um over
+the taller core.
+
+The compact floorplan is drawn below.
+
+::
+
+       north
+     +------------------------------------+-------------+-------------+
+     | ds0|us0  ds1|us1  ds2|us2  ds3|us3 |  P0 (R0)    |  P2 (R0)    |
+     |  ring bank, 210 x 167 um           |  64 x 102   |             |
+     |                                    |---- channel, gates -------|
+     |                                    |  P1 (MX)    |  P3 (MX)    |
+     +-------------+----------------------+             |             |
+     | capture     | control              |             |             |
+     |-------------+  band of top logic   +-------------+-------------+
+     | reg. port   |  210 x 62 um         |  east strip, 128 x 17 um  |
+     +-------------+----------------------+---------------------------+
+       west: samples, register port        east: reports, replay link
+                          core_clk: middle of the south edge
+
 Protocol model results
 ======================
 
