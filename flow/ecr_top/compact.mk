@@ -34,8 +34,12 @@ export TOP_ASPECT_MAX   = 1.55
 # Repair
 # ----------------------------------------------------------------------------
 
-# With release 1.0's hold margin of 10 ps the ring inputs ended at -1.2 ps at
-# the fast corner after extraction, since the rings stand closer to their
-# write registers than in 1.0. A margin of 22 ps on the global routes leaves
-# every hold path at least as far from zero as in release 1.0.
-export HOLD_SLACK_MARGIN = 22
+# With release 1.0's margins (0 and 10 ps) the ring inputs ended at -1.2 ps
+# of hold at the fast corner after extraction. With a hold margin of 22 ps
+# they ended at +6.9 ps in sign-off, and the hold cells on the replay link's
+# input took setup down to +38.0 ps. Extraction and the final evening of the
+# regions take 13 to 15 ps of hold from the global-route estimates and give
+# 19 ps of setup back, so the hold repair aims at 30 ps and keeps 40 ps of
+# setup, which the setup repair aims at too.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN  = 30

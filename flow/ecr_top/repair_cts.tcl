@@ -13,7 +13,7 @@ read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 detailed_placement
 check_placement -verbose

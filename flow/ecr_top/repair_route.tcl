@@ -15,7 +15,8 @@ set ::env(CLOCK_WIRES) global_routing
 source flow/ecr_top/clock_even.tcl
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold cells may take setup slack only down to the setup margin.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # Scan enable tree to its slew limit
 source flow/ecr_top/scan_enable.tcl
