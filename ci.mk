@@ -5,7 +5,7 @@
 CI_OUT := build/ci
 
 # Each step runs even when an earlier one fails, and the summary counts them.
-CI_STEPS := ci-top-function ci-canceller-function ci-release-bound ci-flow
+CI_STEPS := ci-top-function ci-canceller-function ci-release-bound ci-flow ci-flow-compact
 
 .PHONY: ci $(CI_STEPS)
 
@@ -36,3 +36,9 @@ ci-release-bound:
 # The partition is tested where it stands, by the top's bench
 ci-canceller-function:
 	signoff run signoff/ecr_canceller.toml --only lock,design,bench,mutants --out $(CI_OUT)/ecr_canceller
+
+# The compact variant's partition through global placement, its early
+# sign-off and its floorplan check
+ci-flow-compact:
+	$(MAKE) --no-print-directory global-place-canceller early-canceller check-floorplan \
+	    VARIANT=compact CANCELLER_STAGE=3_3_place_gp
