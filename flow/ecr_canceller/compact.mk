@@ -20,9 +20,11 @@ export CORE_AREA = 2.16 2.16 61.776 99.63
 
 # The upright core puts the multipliers' Booth digit nets and the port
 # registers farther apart than the square one did. With the margins of
-# release 1.0 (10 and 20 ps) setup ended 5.6 ps and hold 2.8 ps under 1.0's.
-# Setup repair to 60 ps costs 88 um2 of cells (59.8% of the core), and hold
-# repair to 26 ps keeps the sample pair inputs above 1.0's hold after
-# extraction.
+# release 1.0 (10 and 20 ps) setup ended 5.6 ps and hold 2.8 ps under 1.0's
+# in the flow's reports, the hold miss on the sample pair inputs. A hold margin
+# of 26 ps for every path cured it but padded 1,100 more register-to-register
+# paths of the delay line and took the core to 60.2%. Setup repair aims at
+# 60 ps, and the hold repair aims 8 ps further at the input pins alone.
 export SETUP_SLACK_MARGIN = 60
-export HOLD_SLACK_MARGIN  = 26
+export HOLD_SLACK_MARGIN  = 20
+export PORT_HOLD_MARGIN   = 8

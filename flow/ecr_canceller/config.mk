@@ -67,6 +67,7 @@ export CANCELLER_FUNC_SDC     = constraints/ecr_canceller_func.sdc
 # hold repair aims at 20 ps at the fast corner.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 20
+export PORT_HOLD_MARGIN   = 0
 
 # ----------------------------------------------------------------------------
 # Variant
