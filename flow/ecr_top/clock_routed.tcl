@@ -242,3 +242,5 @@ for {set round 1} {1} {incr round} {
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 }
 file delete $spef
+
+source flow/ecr_top/slew_routed.tcl
