@@ -16,6 +16,13 @@ on the block's M9 straps and the scan ports. This note gives what the chip must
 provide and what it receives. The ports and registers are specified in the
 interface description, and the design in the specification.
 
+The block is delivered in two releases built from one checkout. Release 1.0
+and release 1.1 contain the same RTL and have the same ports, registers, clocks,
+budgets and supply. Release 1.1 is the compact outline (specification, section
+14.1), with a smaller die and its pins at other positions on the same edges.
+Where this note gives a figure of one release alone, it names the run that
+measured it.
+
 Clocks
 ======
 
@@ -329,14 +336,57 @@ The block is placed in orientation R0, so that its pins face the sides above.
 Its abstract closes every layer from M1 to M9 inside 1 um of its outline, and
 the chip routes no wire over the block. Chip wires meet the west and east pins
 on M4 and the south pins on M5, at the die edge. The block's own rows start
-2.16 um inside its outline, so chip cells may abut the outline. The die is
-383.184 um x 255.42 um.
+2.16 um inside its outline, so chip cells may abut the outline. The outlines
+and pin spans of both releases are listed below, in um from the block's
+lower left corner. Each pin group lies along its edge within the span given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - die, width x height
+     - 383.184 x 255.42
+     - 353.916 x 237.06
+   * - die area
+     - 97,873 um2
+     - 83,899 um2
+   * - core, inside the die edge
+     - 2.16 to 381.024, 2.16 to 253.26
+     - 2.16 to 351.756, 2.16 to 234.9
+   * - west, ``csr_*``, ``reg_clk``, ``reg_rst_n``
+     - y 4.24 to 38.41
+     - y 4.24 to 14.22
+   * - west, ``dsin_*``, ``ds_clk``, ``ds_rst_n``
+     - y 58.57 to 61.36
+     - y 32.08 to 39.08
+   * - west, ``usin_*``, ``us_clk``, ``us_rst_n``
+     - y 61.45 to 76.04
+     - y 39.18 to 57.61
+   * - east, ``bf_*``
+     - y 4.04 to 38.22
+     - y 4.04 to 10.19
+   * - east, ``rp_*``
+     - y 70.00 to 72.59
+     - y 13.84 to 16.43
+   * - south, ``core_clk``, ``core_rst_n``
+     - x 189.61 to 189.71
+     - x 175.02 to 175.12
+   * - south, ``scan_*``
+     - x 231.66 to 331.50
+     - x 216.97 to 316.91
+
+The pin positions are those of the placed layouts of runs release-1 and
+compact-5, and the hand-off LEF of each release gives them exactly.
 
 Views handed over
 =================
 
 ``make views`` writes the hand-off set of both levels into ``build/views``
-from their routed databases, and ``make signoff`` ends with it. The partition's
+from their routed databases, and ``make signoff`` ends with it. For release 1.1
+both are run with ``VARIANT=compact`` and write into ``build/compact/views``. The partition's
 files describe ``ecr_canceller`` as placed four times inside the top, for a chip
 that times or checks the block flat. The files are listed below, with ``LEVEL``
 standing for ``ecr_top`` and ``ecr_canceller``.
