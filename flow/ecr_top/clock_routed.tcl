@@ -11,6 +11,11 @@ source flow/ecr_top/clock_regions.tcl
 # moved, and extracts again, for at most three rounds.
 set block [ord::get_db_block]
 set tolerance 2.0
+
+# The rounds stop once the region means lie within TOP_REGION_SPREAD_AIM. A
+# sized buffer moves its region by 5 to 10 ps after rerouting, so an aim that
+# is too tight can leave the means swinging round it until the last round.
+set spread_aim $::env(TOP_REGION_SPREAD_AIM)
 set slew_limit 60.0
 
 # The tree builder left the always-on region 65 to 81 ps wide after routing
@@ -107,7 +112,7 @@ for {set round 1} {1} {incr round} {
   set always_on_skew [region_skew always_on]
   puts [format "clock routed: round %d, region means %s, spread %.1f ps, always-on skew %.1f ps" $round \
     [join [lmap {region mean} $means { format "%s %.1f" $region $mean }] ", "] [spread $means] $always_on_skew]
-  if {([spread $means] <= $tolerance && $always_on_skew <= $skew_aim) || $round > $rounds} break
+  if {([spread $means] <= $spread_aim && $always_on_skew <= $skew_aim) || $round > $rounds} break
 
   # Each region aims at the middle between the latest and the earliest mean,
   # so that both ends may move.

@@ -31,6 +31,21 @@ export TOP_ASPECT_MIN   = 1.45
 export TOP_ASPECT_MAX   = 1.55
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Legalization put the leaf buffers of the band's registers on the regions'
+# edges, and in the 62 um band four leaves drove their registers from the top
+# edge at up to 77 ps of slew at the typical corner, against 60. The leaves
+# join their registers' region at the centre of their loads.
+export TOP_LEAVES_IN_REGIONS = 1
+
+# With the leaves in the regions the always-on mean swung between 393 and
+# 405 ps in the rounds on the detailed routes and ended 5.4 ps from the
+# others, against 5 ps. The rounds stop within 4 ps.
+export TOP_REGION_SPREAD_AIM = 4.0
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

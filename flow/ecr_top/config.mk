@@ -92,6 +92,10 @@ export PRE_CTS_TCL  = flow/ecr_top/clock_trunk.tcl
 export CTS_ARGS     = -clk_nets {core_clk_always_on core_clk_read ds_clk us_clk reg_clk} -max_skew 40
 export POST_CTS_TCL = flow/ecr_top/post_cts.tcl
 
+# Release 1.0 leaves the tree builder's leaf buffers outside the band's
+# regions, where legalization put them.
+export TOP_LEAVES_IN_REGIONS = 0
+
 # Timing repair runs in the hook, behind the balanced tree, with the
 # constraints read again.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -120,6 +124,7 @@ export POST_GLOBAL_ROUTE_TCL   = flow/ecr_top/repair_route.tcl
 # Extraction still moves the region means apart by 5 to 12 ps, so they are
 # evened out once more on the extracted detailed routes.
 export POST_DETAIL_ROUTE_TCL   = flow/ecr_top/clock_routed.tcl
+export TOP_REGION_SPREAD_AIM  = 2.0
 
 # ----------------------------------------------------------------------------
 # Final stage
