@@ -10,7 +10,10 @@ Each row is one run of the layout flow. Slack is in ps at the slow corner for
 setup and at the fast corner for hold, with ideal clocks until the clock tree is
 built. Area counts standard cells only. A run whose record is named decided
 something, and its record gives the cause, the fix and the figures before and
-after.
+after. The mark n/r stands for a figure that no report of the run gave
+before a later run of the same build folder replaced it. Overflow of the
+compact runs counts tracks over the router's adjusted capacity, all on edges
+with free tracks.
 
 .. list-table::
    :header-rows: 1
@@ -489,3 +492,102 @@ after.
      - 0 router
      - 4,508
      - release_1.rst
+   * - compact-1
+     - ecr_canceller
+     - 9988459
+     - routed, GDS
+     - +42.3
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 3,354
+     - compact.rst
+   * - compact-1
+     - ecr_top
+     - 9988459
+     - routed, GDS
+     - +94.1
+     - 0
+     - -1.2
+     - 7 tracks
+     - 0 router
+     - n/r
+     - compact.rst
+   * - compact-2
+     - ecr_canceller
+     - 2ca1683
+     - routed, GDS
+     - +77.3
+     - 0
+     - +20.3
+     - 0
+     - 0
+     - 3,473
+     - compact.rst
+   * - compact-2
+     - ecr_top
+     - 2ca1683
+     - routed, GDS
+     - +38.7
+     - 0
+     - +8.7
+     - 18 tracks
+     - 0 router
+     - n/r
+     - compact.rst
+   * - compact-3
+     - ecr_top
+     - b0cc1c0
+     - routed, GDS
+     - +64.5
+     - 0
+     - +15.9
+     - 4 tracks
+     - 0 router
+     - 5,221
+     - compact.rst
+   * - compact-4
+     - ecr_canceller
+     - ec23d11
+     - routed, stale floorplan
+     - +67.8
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - n/r
+     - compact.rst
+   * - compact-5
+     - ecr_canceller
+     - ec23d11
+     - GDS, from an empty build
+     - +70.4
+     - 0
+     - +18.7
+     - 0
+     - 0
+     - 3,371
+     - compact.rst
+   * - compact-5
+     - ecr_top
+     - cebed7b
+     - GDS, from an empty build
+     - +35.5
+     - 0
+     - +26.2
+     - 1 track
+     - 0 router
+     - n/r
+     - compact.rst
+   * - compact-6
+     - ecr_top
+     - 0ee7b24
+     - GDS, from the floorplan
+     - +67.2
+     - 0
+     - +16.2
+     - 10 tracks
+     - 0 router
+     - 5,235
+     - compact.rst
