@@ -408,7 +408,9 @@ CHECKS_VIEWS_CORNERS  := slow typical fast
 
 # Outline from the flow setting, strap layer of the supply pins, planned edge
 # of the signal pins by name, and the partitions that a level holds
-checks_views_die = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/$(1)/config.mk)
+# A variant's settings file overrides the outline of config.mk.
+checks_views_die = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/$(1)/config.mk \
+    $(wildcard flow/$(1)/$(VARIANT).mk) | tail -1)
 
 CHECKS_VIEWS_STRAP_ecr_top        := M9
 CHECKS_VIEWS_STRAP_ecr_canceller  := M6
