@@ -379,7 +379,7 @@ lower left corner. Each pin group lies along its edge within the span given.
      - x 216.97 to 316.91
 
 The pin positions are those of the placed layouts of runs release-1 and
-compact-5, and the hand-off LEF of each release gives them exactly.
+release-1.1, and the hand-off LEF of each release gives them exactly.
 
 Views handed over
 =================
