@@ -199,3 +199,10 @@ The read-back now takes the variant's outline (commit a50d270), and run again
 on the same views it passed: ``check-views: VIEWS PASS, ecr_top ecr_canceller
 in build/compact/views``, 14 sessions. The views themselves did not change.
 
+
+After the run, ``make checks-fail`` at commit 895e7d3, in the clone and build
+folder of rebuild-3, refused every failing case (eleven targets, the new
+outline cases of the floorplan check among them). A dry run of CI on a clean
+clone of 895e7d3 with an empty HOME gave ``ci: 5 passed, 0 failed`` in 14
+minutes, the compact partition's placement, early sign-off and floorplan check
+included.
