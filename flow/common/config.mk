@@ -46,3 +46,11 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS   = 1
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Cut layers in the abstract's obstructions, set by a variant only, because
+# release 1.0's top was routed against abstracts without them.
+export ABSTRACT_CUT_OBSTRUCTIONS = 0

@@ -104,9 +104,83 @@ if {$corner eq "lef"} {
         }
     }
 
+    # The abstract has no cut layers, so the top's router cannot see the vias
+    # that join a pin to the partition's wires, and in run release-1.1 it put its
+    # own V4 30 nm from one (the rule asks 33). With ABSTRACT_CUT_OBSTRUCTIONS
+    # set, every cut within the detailed band along the outline becomes an
+    # obstruction on its layer.
+    set cuts {}
+    if {$::env(ABSTRACT_CUT_OBSTRUCTIONS)} {
+        set block [ord::get_db_block]
+        set units [$block getDefUnits]
+        set die [$block getDieArea]
+        set band [expr {round(1.1 * $units)}]
+        set inner [list [expr {[$die xMin] + $band}] [expr {[$die yMin] + $band}] \
+                       [expr {[$die xMax] - $band}] [expr {[$die yMax] - $band}]]
+
+        proc cut_boxes {via x y} {
+            set boxes {}
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+                lappend boxes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                                   [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+            }
+            return $boxes
+        }
+
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                set decoder [odb::dbWireDecoder]
+                $decoder begin $wire
+                while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+                        lassign [$decoder getPoint] x y
+                        lappend cuts {*}[cut_boxes [$decoder getTechVia] $x $y]
+                    } elseif {$op == $odb::dbWireDecoder_VIA} {
+                        lassign [$decoder getPoint] x y
+                        lappend cuts {*}[cut_boxes [$decoder getVia] $x $y]
+                    }
+                }
+            }
+            foreach swire [$net getSWires] {
+                foreach shape [$swire getWires] {
+                    if {![$shape isVia]} continue
+                    lassign [$shape getViaXY] x y
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getBlockVia] }
+                    lappend cuts {*}[cut_boxes $via $x $y]
+                }
+            }
+        }
+
+        lassign $inner ix0 iy0 ix1 iy1
+        set cuts [lmap cut $cuts {
+            lassign $cut layer x0 y0 x1 y1
+            if {$x0 >= $ix0 && $x1 <= $ix1 && $y0 >= $iy0 && $y1 <= $iy1} continue
+            set cut
+        }]
+        puts "abstract: [llength $cuts] cuts within the band along the outline"
+    }
+
+    set layers [lsort -unique [lmap cut $cuts { lindex $cut 0 }]]
     set result {}
     set pin ""
+    set obstructions 0
     foreach line $kept {
+        if {[regexp {^  OBS} $line]} { set obstructions 1 }
+        if {$obstructions && [regexp {^  END} $line]} {
+            foreach layer $layers {
+                lappend result "    LAYER $layer ;"
+                foreach cut $cuts {
+                    lassign $cut name x0 y0 x1 y1
+                    if {$name ne $layer} continue
+                    lappend result "     RECT  [join [lmap value [list $x0 $y0 $x1 $y1] { format %.3f [expr {double($value) / $units}] }] { }] ;"
+                }
+            }
+            set obstructions 0
+        }
         lappend result $line
         if {[regexp {^  PIN (\S+)} $line -> pin]} continue
         if {$pin ne "" && [dict exists $extended $pin] && [regexp {^(\s*)RECT} $line -> indent]} {
