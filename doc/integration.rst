@@ -334,7 +334,12 @@ Placement and keep-outs
 
 The block is placed in orientation R0, so that its pins face the sides above.
 Its abstract closes every layer from M1 to M9 inside 1 um of its outline, and
-the chip routes no wire over the block. Chip wires meet the west and east pins
+the chip routes no wire over the block. Release 1.1's abstract also holds every
+via within 1.1 um of its outline as an obstruction on its cut layer, so that a
+chip router keeps its own vias at the rule's spacing from them. Release 1.0's
+abstract has no cut layers, so a chip router that enters that band can set a
+via closer to one of the block's than the rule allows, and the chip's rule
+check must cover the band. Chip wires meet the west and east pins
 on M4 and the south pins on M5, at the die edge. The block's own rows start
 2.16 um inside its outline, so chip cells may abut the outline. The outlines
 and pin spans of both releases are listed below, in um from the block's
@@ -379,7 +384,8 @@ lower left corner. Each pin group lies along its edge within the span given.
      - x 216.97 to 316.91
 
 The pin positions are those of the placed layouts of runs release-1 and
-release-1.1, and the hand-off LEF of each release gives them exactly.
+release-1.1b (the same as release-1.1), and the hand-off LEF of each release
+gives them exactly.
 
 Views handed over
 =================

@@ -75,6 +75,9 @@ partition's pins stand closer than release 1.0's (76 neighbours 0.192 um apart,
 against none), but the cause was not established, and no repair was run
 before the release. The miss stands in signoff/pending.
 
+Both causes were traced after this run, and the via spacing was repaired,
+in runs/release_1_1b.rst.
+
 3. Release 1.0 against release 1.1
 ==================================
 

@@ -635,3 +635,47 @@ with free tracks.
      - 0 router
      - 4,508
      - release_1_1.rst
+   * - release-1.1b
+     - ecr_canceller
+     - d50c249
+     - GDS, release bars, empty build
+     - +70.4
+     - 0
+     - +18.7
+     - 0
+     - 0
+     - 3,373
+     - release_1_1b.rst
+   * - release-1.1b
+     - ecr_top
+     - d50c249
+     - GDS, release bars, empty build
+     - +67.2
+     - 0
+     - +16.2
+     - 10 tracks
+     - 0 router, 0 deck
+     - 5,235
+     - release_1_1b.rst
+   * - rebuild-4
+     - ecr_canceller
+     - d50c249
+     - GDS, from an empty build
+     - +47.9
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,385
+     - release_1_1b.rst
+   * - rebuild-4
+     - ecr_top
+     - d50c249
+     - GDS, from an empty build
+     - +35.2
+     - 0
+     - +6.3
+     - 1 track
+     - 0 router
+     - 4,508
+     - release_1_1b.rst
