@@ -51,6 +51,7 @@ export SKIP_REPORT_METRICS   = 1
 # Views
 # ----------------------------------------------------------------------------
 
-# Cut layers in the abstract's obstructions, set by a variant only, because
-# release 1.0's top was routed against abstracts without them.
-export ABSTRACT_CUT_OBSTRUCTIONS = 0
+# Cut layers along the outline go into the abstract's obstructions, so that
+# the top's router keeps its vias clear of the partition's own. Release 1.0 at
+# its own commit was routed against abstracts without them.
+export ABSTRACT_CUT_OBSTRUCTIONS = 1

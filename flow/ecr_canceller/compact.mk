@@ -28,9 +28,3 @@ export CORE_AREA = 2.16 2.16 61.776 99.63
 export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN  = 20
 export PORT_HOLD_MARGIN   = 8
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-export ABSTRACT_CUT_OBSTRUCTIONS = 1

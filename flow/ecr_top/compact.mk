@@ -58,9 +58,3 @@ export TOP_REGION_SPREAD_AIM = 4.0
 # setup, which the setup repair aims at too.
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN  = 30
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-export ABSTRACT_CUT_OBSTRUCTIONS = 1
