@@ -65,18 +65,26 @@ module ecr_canc_fifo #(
   // Checks
   // ==========================================================================
 
-  // A simulation may start from a random state, so the checks begin only
-  // after an edge with the reset asserted has cleared it.
-  logic reset_seen = 1'b0;
+  // A simulation may start from a random state, in which the reset
+  // synchronizers and srst_n can read low for up to three edges before a
+  // reset arrives. The checks therefore start after four consecutive edges
+  // with srst_n low, and stay on from then.
+  logic [2:0] reset_edges  = 3'd0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      reset_seen <= 1'b1;
+      reset_edges <= (reset_edges == 3'd4) ? reset_edges : reset_edges + 3'd1;
+    end else begin
+      reset_edges <= 3'd0;
+    end
+    if (!srst_n && (reset_edges == 3'd3)) begin
+      checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (srst_n && reset_seen) begin
+    if (srst_n && checks_armed) begin
       no_overflow : assert (!(push && stays_full));
       no_underflow : assert (!(pop && !head_valid));
     end

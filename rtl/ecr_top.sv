@@ -772,6 +772,28 @@ module ecr_top
                           part_scan_out, ds_zero_unused, ds_ack_unused};
 
   // ==========================================================================
+  // Check guard
+  // ==========================================================================
+
+  // A simulation may start from a random state, in which the reset
+  // synchronizer can read low for up to two edges before a reset arrives.
+  // The checks therefore start after four consecutive edges with core_srst_n
+  // low, and stay on from then.
+  logic [2:0] reset_edges  = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      reset_edges <= (reset_edges == 3'd4) ? reset_edges : reset_edges + 3'd1;
+    end else begin
+      reset_edges <= 3'd0;
+    end
+    if (!core_srst_n && (reset_edges == 3'd3)) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Wake check
   // ==========================================================================
 
@@ -784,7 +806,7 @@ module ecr_top
   for (genvar c = 0; c < 4; c++) begin : g_wake
 
     wake_limit: assert property (
-      @(posedge core_clk) disable iff (!core_srst_n)
+      @(posedge core_clk) disable iff (!(core_srst_n && checks_armed))
       $past(cmd_start[c], 8) |-> ((smp_valid[c] && smp_ready[c])
                                || $past(smp_valid[c] && smp_ready[c], 1)
                                || $past(smp_valid[c] && smp_ready[c], 2)
@@ -807,7 +829,7 @@ module ecr_top
   for (genvar r = 0; r < 8; r++) begin : g_cancel_write
 
     cancel_keeps_word: assert property (
-      @(posedge core_clk) disable iff (!core_srst_n)
+      @(posedge core_clk) disable iff (!(core_srst_n && checks_armed))
       (cancel[r % 4] && wr_valid[r / 4] && (wr_chan[r / 4] == 2'(r % 4))) |=> ring_we[r]
     );
 
