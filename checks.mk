@@ -20,13 +20,13 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
         check-scan check-scan-fails \
         check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
         check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails \
-        check-cancel-bound-fails check-views check-views-fails area-use
+        check-cancel-bound-fails check-guard-fails check-views check-views-fails area-use
 
 checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-floorplan check-flat-timing \
         check-power check-release-bound
 checks-fail: check-fourstate-fails check-fourstate-netlists-fails check-scan-fails check-vt-fails \
              check-top-floorplan-fails check-flat-timing-fails check-power-fails check-release-bound-fails \
-             check-cancel-bound-fails check-views-fails views-sdc-fails
+             check-cancel-bound-fails check-guard-fails check-views-fails views-sdc-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -226,6 +226,40 @@ check-cancel-bound-fails: checks-cells
 	grep -q "^ERROR .*cancel on .*the count of the .* word .* at the write stage, which the cancel keeps" \
 	    $(CHECKS_CANCEL_BAD)/own_count/cancel.log
 	@echo "check-cancel-bound-fails: the cancel bounds without the word at the write stage and past a kept first word were found, as expected"
+
+# ----------------------------------------------------------------------------
+# Assertion guards
+# ----------------------------------------------------------------------------
+
+# The assertions start after four consecutive edges of reset and must lose no
+# cycle after the bench's first reset ends. A partition that loads a pass
+# start at the last edge of its reset while a pass runs must fire
+# start_when_idle, and a controller whose replay command is high through the
+# reset must fire wake_limit, each at the first edge at which its check is on.
+# In the run below that is 43.75 ns for wake_limit, the edge at which
+# core_srst_n rises, and 1,663.75 ns for start_when_idle, the first edge of
+# partition 0 after its reset, because its gate stays shut from the second
+# edge after the release until the first register access to it.
+CHECKS_GUARD_BAD   = $(CHECKS_DIR)/guard_bad
+CHECKS_GUARD_BENCH = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_tb.sv models/fakeram7_2048x39.sv) \
+    +test=$(CHECKS_GUARD_TEST) +seed=1 +period_ns=1.0
+CHECKS_GUARD_TEST  = registers
+
+# $(1) case, $(2) RTL file, $(3) first report of the assertion
+checks_guard_case = rm -rf $(CHECKS_GUARD_BAD)/$(1) \
+    && mkdir -p $(CHECKS_GUARD_BAD)/$(1)/rtl \
+    && cp $(CHECKS_RTL) $(CHECKS_GUARD_BAD)/$(1)/rtl/ \
+    && sed -f tests/cases/$(1)/$(basename $(notdir $(2))).sed $(2) > $(CHECKS_GUARD_BAD)/$(1)/rtl/$(notdir $(2)) \
+    && ! cmp -s $(2) $(CHECKS_GUARD_BAD)/$(1)/rtl/$(notdir $(2)) \
+    && ! ( $(call checks_simulate,$(CHECKS_GUARD_BAD)/$(1),ecr_tb,\
+        $(addprefix $(abspath $(CHECKS_GUARD_BAD)/$(1)/rtl)/,$(notdir $(CHECKS_RTL))) $(CHECKS_GUARD_BENCH),run.log) ) \
+        > /dev/null \
+    && grep -m 1 -A 1 "ProcAssertFail" $(CHECKS_GUARD_BAD)/$(1)/run.log | grep "Time: $(3)"
+
+check-guard-fails: checks-cells
+	$(call checks_guard_case,checks_guard_start_when_idle,rtl/ecr_canceller.sv,1663750  Scope: ecr_tb.dut.u_canceller_0.start_when_idle$$)
+	$(call checks_guard_case,checks_guard_wake_limit,rtl/ecr_replay_ctrl.sv,43750  Scope: ecr_tb.dut.g_wake.0..wake_limit$$)
+	@echo "check-guard-fails: start_when_idle and wake_limit fired at the first edge after the reset, as expected"
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
