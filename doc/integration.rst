@@ -16,12 +16,13 @@ on the block's M9 straps and the scan ports. This note gives what the chip must
 provide and what it receives. The ports and registers are specified in the
 interface description, and the design in the specification.
 
-The block is delivered in two releases built from one checkout. Release 1.0
-and release 1.1 contain the same RTL and have the same ports, registers, clocks,
-budgets and supply. Release 1.1 is the compact outline (specification, section
-14.1), with a smaller die and its pins at other positions on the same edges.
-Where this note gives a figure of one release alone, it names the run that
-measured it.
+The block is delivered in two outlines built from one checkout. Release 1.0.1 is
+the outline fixed at RTL freeze, rebuilt from release 1.0 with the cut layers in
+its abstracts (section 8, Placement and keep-outs). Release 1.1 is the compact
+outline (specification, section 14.1), with a smaller die and its pins at other
+positions on the same edges. Both contain the same RTL and have the same ports,
+registers, clocks, budgets and supply. Where this note gives a figure of one
+release alone, it names the run that measured it.
 
 Clocks
 ======
@@ -334,12 +335,13 @@ Placement and keep-outs
 
 The block is placed in orientation R0, so that its pins face the sides above.
 Its abstract closes every layer from M1 to M9 inside 1 um of its outline, and
-the chip routes no wire over the block. Release 1.1's abstract also holds every
-via within 1.1 um of its outline as an obstruction on its cut layer, so that a
-chip router keeps its own vias at the rule's spacing from them. Release 1.0's
-abstract has no cut layers, so a chip router that enters that band can set a
-via closer to one of the block's than the rule allows, and the chip's rule
-check must cover the band. Chip wires meet the west and east pins
+the chip routes no wire over the block. The abstract also holds every via
+within 1.1 um of its outline as an obstruction on its cut layer, so that a
+chip router keeps its own vias at the rule's spacing from them. The abstracts
+of release 1.0 (commit 67d5182) have no cut layers, so a chip router that
+enters that band can set a via closer to one of the block's than the rule
+allows, and a chip built on release 1.0 must cover the band in its own rule
+check. Chip wires meet the west and east pins
 on M4 and the south pins on M5, at the die edge. The block's own rows start
 2.16 um inside its outline, so chip cells may abut the outline. The outlines
 and pin spans of both releases are listed below, in um from the block's
@@ -350,7 +352,7 @@ lower left corner. Each pin group lies along its edge within the span given.
    :widths: 40 30 30
 
    * - Item
-     - Release 1.0
+     - Release 1.0.1 (and 1.0)
      - Release 1.1
    * - die, width x height
      - 383.184 x 255.42
@@ -383,9 +385,9 @@ lower left corner. Each pin group lies along its edge within the span given.
      - x 231.66 to 331.50
      - x 216.97 to 316.91
 
-The pin positions are those of the placed layouts of runs release-1 and
-release-1.1b (the same as release-1.1), and the hand-off LEF of each release
-gives them exactly.
+The pin positions are those of the placed layouts of runs release-1.0.1 and
+release-1.1c (the same as release-1 and release-1.1b), and the hand-off LEF of
+each release gives them exactly.
 
 Views handed over
 =================

@@ -893,95 +893,30 @@ Assertions after a random start
 A simulation may start every register at a random value. The chain from
 ``core_rst_n`` to a partition's checks holds three plain flops, ``settle`` and
 ``srst_n`` of the top's ``ecr_reset_sync`` and the partition's own ``srst_n``
-register, and the first release stage adds its start value when the reset
-input is low from time zero without a falling edge. Before the real reset
-arrives, these start values can show the partition's registered reset low on
-at most three consecutive edges followed by a high (two lows and a high when
-the first stage is cleared at time zero), and the top's ``core_srst_n`` low on
-at most two.
+register. The first release stage adds its start value when the reset input is low
+from time zero without a falling edge. Before the real reset arrives, these start
+values can show the partition's registered reset low on at most three consecutive
+edges followed by a high (two lows and a high when the first stage is cleared at
+time zero), and the top's ``core_srst_n`` low on at most two.
 
-Every assertion of the design (``start_when_idle``,
-``taps_written_before_done``, ``no_overflow``, ``no_underflow``,
-``access_when_empty``, ``wake_limit`` and ``cancel_keeps_word``) is therefore
-guarded in one form. A counter of the level's registered reset counts
-consecutive edges with the reset low and arms the checks at the fourth; from
-then on every check runs at each edge at which that reset is high. The guard
-stays armed, so no check loses a cycle after the first reset ends. The guard's registers are read only by the assertions,
-and synthesis removes them.
+Every assertion of the design (``start_when_idle``, ``taps_written_before_done``,
+``no_overflow``, ``no_underflow``, ``access_when_empty``, ``wake_limit`` and
+``cancel_keeps_word``) is therefore guarded in one form. A counter of the level's
+registered reset counts consecutive edges with the reset low and arms the checks
+at the fourth. From then on every check runs at each edge at which that reset is
+high. The guard stays armed, so no check loses a cycle after the first reset ends.
+Its registers are read only by the assertions, and synthesis removes them.
 
-The edge at which each guard arms, with ``core_rst_n`` low from time zero, is
-given below for the eight start values of the chain (first release stage
-cleared at time zero, and in brackets with that stage starting at 1).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 16 28 14 14
-
-   * - ``settle``
-     - top ``srst_n``
-     - partition ``srst_n``
-     - partition ``srst_n`` before edges 1 to 6
-     - top guard arms at edge
-     - partition guard arms at edge
-   * - 0
-     - 0
-     - 0
-     - 0 0 0 0 0 0 (0 0 0 1 0 0)
-     - 4 (7)
-     - 4 (8)
-   * - 0
-     - 0
-     - 1
-     - 1 0 0 0 0 0 (1 0 0 1 0 0)
-     - 4 (7)
-     - 5 (8)
-   * - 0
-     - 1
-     - 0
-     - 0 1 0 0 0 0 (0 1 0 1 0 0)
-     - 5 (7)
-     - 6 (8)
-   * - 0
-     - 1
-     - 1
-     - 1 1 0 0 0 0 (1 1 0 1 0 0)
-     - 5 (7)
-     - 6 (8)
-   * - 1
-     - 0
-     - 0
-     - 0 0 1 0 0 0 (0 0 1 1 0 0)
-     - 6 (7)
-     - 7 (8)
-   * - 1
-     - 0
-     - 1
-     - 1 0 1 0 0 0 (1 0 1 1 0 0)
-     - 6 (7)
-     - 7 (8)
-   * - 1
-     - 1
-     - 0
-     - 0 1 1 0 0 0 (0 1 1 1 0 0)
-     - 6 (7)
-     - 7 (8)
-   * - 1
-     - 1
-     - 1
-     - 1 1 1 0 0 0 (1 1 1 1 0 0)
-     - 6 (7)
-     - 7 (8)
-
-The table counts every edge at the partition. The partition counts its own
-clock's edges, and a gate that its random start shuts removes some of the
-first ones. That can delay the partition's guard to the ninth edge, but it
-cannot arm it early, because only the first three edges at the pin can carry
-a start value. In mid-traffic the partition's ``srst_n`` is low at the latest
-four edges after ``core_rst_n`` falls (two synchronizer edges, the gate's
-enable register and the first gated edge), and the guard arms four edges
-later. Every guard is therefore armed well inside the minimum length of
-40 ns. The failing cases of the guards are in checks.mk
-(``make check-guard-fails``).
+With ``core_rst_n`` low from time zero the top's guard arms at edge 4 to 7 and the
+partition's at edge 4 to 8, when every edge reaches the partition. The partition
+counts its own clock's edges, and a gate that its random start shuts removes some
+of the first ones. That can delay the partition's guard to the ninth edge, but it
+cannot arm it early, because only the first three edges at the pin can carry a
+start value. In mid-traffic the partition's ``srst_n`` is low at the latest four
+edges after ``core_rst_n`` falls (two synchronizer edges, the gate's enable
+register and the first gated edge), and the guard arms four edges later. Every
+guard is therefore armed well inside the minimum length of 40 ns. The failing
+cases of the guards are in checks.mk (``make check-guard-fails``).
 
 Clock-domain crossings
 ======================
