@@ -679,3 +679,58 @@ with free tracks.
      - 0 router
      - 4,508
      - release_1_1b.rst
+   * - release-1.1c
+     - ecr_canceller
+     - f76b70b
+     - GDS, release bars, empty build
+     - +70.4
+     - 0
+     - +18.7
+     - 0
+     - 0
+     - 3,373
+     - release_1_1c.rst
+   * - release-1.1c
+     - ecr_top
+     - f76b70b
+     - GDS, release bars, empty build
+     - +67.2
+     - 0
+     - +16.2
+     - 10 tracks
+     - 0 router, 0 deck
+     - 5,235
+     - release_1_1c.rst
+   * - release-1.0.1
+     - ecr_canceller
+     - f76b70b
+     - GDS, release bars, empty build
+     - +47.9
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,385
+     - release_1_1c.rst
+   * - release-1.0.1
+     - ecr_top
+     - f76b70b
+     - GDS, release bars, empty build
+     - +35.2
+     - 0
+     - +6.3
+     - 1 track
+     - 0 router
+     - 4,508
+     - release_1_1c.rst
+   * - trial-1.0.1
+     - ecr_top
+     - a40ff16
+     - GDS, top only, on rebuild-4's partition
+     - +35.2
+     - 0
+     - +6.3
+     - 1 track
+     - 0 router
+     - 4,508
+     - release_1_1c.rst
