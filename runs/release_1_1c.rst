@@ -2,9 +2,9 @@
 .. release_1_1c.rst : release runs of 1.1 and 1.0.1 after the guard fix
 .. ============================================================================
 
-=================================================================
+==================================================================
 Runs release-1.1c and release-1.0.1: the checks' guard, cut layers
-=================================================================
+==================================================================
 
 Release 1.1 (run release-1.1b) missed one item: the compact top's gate-level
 run of the final netlist stopped from its first random start on the partition

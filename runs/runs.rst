@@ -720,7 +720,7 @@ with free tracks.
      - 0
      - +6.3
      - 1 track
-     - 0 router
+     - 0 router, 0 deck
      - 4,508
      - release_1_1c.rst
    * - trial-1.0.1
