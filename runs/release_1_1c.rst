@@ -239,6 +239,13 @@ Run drc-1.0.1-s3 drew a third set of windows (``--seed 3``) on the top of the
    PASS  drc          3 of 3 items passed, 2699 s
            note: the deck ran on 203 of the die's 1014 windows; --seed draws others
 
+Run drc-1.1c-s3 did the same on the compact top of release-1.1c:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2027 s
+           note: the deck ran on 173 of the die's 864 windows; --seed draws others
+
 Both make runs ended with ``signoff: every level and check passed``,
 release-1.1c at 16:39 (110 minutes) and release-1.0.1 at 16:45 (116
 minutes). The clock report and every own check gave the figures of
@@ -284,8 +291,9 @@ top's hand-off LEF 406 on V2 to V6 along its own outline.
 
 The rule check draws about a fifth of each die's windows. Three draws have
 passed on the top of the 1.0 outline (release-1.0.1's sign-off, drc-1.0-s2
-and drc-1.0.1-s3) and two on the compact top (release-1.1c's sign-off and
-drc-1.1b-s2 on the same layout), and the other windows were not checked. The
+and drc-1.0.1-s3) and three on the compact top (release-1.1c's sign-off,
+drc-1.1b-s2 on the same layout and drc-1.1c-s3), and the other windows were
+not checked. The
 table of section 1 was derived from the RTL's registers and not simulated.
 The gate-level runs see only the start states that the sign-off draws (three
 random ones and all ones). The surviving mutants
