@@ -20,13 +20,15 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
         check-scan check-scan-fails \
         check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
         check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails \
-        check-cancel-bound-fails check-guard-fails check-views check-views-fails area-use
+        check-cancel-bound-fails check-guard-fails check-guard-arming check-guard-arming-fails \
+        check-views check-views-fails area-use
 
 checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-floorplan check-flat-timing \
-        check-power check-release-bound
+        check-power check-release-bound check-guard-arming
 checks-fail: check-fourstate-fails check-fourstate-netlists-fails check-scan-fails check-vt-fails \
              check-top-floorplan-fails check-flat-timing-fails check-power-fails check-release-bound-fails \
-             check-cancel-bound-fails check-guard-fails check-views-fails views-sdc-fails
+             check-cancel-bound-fails check-guard-fails check-guard-arming-fails check-views-fails \
+             views-sdc-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -260,6 +262,43 @@ check-guard-fails: checks-cells
 	$(call checks_guard_case,checks_guard_start_when_idle,rtl/ecr_canceller.sv,1663750  Scope: ecr_tb.dut.u_canceller_0.start_when_idle$$)
 	$(call checks_guard_case,checks_guard_wake_limit,rtl/ecr_replay_ctrl.sv,43750  Scope: ecr_tb.dut.g_wake.0..wake_limit$$)
 	@echo "check-guard-fails: start_when_idle and wake_limit fired at the first edge after the reset, as expected"
+
+# Each guard must arm at the edge that the specification's bound gives, for
+# the sixteen start values of the top's first release stage, settle and
+# srst_n and of partition 0's srst_n, on the RTL. A partition guard armed at
+# the second edge of reset must be refused.
+CHECKS_ARMING          = $(CHECKS_DIR)/guard_arming
+CHECKS_ARMING_EXPECTED = tests/cases/guard_arming/expected.txt
+CHECKS_ARMING_BENCH    = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_tb.sv models/fakeram7_2048x39.sv \
+    scripts/guard_arming.sv) +test=$(CHECKS_GUARD_TEST) +seed=1 +period_ns=1.0
+
+# $(1) run folder, $(2) RTL files
+checks_arming_runs = rm -rf $(1); mkdir -p $(1); \
+    for first in 0 1; do for settle in 0 1; do for top in 0 1; do for part in 0 1; do \
+        name=$$first$$settle$$top$$part; \
+        ( cd $(1) && poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --timescale 1ns/1ps \
+            -nospecify $(foreach model,$(CHECKS_CELL_MODELS),-v $(abspath $(model))) $(abspath $(2)) \
+            $(CHECKS_ARMING_BENCH) +first_stage=$$first +settle=$$settle +top_srst_n=$$top \
+            +partition_srst_n=$$part --top ecr_tb --top ecr_guard_arming > $$name.log 2>&1 ) || true; \
+        grep -h "^ARMING" $(1)/$$name.log || echo "ARMING start $$name: no result"; \
+    done; done; done; done > $(1)/arming.txt; \
+    grep -h "^ARMING" $(CHECKS_ARMING_EXPECTED) | diff - $(1)/arming.txt
+
+check-guard-arming: checks-cells
+	$(call checks_arming_runs,$(CHECKS_ARMING),$(CHECKS_RTL))
+	@echo "check-guard-arming: every guard armed at its expected edge from all 16 start values"
+
+check-guard-arming-fails: checks-cells
+	rm -rf $(CHECKS_ARMING)_bad
+	mkdir -p $(CHECKS_ARMING)_bad/rtl
+	cp $(CHECKS_RTL) $(CHECKS_ARMING)_bad/rtl/
+	sed -f tests/cases/checks_guard_arming_early/ecr_canceller.sed rtl/ecr_canceller.sv \
+	    > $(CHECKS_ARMING)_bad/rtl/ecr_canceller.sv
+	! cmp -s rtl/ecr_canceller.sv $(CHECKS_ARMING)_bad/rtl/ecr_canceller.sv
+	! ( $(call checks_arming_runs,$(CHECKS_ARMING)_bad/runs,\
+	    $(addprefix $(CHECKS_ARMING)_bad/rtl/,$(notdir $(CHECKS_RTL)))) )
+	grep -q "levels=001100 top=7 partition=2$$" $(CHECKS_ARMING)_bad/runs/arming.txt
+	@echo "check-guard-arming-fails: the guard armed at the second edge of reset was refused, as expected"
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -29,11 +29,11 @@ ci:
 ci-top-function:
 	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ecr_top
 
-# The release and cancel bound monitor on the RTL, its failing cases and
-# those of the assertion guards
+# The release and cancel bound monitor on the RTL, its failing cases, and
+# the assertion guards' arming and failing cases
 ci-release-bound:
 	$(MAKE) --no-print-directory check-release-bound check-release-bound-fails check-cancel-bound-fails \
-	    check-guard-fails
+	    check-guard-fails check-guard-arming check-guard-arming-fails
 
 # The partition is tested where it stands, by the top's bench
 ci-canceller-function:
