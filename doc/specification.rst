@@ -915,8 +915,10 @@ cannot arm it early, because only the first three edges at the pin can carry a
 start value. In mid-traffic the partition's ``srst_n`` is low at the latest four
 edges after ``core_rst_n`` falls (two synchronizer edges, the gate's enable
 register and the first gated edge), and the guard arms four edges later. Every
-guard is therefore armed well inside the minimum length of 40 ns. The failing
-cases of the guards are in checks.mk (``make check-guard-fails``).
+guard is therefore armed well inside the minimum length of 40 ns.
+``make check-guard-arming`` simulates the arming from all sixteen start values
+of the chain, and ``make check-guard-fails`` holds the failing cases of the
+guarded assertions.
 
 Clock-domain crossings
 ======================

@@ -43,8 +43,7 @@ partition's registered reset before each of the first six edges and the edge
 at which each guard arms, with ``core_rst_n`` low from time zero and every
 edge reaching the partition. Figures in brackets hold when the first release
 stage starts at 1. An asterisk marks a guard armed before a high, which is a
-false reset. The table was derived by stepping the RTL's registers edge by
-edge in a short script, and was not simulated.
+false reset.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +117,16 @@ The one-edge guard of the frozen RTL is armed by a false reset in 11 of the 16
 cases. The four-edge guard is never armed early, and arms by edge 8, or
 edge 9 when a shut gate removes the partition's first edges. The minimum
 ``core_rst_n`` of 40 ns gives 40 edges.
+
+The table was derived by stepping the RTL's registers edge by edge. ``make
+check-guard-arming``, added after the release runs, simulated the bench on
+the RTL from all sixteen start values, deposited at time zero with partition
+0's gate held open for the first twelve edges, and its sixteen lines
+(partition reset before edges 1 to 6, and both arming edges) equal the
+table's reset levels and its two columns of the four-edge guard. A partition
+guard that arms at the second edge of reset is refused (``make
+check-guard-arming-fails``: it arms at edge 2 in the false cases). CI runs
+both.
 
 Only checking code changed. Run synth-guard synthesized both levels from the
 changed RTL: both netlists are byte-identical to those of release-1.1b and
@@ -293,8 +302,7 @@ The rule check draws about a fifth of each die's windows. Three draws have
 passed on the top of the 1.0 outline (release-1.0.1's sign-off, drc-1.0-s2
 and drc-1.0.1-s3) and three on the compact top (release-1.1c's sign-off,
 drc-1.1b-s2 on the same layout and drc-1.1c-s3), and the other windows were
-not checked. The
-table of section 1 was derived from the RTL's registers and not simulated.
-The gate-level runs see only the start states that the sign-off draws (three
-random ones and all ones). The surviving mutants
+not checked. The arming check runs on the RTL with partition 0's gate held
+open at first, and the gate-level runs see only the start states that the
+sign-off draws (three random ones and all ones). The surviving mutants
 and the other weaknesses listed in the README stand.
