@@ -161,3 +161,22 @@ canceller-equiv:
 	    tools/equiv_canceller.yaml > $(CANCELLER_EQUIV_DIR)/job.yaml
 	cd $$(realpath $(CANCELLER_EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Points that differ between two netlists of the top
+# ----------------------------------------------------------------------------
+
+# The old netlist, with a stub flop for each new register, against the patched
+# one, register by register. Exit 1 (not equivalent) is the expected answer;
+# the report lists every point that differs. Any other exit fails.
+# $(1) folder that holds inputs/old_stub.v and inputs/new.v
+ECO_CHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib) \
+                   $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+                 $(RING_LIB) $(abspath $(CANCELLER_BUILD)/abstract/ecr_canceller_slow.lib)
+
+define eco_differences
+	libs=$$(for lib in $(ECO_CHECK_LIBS); do printf "'%s', " $$lib; done); \
+	sed -e "s|@LIBS@|$${libs%, }|" -e 's|@THREADS@|$(THREADS)|' tools/eco_differences.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -3 eqcheck.log; test $$status -eq 1
+endef
