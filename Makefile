@@ -149,12 +149,20 @@ signoff-top:
 # Both levels from their RTL to GDS, then the sign-off of each level, the
 # partition's first because the top's levels check reads its report, then the
 # clock report, the own checks, the area use of the top and the hand-off
-# views. Every step runs even when an earlier check fails, and the target
+# views, and for the compact variant the same for the ECO of release 1.2.
+# Every step runs even when an earlier check fails, and the target
 # fails if any did. SIGNOFF_FLAGS=--release runs each sign-off with the
 # release bars, and VIEWS_RUN names the run in the views.
 SIGNOFF_LAYOUT := layout-canceller place-top route-top
 SIGNOFF_CHECKS := signoff-canceller signoff-top top-clock-report checks area-use views
 SIGNOFF_FLAGS  ?=
+
+# The compact variant carries release 1.2's functional ECO on its routed top,
+# with the ECO's own sign-off, clock report, checks and views.
+ifeq ($(VARIANT),compact)
+SIGNOFF_LAYOUT += eco-layout
+SIGNOFF_CHECKS += eco-signoff eco-clock-report eco-checks eco-area-use eco-views
+endif
 
 signoff:
 	@for step in $(SIGNOFF_LAYOUT); do \
@@ -215,3 +223,9 @@ include ci.mk
 # ----------------------------------------------------------------------------
 
 include views.mk
+
+# ----------------------------------------------------------------------------
+# Functional ECO of release 1.2
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk

@@ -8,8 +8,9 @@ CHECKS_DIR               := $(ECR_BUILD)/checks
 CHECKS_STAGE             ?= final
 CHECKS_LEVELS             = $(CHECKS_DIR)/levels_$(CHECKS_STAGE)
 CHECKS_CANCELLER_RESULTS ?= $(CANCELLER_BUILD)/flow/results/asap7/ecr_canceller/base
-CHECKS_TOP_RESULTS       ?= $(TOP_BUILD)/flow/results/asap7/ecr_top/base
-CHECKS_RTL                = $(TOP_RTL)
+CHECKS_TOP_RESULTS       ?= $(TOP_RESULTS)
+CHECKS_RTL               ?= $(TOP_RTL)
+CHECKS_TB                ?= tb
 CHECKS_SEED              ?= 1
 CHECKS_CELLS             := $(CHECKS_DIR)/cells
 CHECKS_CELL_MODELS        = $(wildcard $(CHECKS_CELLS)/*.v)
@@ -426,8 +427,8 @@ check-flat-timing-fails: checks-export-canceller checks-export-top
 # windows and write the activity of each.
 CHECKS_POWER          = $(CHECKS_DIR)/power
 CHECKS_POWER_RUN     ?= +test=workload +seed=1 +period_ns=1.0
-CHECKS_POWER_BENCH    = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_tb.sv models/fakeram7_2048x39.sv)
-CHECKS_POWER_SOURCES  = -Itb rtl/ecr_pkg.sv tb/ecr_ref_pkg.sv tb/ecr_tb.sv \
+CHECKS_POWER_BENCH    = -I$(abspath $(CHECKS_TB)) $(abspath $(CHECKS_TB)/ecr_ref_pkg.sv $(CHECKS_TB)/ecr_tb.sv models/fakeram7_2048x39.sv)
+CHECKS_POWER_SOURCES  = -I$(CHECKS_TB) rtl/ecr_pkg.sv $(CHECKS_TB)/ecr_ref_pkg.sv $(CHECKS_TB)/ecr_tb.sv \
     $(CHECKS_LEVELS)/ecr_top/netlist.v $(CHECKS_LEVELS)/ecr_canceller/netlist.v \
     models/fakeram7_2048x39.sv $(CHECKS_CELL_MODELS) scripts/power_window.cpp
 CHECKS_POWER_COPIES   = $(foreach copy,0 1 2 3,TOP/ecr_tb/dut/u_canceller_$(copy))

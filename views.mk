@@ -72,7 +72,7 @@ views-netlists:
 # One file for each mode and corner, each measured in a session of its own.
 # A second session reads the written file and compares every port's worst
 # slack with that under the project's SDC, which must agree to 0.01 ps.
-VIEWS_WORK        = $(ECR_BUILD)/views_work
+VIEWS_WORK       ?= $(ECR_BUILD)/views_work
 HANDOFF_TOLERANCE = 0.01
 
 # $(1) run macro, $(2) level, $(3) mode, $(4) corner, $(5) log suffix, $(6) more settings
@@ -101,7 +101,7 @@ views-sdc:
 
 # The clock report is run again on the final database. The power ratio comes
 # from the own power check, which runs when its result is missing.
-VIEWS_CLOCK_LOG = $(TOP_WORK)/logs/asap7/ecr_top/base/clock_report_6_final.log
+VIEWS_CLOCK_LOG = $(TOP_WORK)/logs/asap7/ecr_top/$(TOP_FLOW_VARIANT)/clock_report_6_final.log
 
 views-reports:
 	$(MAKE) --no-print-directory top-clock-report TOP_CLOCK_STAGE=6_final

@@ -5,8 +5,11 @@
 # Included by the root Makefile after tools/tools.mk, which gives $(ORFS) and
 # the rule for $(TOP_SYNTH)/netlist.v.
 
+# TOP_FLOW_VARIANT=eco points the reports, checks and views at the layout of
+# the functional ECO, which stands beside the base layout in the same flow.
+TOP_FLOW_VARIANT ?= base
 TOP_WORK     = $(TOP_BUILD)/flow
-TOP_RESULTS  = $(TOP_WORK)/results/asap7/ecr_top/base
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/ecr_top/$(TOP_FLOW_VARIANT)
 TOP_KEEP     = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_PICTURE ?= doc/images/ecr_top_placed.png
 
@@ -15,7 +18,8 @@ TOP_PICTURE ?= doc/images/ecr_top_placed.png
 TOP_VIEWS    = $(foreach name,ECR_CANCELLER_LEF ECR_CANCELLER_SLOW_LIB ECR_CANCELLER_FAST_LIB ECR_CANCELLER_TYPICAL_LIB, \
                  $(if $($(name)),$(name)=$(abspath $($(name)))))
 
-TOP_ORFS     = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS)
+TOP_ORFS     = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS) \
+               $(if $(filter-out base,$(TOP_FLOW_VARIANT)),FLOW_VARIANT=$(TOP_FLOW_VARIANT))
 
 .PHONY: top-floorplan top-global-place top-detail-place top-cts top-global-route top-route top-final route-top \
         top-defs top-report top-report-route top-check-place top-clock-report top-clock-report-fails top-views picture-top
@@ -127,7 +131,7 @@ top-clock-report-fails:
 # The abstract and each corner's timing view of mode func, each in a session
 # of its own, as for the partition. TOP_VIEW_KINDS=lef writes the abstract
 # alone.
-TOP_VIEWS_DIR   = $(TOP_BUILD)/abstract
+TOP_VIEWS_DIR   = $(TOP_BUILD)/abstract$(if $(filter-out base,$(TOP_FLOW_VARIANT)),_$(TOP_FLOW_VARIANT))
 TOP_VIEW_KINDS ?= lef slow fast typical
 
 top-views:

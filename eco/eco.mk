@@ -1,0 +1,127 @@
+# ============================================================================
+# eco.mk : functional ECO of release 1.2 on the routed compact top
+# ============================================================================
+
+# The frozen design's RTL and testbench stay as they are. The change stands in
+# eco/pass_done/ as patches, applied here to a copy in the build folder, and the
+# ECO runs on the routed top of the compact variant.
+
+ECO_NAME    := pass_done
+ECO_PATCHES := $(addprefix eco/$(ECO_NAME)/,rtl.patch ref.patch tb.patch)
+ECO_BUILD    = $(ECR_BUILD)/eco
+ECO_SRC      = $(ECO_BUILD)/src
+ECO_SYNTH    = $(ECO_BUILD)/synth
+ECO_TOP_RTL  = $(subst rtl/,$(ECO_SRC)/rtl/,$(TOP_RTL))
+
+.PHONY: eco-sources eco-synth
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# A copy of rtl/ and tb/ with every patch that exists applied, and the design
+# description with its paths moved to the copy
+$(ECO_SRC)/design.json: $(wildcard $(ECO_PATCHES)) $(wildcard rtl/*.sv tb/*) design.json
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(wildcard $(ECO_PATCHES)); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' -e 's|"tb"|"$(ECO_SRC)/tb"|' \
+	    design.json > $@
+
+eco-sources: $(ECO_SRC)/design.json
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+$(ECO_SYNTH)/netlist.v: $(ECO_SRC)/design.json $(TOP_SDC) tools/synth.tcl
+	$(call synthesize,ecr_top,$(ECO_TOP_RTL),$(TOP_SDC),$(ECO_SYNTH),ecr_canceller,$(RING_LIB))
+
+eco-synth: $(ECO_SYNTH)/netlist.v
+
+# ----------------------------------------------------------------------------
+# Changed cone
+# ----------------------------------------------------------------------------
+
+# The equivalence checker lists the register inputs whose function differs
+# between release 1.1's synthesized netlist and the patched one. The cone is
+# what the patched netlist builds for them, back to nets that the old one has.
+ECO_CONE = $(ECO_BUILD)/cone
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+             asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef) \
+           $(CANCELLER_BUILD)/abstract/ecr_canceller.lef
+
+$(ECO_CONE)/cone.tcl: $(ECO_SYNTH)/netlist.v $(TOP_SYNTH)/netlist.v scripts/eco_cone.py tools/eco_differences.yaml
+	rm -rf $(ECO_CONE)
+	mkdir -p $(ECO_CONE)/inputs
+	cp $(TOP_SYNTH)/netlist.v $(ECO_CONE)/inputs/old.v
+	cp $(ECO_SYNTH)/netlist.v $(ECO_CONE)/inputs/new.v
+	python3 scripts/eco_cone.py stub $(ECO_CONE)/inputs/old.v $(ECO_CONE)/inputs/new.v \
+	    $(ECO_CONE)/inputs/old_stub.v $(ECO_LEFS)
+	$(call eco_differences,$(ECO_CONE))
+	python3 scripts/eco_cone.py cone $(ECO_CONE)/inputs/old.v $(ECO_CONE)/inputs/new.v $(ECO_CONE)/report.json \
+	    $(ECO_CONE)/cone.tcl $(ECO_CONE)/cone.txt $(ECO_LEFS)
+
+eco-cone: $(ECO_CONE)/cone.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The ECO is a variant of the top's flow, eco, beside base. Its stages read
+# release 1.1's final database and never change it.
+ECO_RESULTS = $(TOP_WORK)/results/asap7/ecr_top/eco
+ECO_START   = $(TOP_WORK)/results/asap7/ecr_top/base
+ECO_ORFS    = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS) FLOW_VARIANT=eco
+
+# Cone, dead gates, placement, clock, scan and global routing
+eco-place: $(ECO_CONE)/cone.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) RUN_SCRIPT=flow/ecr_top/eco_place.tcl RUN_LOG_NAME_STEM=7_1_eco_place \
+	    ECO_START=$(abspath $(ECO_START)/6_final.odb) ECO_CONE=$(abspath $(ECO_CONE)/cone.tcl) run
+
+# Detailed routing, antennas and fill, then the flow's final report, the
+# netlist, parasitics and the merged GDS
+eco-route:
+	$(ECO_ORFS) RUN_SCRIPT=flow/ecr_top/eco_route.tcl RUN_LOG_NAME_STEM=7_4_eco_route run
+	cp $(ECO_START)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+
+eco-layout: eco-place
+	$(MAKE) eco-route
+
+.PHONY: eco-cone eco-place eco-route eco-layout
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO'd top
+# ----------------------------------------------------------------------------
+
+# Its own configuration, with the patched design description. The clock
+# report, the own checks and the hand-off views run on the ECO's layout, each
+# into a folder of its own beside release 1.1's.
+ECO_VARIANT = TOP_FLOW_VARIANT=eco CHECKS_DIR=$(ECO_BUILD)/checks
+
+eco-signoff:
+	signoff run signoff/ecr_top-eco.toml -D build=$(ECR_BUILD) -D design=$(ECO_SRC)/design.json \
+	    -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff
+
+eco-clock-report:
+	$(MAKE) --no-print-directory top-clock-report $(ECO_VARIANT)
+
+eco-checks:
+	$(MAKE) --no-print-directory check-fourstate-netlists check-scan check-vt check-top-floorplan \
+	    check-flat-timing check-power $(ECO_VARIANT) CHECKS_RTL="$(ECO_TOP_RTL)" CHECKS_TB=$(ECO_SRC)/tb
+
+eco-area-use:
+	$(MAKE) --no-print-directory area-use $(ECO_VARIANT)
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VARIANT) VIEWS_DIR=$(ECO_BUILD)/views \
+	    VIEWS_WORK=$(ECO_BUILD)/views_work CHECKS_RTL="$(ECO_TOP_RTL)" CHECKS_TB=$(ECO_SRC)/tb
+
+.PHONY: eco-signoff eco-clock-report eco-checks eco-area-use eco-views
