@@ -21,15 +21,14 @@ ECO_TOP_RTL  = $(subst rtl/,$(ECO_SRC)/rtl/,$(TOP_RTL))
 
 # A copy of rtl/ and tb/ with every patch that exists applied, and the design
 # description with its paths moved to the copy
-$(ECO_SRC)/design.json: $(wildcard $(ECO_PATCHES)) $(wildcard rtl/*.sv tb/*) design.json
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*) design.json
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(wildcard $(ECO_PATCHES)); do \
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
 	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' -e 's|"tb"|"$(ECO_SRC)/tb"|' \
-	    design.json > $@
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|g' -e 's|"tb/|"$(ECO_SRC)/tb/|g' -e 's|"tb"|"$(ECO_SRC)/tb"|g' $@
 
 eco-sources: $(ECO_SRC)/design.json
 
@@ -92,10 +91,17 @@ eco-route:
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 
+# Routed timing at both corners as for the base layout, and the paths into
+# the new and changed registers
+eco-report:
+	$(MAKE) --no-print-directory top-report-route TOP_FLOW_VARIANT=eco
+	$(ECO_ORFS) RUN_SCRIPT=flow/ecr_top/eco_report.tcl RUN_LOG_NAME_STEM=7_5_eco_report run
+
 eco-layout: eco-place
 	$(MAKE) eco-route
+	$(MAKE) eco-report
 
-.PHONY: eco-cone eco-place eco-route eco-layout
+.PHONY: eco-cone eco-place eco-route eco-report eco-layout
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO'd top
