@@ -5,7 +5,7 @@
 CI_OUT := build/ci
 
 # Each step runs even when an earlier one fails, and the summary counts them.
-CI_STEPS := ci-top-function ci-canceller-function ci-release-bound ci-flow ci-flow-compact
+CI_STEPS := ci-top-function ci-canceller-function ci-eco-function ci-release-bound ci-flow ci-flow-compact
 
 .PHONY: ci $(CI_STEPS)
 
@@ -28,6 +28,12 @@ ci:
 # Function checks of the top, mutants and coverage included
 ci-top-function:
 	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ecr_top
+
+# The ECO's patches applied to a copy, and the patched bench with coverage
+# on the patched RTL
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-sources VARIANT=compact
+	signoff run signoff/ecr_top-eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/ecr_top_eco
 
 # The release and cancel bound monitor on the RTL, its failing cases, and
 # the assertion guards' arming and failing cases

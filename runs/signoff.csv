@@ -17,6 +17,25 @@ ecr_canceller,setup_slack_ns,0.049597
 ecr_canceller,synth_cells,19295
 ecr_canceller,timed_endpoints,18928
 ecr_canceller,wire_length_um,93655.2
+ecr_canceller-compact,bench_full_from_ns,28322
+ecr_canceller-compact,bench_full_to_ns,56632
+ecr_canceller-compact,bench_idle_from_ns,24025
+ecr_canceller-compact,bench_idle_to_ns,28025
+ecr_canceller-compact,bench_pass_cycles,28790
+ecr_canceller-compact,bench_taps,56
+ecr_canceller-compact,cell_area_um2,3372.78
+ecr_canceller-compact,core_area_um2,5810.77
+ecr_canceller-compact,die_area_um2,6508.05
+ecr_canceller-compact,excepted_endpoints,0
+ecr_canceller-compact,exceptions,2
+ecr_canceller-compact,hold_slack_ns,0.018165
+ecr_canceller-compact,period_ns,1
+ecr_canceller-compact,power_mw,5.52518
+ecr_canceller-compact,setup_slack_ns,0.073055
+ecr_canceller-compact,synth_cells,19295
+ecr_canceller-compact,timed_endpoints,18928
+ecr_canceller-compact,utilization,0.580435
+ecr_canceller-compact,wire_length_um,95233.7
 ecr_top,bench_full_from_ns,28322
 ecr_top,bench_full_to_ns,56632
 ecr_top,bench_idle_from_ns,24025
@@ -37,25 +56,6 @@ ecr_top,setup_slack_ns,0.049662
 ecr_top,synth_cells,22207
 ecr_top,timed_endpoints,23378
 ecr_top,wire_length_um,542631
-ecr_canceller-compact,bench_full_from_ns,28322
-ecr_canceller-compact,bench_full_to_ns,56632
-ecr_canceller-compact,bench_idle_from_ns,24025
-ecr_canceller-compact,bench_idle_to_ns,28025
-ecr_canceller-compact,bench_pass_cycles,28790
-ecr_canceller-compact,bench_taps,56
-ecr_canceller-compact,cell_area_um2,3372.78
-ecr_canceller-compact,core_area_um2,5810.77
-ecr_canceller-compact,die_area_um2,6508.05
-ecr_canceller-compact,excepted_endpoints,0
-ecr_canceller-compact,exceptions,2
-ecr_canceller-compact,hold_slack_ns,0.018165
-ecr_canceller-compact,period_ns,1
-ecr_canceller-compact,power_mw,5.52518
-ecr_canceller-compact,setup_slack_ns,0.073055
-ecr_canceller-compact,synth_cells,19295
-ecr_canceller-compact,timed_endpoints,18928
-ecr_canceller-compact,utilization,0.580435
-ecr_canceller-compact,wire_length_um,95233.7
 ecr_top-compact,bench_full_from_ns,28322
 ecr_top-compact,bench_full_to_ns,56632
 ecr_top-compact,bench_idle_from_ns,24025
@@ -76,3 +76,23 @@ ecr_top-compact,setup_slack_ns,0.071838
 ecr_top-compact,synth_cells,22207
 ecr_top-compact,timed_endpoints,23378
 ecr_top-compact,wire_length_um,595774
+ecr_top-compact-eco,bench_full_from_ns,28322
+ecr_top-compact-eco,bench_full_to_ns,56632
+ecr_top-compact-eco,bench_idle_from_ns,24025
+ecr_top-compact-eco,bench_idle_to_ns,28025
+ecr_top-compact-eco,bench_pass_cycles,28790
+ecr_top-compact-eco,bench_taps,56
+ecr_top-compact-eco,cell_area_um2,5259.09
+ecr_top-compact-eco,core_area_um2,81365
+ecr_top-compact-eco,die_area_um2,83899.3
+ecr_top-compact-eco,excepted_endpoints,928
+ecr_top-compact-eco,exceptions,20
+ecr_top-compact-eco,hold_slack_ns,0.023404
+ecr_top-compact-eco,max_delays_ns,13.4414
+ecr_top-compact-eco,pass_cycles_per_tap_sample,1.00412
+ecr_top-compact-eco,period_ns,1
+ecr_top-compact-eco,power_mw,88.5158
+ecr_top-compact-eco,setup_slack_ns,0.073195
+ecr_top-compact-eco,synth_cells,22276
+ecr_top-compact-eco,timed_endpoints,23454
+ecr_top-compact-eco,wire_length_um,599631

@@ -206,6 +206,15 @@
        off_applied[c]     = 0;
        win_end[c]         = 0;
        win_offset[c]      = 0;
+@@ -1411,7 +1483,7 @@
+ 
+     case (test_name)
+       "workload":        limit_ns = 150000.0;
+-      "registers":       limit_ns = 700000.0;
++      "registers":       limit_ns = 1200000.0;
+       "freeze":          limit_ns = 300000.0;
+       "release":         limit_ns = 300000.0;
+       "alignment":       limit_ns = 300000.0;
 @@ -1422,6 +1494,7 @@
        "acceptance":      limit_ns = 300000.0;
        "start_reset":     limit_ns = 200000.0;
@@ -224,7 +233,30 @@
        fail($sformatf("no test named %s", test_name));
        finish_run();
      end
-@@ -1450,5 +1524,6 @@
+@@ -1439,7 +1513,21 @@
+ 
+   // One process for each test keeps the simulator's build of each small
+   initial begin wait (setup_done); if (test_name == "workload")        begin test_workload();        finish_run(); end end
+-  initial begin wait (setup_done); if (test_name == "registers")       begin test_registers();       finish_run(); end end
++  // The pass counter's test follows the register test in its run, because
++  // the bench may hold at most twelve runs.
++  initial begin
++    wait (setup_done);
++    if (test_name == "registers") begin
++      test_registers();
++      phase = "core reset before the pass count";
++      fork
++        reset_pulse(0, CORE_RESET_NS);
++        begin #1; model_core_reset(); end
++      join
++      test_pass_count();
++      finish_run();
++    end
++  end
+   initial begin wait (setup_done); if (test_name == "freeze")          begin test_freeze();          finish_run(); end end
+   initial begin wait (setup_done); if (test_name == "release")         begin test_release();         finish_run(); end end
+   initial begin wait (setup_done); if (test_name == "alignment")       begin test_alignment();       finish_run(); end end
+@@ -1450,5 +1538,6 @@
    initial begin wait (setup_done); if (test_name == "acceptance")      begin test_acceptance();      finish_run(); end end
    initial begin wait (setup_done); if (test_name == "start_reset")     begin test_start_reset();     finish_run(); end end
    initial begin wait (setup_done); if (test_name == "cancel")          begin test_cancel();          finish_run(); end end
@@ -514,15 +546,3 @@
 +    read_pass_done(value, "(after the cut pass would have ended)");
 +    check_counters();
 +  endtask
---- a/design.json
-+++ b/design.json
-@@ -57,7 +57,8 @@
-       "+test=reset_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-       "+test=acceptance +seed=10",
-       "+test=start_reset +seed=11",
--      "+test=cancel +seed=12"
-+      "+test=cancel +seed=12",
-+      "+test=pass_count +seed=13"
-     ]
-   },
-   "spec": "doc/specification.rst",

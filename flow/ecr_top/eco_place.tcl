@@ -74,15 +74,16 @@ set touched {}
 
 source $::env(ECO_CONE)
 
-# Gates take an ECO name, registers keep their own. Synthesis maps registers
-# to DFFHQN, and the layout holds their scan twins.
+# Gates take an ECO name, registers keep their own, with the brackets escaped
+# as in the rest of the database. Synthesis maps registers to DFFHQN, and the
+# layout holds their scan twins.
 set new_cells {}
 set new_flops {}
 foreach cell $eco_cells {
   lassign $cell name master_name connections
   if {[regexp {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master_name -> suffix]} {
     set master_name SDFH$suffix
-    set inst_name $name
+    set inst_name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
   } else {
     set inst_name "eco_$name"
   }

@@ -1,0 +1,34 @@
+# ============================================================================
+# eco_report.tcl : paths through the ECO's cells at both corners
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# New registers and the read data that the cone now drives
+set ends [get_pins -quiet {u_regs.u_pass_done.count*/D u_regs.pass_step*/D u_regs.plain_data_q*/D}]
+if {![llength $ends]} { error "eco report: no ECO endpoint found" }
+
+puts "eco paths (ps):"
+puts [format "  %-34s %9s %9s" endpoint "setup SS" "hold FF"]
+foreach group {u_regs.u_pass_done.count u_regs.pass_step u_regs.plain_data_q} {
+  set pins [get_pins -quiet "${group}*/D"]
+  set setup [lindex [find_timing_paths -to $pins -corner slow -path_delay max -sort_by_slack] 0]
+  set hold  [lindex [find_timing_paths -to $pins -corner fast -path_delay min -sort_by_slack] 0]
+  puts [format "  %-34s %9.1f %9.1f" $group [get_property $setup slack] [get_property $hold slack]]
+}
+
+set report $::env(REPORTS_DIR)/eco_paths.rpt
+report_checks -to $ends -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} > $report
+report_checks -to $ends -path_delay min -corner fast -group_path_count 3 >> $report
+report_checks -from [get_pins -quiet {u_regs.u_pass_done.count*/CLK u_regs.pass_step*/CLK}] \
+  -path_delay max -corner slow -group_path_count 3 >> $report
