@@ -307,6 +307,10 @@ cleared by a write of any value). The registers are listed below.
      - ``FIFO_OVERFLOW``
      - RC
      - samples dropped at a full capture FIFO
+   * - 0x00E
+     - ``PASS_DONE``
+     - RC
+     - passes ended, from release 1.2
    * - 0x010
      - ``TAG_MISMATCH``
      - RC
@@ -389,8 +393,8 @@ ID (0x000)
      - block identity
    * - 15:8
      - ``version``
-     - 0x01
-     - register map version
+     - 0x02
+     - register map version, 0x01 up to release 1.1
    * - 7:0
      - ``taps``
      - ``TAPS``
@@ -568,6 +572,33 @@ stay 0 in all traffic that the ports allow. A write clears both fields.
      - ``us``
      - 0
      - upstream samples dropped, stopping at 0xFFFF
+
+PASS_DONE (0x00E)
+-----------------
+
+``PASS_DONE`` counts the passes that have ended, on all four channels together, so
+that firmware sees passes that ended between two reads of ``STATUS``. It is part of
+register map version 2 (release 1.2), and reads 0 in earlier releases, where 0x00E
+is unmapped. A pass ends when the partition raises ``pass_done`` after its last
+cancelled sample has left. The counter adds every pass that ended at one
+``core_clk`` edge, up to 4, one cycle after the ``pass_done`` pulses. The replay
+link takes one cancelled sample a cycle and a pass ends with its last one, so
+passes of the four channels end in different cycles even when they run together. A write of any value and
+``core_rst_n`` clear the counter. A reset of ``ds_clk``, ``us_clk`` or ``reg_clk``
+alone leaves it as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 15 50
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 15:0
+     - ``count``
+     - 0
+     - passes ended since the last clear, stopping at 0xFFFF
 
 Read-side counters (0x010 to 0x012)
 -----------------------------------
@@ -942,7 +973,9 @@ Counter clear against a count
 -----------------------------
 
 An event in the same cycle as the clear of its counter may or may not be counted.
-The counter then holds 0 or 1.
+The counter then holds 0 or 1. For ``PASS_DONE`` the passes that are taken into
+the counter in the cycle of the clear are counted together or not at all, so it
+then holds 0 or their number, 1 to 4.
 
 Error injection against write suppression
 -----------------------------------------

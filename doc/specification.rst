@@ -1581,6 +1581,51 @@ The compact floorplan is drawn below.
        west: samples, register port        east: reports, replay link
                           core_clk: middle of the south edge
 
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds the event counter ``PASS_DONE`` (0x00E) to the register block
+and raises ``ID.version`` to 2, as a functional ECO on release 1.1's routed top.
+Firmware reads the counter to see the passes that ended between two reads of
+``STATUS``. The register and its rules are given in the interface description.
+The RTL, testbench and scripts of release 1.1 stay as they are, so that release
+1.1 still builds from the same checkout. The change is kept as patches of
+``ecr_regs``, ``ecr_top``, the reference package and the testbench, which the
+build applies to a copy.
+
+The counter takes the four ``pass_done`` outputs of the partitions, which already
+run to the controller. Their sum is registered once (``pass_step``, 3 bits) before
+it is added to the 16-bit count, so that the wires from the partitions end at a
+flop and the adder and its saturation stay inside the register block. A pass is
+therefore counted one cycle after its ``pass_done`` pulse, which no register read
+can tell apart. A clear by write wins over a count in the same cycle, as for the
+other counters.
+
+Synthesis of the patched RTL restructures logic far from the change, so the ECO
+does not take the difference of the two netlists. An equivalence check pairs the
+registers of release 1.1's synthesized netlist, with stub flops for the new ones,
+against the patched netlist, and lists the register inputs whose function
+differs: the 16 low bits of the registered read data (``plain_data_q``) and the
+19 new registers. The cone is what the patched netlist builds for these inputs,
+back to nets whose structure release 1.1's netlist has too: 307 gates and 19
+registers, 326 cells. Each changed data pin moves to the cone, and the 156 gates
+of the old read-data multiplexer that then drive nothing are removed, with 18
+buffers and gates that the layout had put behind them.
+
+The new cells are placed in the placement region of the band's control logic,
+next to the register block's own cells, with every cell of release 1.1 locked.
+Each cell starts at the mean place of the placed cells on its nets. The
+counter's flops lie at 174 to 183 um across and 28 to 35 um up the die, beside
+the registered read data (189 to 207 um, 27 to 51 um), whose multiplexer they
+feed, and ``pass_step`` at 181 to 186 um, 47 to 51 um, towards the partitions
+whose pins drive it. The new flops are clocked from the leaves of the always-on
+tree that clock the nearest flops of the register block, and take those flops'
+scan enable. They join the top's ``core_clk`` chain in front of the nearest
+chain flop, because the top has one chain for that clock. Repair sizes and
+buffers only new cells and nets, and only the nets that gained or lost a pin are
+routed again. The released layout has no spare cells, so the ECO changes every
+layer.
+
 Protocol model results
 ======================
 
