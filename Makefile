@@ -149,29 +149,44 @@ signoff-top:
 # Both levels from their RTL to GDS, then the sign-off of each level, the
 # partition's first because the top's levels check reads its report, then the
 # clock report, the own checks, the area use of the top and the hand-off
-# views, and for the compact variant the same for the ECO of release 1.2.
-# Every step runs even when an earlier check fails, and the target
+# views. Every step runs even when an earlier check fails, and the target
 # fails if any did. SIGNOFF_FLAGS=--release runs each sign-off with the
 # release bars, and VIEWS_RUN names the run in the views.
 SIGNOFF_LAYOUT := layout-canceller place-top route-top
-SIGNOFF_CHECKS := signoff-canceller signoff-top top-clock-report checks area-use views
+SIGNOFF_CHECKS := signoff-top top-clock-report checks area-use views
+SIGNOFF_ECO    :=
 SIGNOFF_FLAGS  ?=
 
-# The compact variant carries release 1.2's functional ECO on its routed top,
-# with the ECO's own sign-off, clock report, checks and views.
+# The compact variant carries release 1.2's functional ECO on its routed top.
+# Its sign-off, clock report, checks and views run beside those of release
+# 1.1, once the partition has passed, with their output in logs of their own.
 ifeq ($(VARIANT),compact)
 SIGNOFF_LAYOUT += eco-layout
-SIGNOFF_CHECKS += eco-signoff eco-clock-report eco-checks eco-area-use eco-views
+SIGNOFF_ECO    := eco-signoff eco-clock-report eco-checks eco-area-use eco-views
 endif
+SIGNOFF_LOGS    = $(ECR_BUILD)/signoff_logs
 
 signoff:
 	@for step in $(SIGNOFF_LAYOUT); do \
 	    $(MAKE) --no-print-directory $$step FROM= || exit 1; \
 	done
-	@failed=""; \
+	@rm -rf $(SIGNOFF_LOGS); \
+	mkdir -p $(SIGNOFF_LOGS); \
+	failed=""; \
+	$(MAKE) --no-print-directory signoff-canceller || failed=" signoff-canceller"; \
+	for step in $(SIGNOFF_ECO); do \
+	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
+	        || echo $$step >> $(SIGNOFF_LOGS)/failed; \
+	done & \
 	for step in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait; \
+	for step in $(SIGNOFF_ECO); do \
+	    echo "=== $$step ($(SIGNOFF_LOGS)/$$step.log)"; \
+	    grep -h "^SIGNOFF \|PASS\|FAIL" $(SIGNOFF_LOGS)/$$step.log | tail -4; \
+	done; \
+	if [ -f $(SIGNOFF_LOGS)/failed ]; then failed="$$failed $$(cat $(SIGNOFF_LOGS)/failed | tr '\n' ' ')"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
