@@ -32,7 +32,7 @@ ci-top-function:
 # The ECO's patches applied to a copy, and the patched bench with coverage
 # on the patched RTL
 ci-eco-function:
-	$(MAKE) --no-print-directory eco-sources VARIANT=compact
+	$(MAKE) --no-print-directory eco-sources eco-cone-fails VARIANT=compact
 	signoff run signoff/ecr_top-eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/ecr_top_eco
 
 # The release and cancel bound monitor on the RTL, its failing cases, and

@@ -131,3 +131,18 @@ eco-views:
 	    VIEWS_WORK=$(ECO_BUILD)/views_work CHECKS_RTL="$(ECO_TOP_RTL)" CHECKS_TB=$(ECO_SRC)/tb
 
 .PHONY: eco-signoff eco-clock-report eco-checks eco-area-use eco-views
+
+# ----------------------------------------------------------------------------
+# Failing case
+# ----------------------------------------------------------------------------
+
+# An equivalence answer with an undecided point must stop the cone.
+eco-cone-fails:
+	mkdir -p $(ECO_BUILD)
+	! python3 scripts/eco_cone.py cone $(addprefix tests/cases/eco_cone_undecided/,old.v new.v report.json) \
+	    $(ECO_BUILD)/cone_bad.tcl $(ECO_BUILD)/cone_bad.txt \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef > $(ECO_BUILD)/cone_bad.log 2>&1
+	grep -q "^eco_cone: the check gave no full list of differences (INCONCLUSIVE)" $(ECO_BUILD)/cone_bad.log
+	@echo "eco-cone-fails: the undecided answer was refused, as expected"
+
+.PHONY: eco-cone-fails
