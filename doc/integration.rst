@@ -21,8 +21,12 @@ the outline fixed at RTL freeze, rebuilt from release 1.0 with the cut layers in
 its abstracts (section 8, Placement and keep-outs). Release 1.1 is the compact
 outline (specification, section 14.1), with a smaller die and its pins at other
 positions on the same edges. Both contain the same RTL and have the same ports,
-registers, clocks, budgets and supply. Where this note gives a figure of one
-release alone, it names the run that measured it.
+registers, clocks, budgets and supply. Release 1.2 is release 1.1 with a
+functional ECO on its routed top, which adds the register ``PASS_DONE`` and
+register map version 2 (specification, Functional ECO of release 1.2). Its
+ports, pins, outline, clocks, budgets and supply are those of release 1.1.
+Where this note gives a figure of one release alone, it names the run that
+measured it.
 
 Clocks
 ======
@@ -439,6 +443,17 @@ standing for ``ecr_top`` and ``ecr_canceller``.
        full-load windows
    * - ``MANIFEST.rst``
      - every file with its size, SHA-256, generator, run and commit
+
+For release 1.2, ``make signoff VARIANT=compact`` also writes the views of the
+ECO'd top into ``build/compact/eco/views`` and reads them back. Against release
+1.1's set, the partition's files are the same but for the run and commit in
+the SDC headers, and the top's LEF is the same, since the ECO keeps the
+ports, pins, outline and obstructions. The top's GDS, netlists and SPEF carry
+the ECO's cells and wires. The top's Liberty views differ only in the
+smallest slew of a few table indexes (7.4852 against 7.4863 ps at the slow
+corner), and the top's SDC files in the run, the commit and the measured clock
+arrivals that the port budgets count from. The clock report gains the 19 new
+flops in the always-on region, and the power ratio is measured again.
 
 Each view is read back once in a fresh tool session by ``make check-views``.
 The LEF is loaded with the three Liberty views, and their pins, directions,

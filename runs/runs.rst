@@ -734,3 +734,80 @@ with free tracks.
      - 0 router
      - 4,508
      - release_1_1c.rst
+   * - eco-1
+     - ecr_top
+     - f3ccaac
+     - ECO on release-1.1c's top, GDS
+     - +67.2
+     - 0
+     - +16.1
+     - 0
+     - 0 router
+     - 5,259
+     - release_1_2.rst
+   * - eco-2
+     - ecr_top
+     - ff4c613
+     - ECO on release-1.1c's top, GDS, partial sign-off
+     - +67.2
+     - 0
+     - +16.1
+     - 0
+     - 0 router
+     - 5,259
+     - release_1_2.rst
+   * - release-1.2
+     - ecr_canceller
+     - 6161a5f
+     - GDS, release bars, empty build
+     - +70.4
+     - 0
+     - +18.7
+     - 0
+     - 0
+     - 3,373
+     - release_1_2.rst
+   * - release-1.2
+     - ecr_top
+     - 6161a5f
+     - GDS, release bars, empty build
+     - +67.2
+     - 0
+     - +16.2
+     - 10 tracks
+     - 0 router, 0 deck
+     - 5,235
+     - release_1_2.rst
+   * - release-1.2
+     - ecr_top ECO
+     - 6161a5f
+     - ECO, GDS, release bars
+     - +67.2
+     - 0
+     - +16.1
+     - 0
+     - 0 router, 0 deck
+     - 5,259
+     - release_1_2.rst
+   * - release-1.0.1b
+     - ecr_canceller
+     - 6161a5f
+     - GDS, release bars, empty build
+     - +47.9
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,385
+     - release_1_2.rst
+   * - release-1.0.1b
+     - ecr_top
+     - 6161a5f
+     - GDS, release bars, empty build
+     - +35.2
+     - 0
+     - +6.3
+     - 1 track
+     - 0 router, 0 deck
+     - 4,508
+     - release_1_2.rst
