@@ -63,7 +63,7 @@ each saving its own: ``7_1_eco_netlist`` (cone in, dead cells out),
 ``7_2_eco_place`` (placement, clock, scan), ``7_3_eco_grt`` (repair of new
 cells and nets, incremental global route), ``7_4_eco_route`` (detailed
 route, antennas, fill), then the flow's final report and GDS merge. The
-whole ECO takes about 30 s of laypnr and 2 minutes with the synthesis and
+whole ECO takes about 30 s of the layout tool and 2 minutes with the synthesis and
 the comparison. The figures below are those of eco-2, and the frozen check's
 figures come from its sign-off configuration.
 

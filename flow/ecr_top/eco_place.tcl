@@ -34,7 +34,7 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Lookups
 # ----------------------------------------------------------------------------
 
 # An unchanged net by the cell that drives it in the start netlist, or by its
