@@ -632,6 +632,7 @@ module ecr_top
     .reject_step       (reject_step),
     .ds_overflow       (ds_overflow),
     .us_overflow       (us_overflow),
+    .pass_done         (pass_done),
     .read_wake         (read_wake),
     .count_clear       (count_clear),
     .tag_count         (tag_count),
