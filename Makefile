@@ -24,22 +24,10 @@ TOP_SDC             := constraints/ecr_top_func.sdc
 # Releases and build folders
 # ----------------------------------------------------------------------------
 
-# Release 1.0 builds into build/. VARIANT=compact builds release 1.1, the same
-# RTL and testbench in the compact outline, into build/compact/, with the layout
-# settings of that variant. Its sign-off runs each level's configuration with
-# the variant's name (ecr_canceller-compact, ecr_top-compact) and its goals.
-VARIANT ?= base
-ifeq ($(filter base compact,$(VARIANT)),)
-$(error VARIANT=$(VARIANT): the variants are base and compact)
-endif
-ifeq ($(VARIANT),base)
+# Every result goes under build/, a link to a folder outside the checkout.
 ECR_BUILD    := build
 SIGNOFF_VARS :=
-else
-ECR_BUILD    := build/$(VARIANT)
-SIGNOFF_VARS := -D variant=-$(VARIANT) -D build=$(ECR_BUILD)
-endif
-export VARIANT ECR_BUILD
+export ECR_BUILD
 
 CANCELLER_BUILD := $(ECR_BUILD)/ecr_canceller
 CANCELLER_SYNTH := $(CANCELLER_BUILD)/synth
@@ -147,23 +135,15 @@ signoff-top:
 # ----------------------------------------------------------------------------
 
 # Both levels from their RTL to GDS, then the sign-off of each level, the
-# partition's first because the top's levels check reads its report, then the
+# partition's first because the top's levels check reads its report. The
 # clock report, the own checks, the area use of the top and the hand-off
-# views. Every step runs even when an earlier check fails, and the target
-# fails if any did. SIGNOFF_FLAGS=--release runs each sign-off with the
-# release bars, and VIEWS_RUN names the run in the views.
+# views run beside the top's sign-off, with their output in logs of their
+# own. Every step runs even when an earlier check fails, and the target fails
+# if any did. SIGNOFF_FLAGS=--release runs each sign-off with the release
+# bars, and VIEWS_RUN names the run in the views.
 SIGNOFF_LAYOUT := layout-canceller place-top route-top
-SIGNOFF_CHECKS := signoff-top top-clock-report checks area-use views
-SIGNOFF_ECO    :=
+SIGNOFF_CHECKS := top-clock-report checks area-use views
 SIGNOFF_FLAGS  ?=
-
-# The compact variant carries release 1.2's functional ECO on its routed top.
-# Its sign-off, clock report, checks and views run beside those of release
-# 1.1, once the partition has passed, with their output in logs of their own.
-ifeq ($(VARIANT),compact)
-SIGNOFF_LAYOUT += eco-layout
-SIGNOFF_ECO    := eco-signoff eco-clock-report eco-checks eco-area-use eco-views
-endif
 SIGNOFF_LOGS    = $(ECR_BUILD)/signoff_logs
 
 signoff:
@@ -174,15 +154,13 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS); \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-canceller || failed=" signoff-canceller"; \
-	for step in $(SIGNOFF_ECO); do \
+	for step in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
 	        || echo $$step >> $(SIGNOFF_LOGS)/failed; \
 	done & \
-	for step in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	wait; \
-	for step in $(SIGNOFF_ECO); do \
+	for step in $(SIGNOFF_CHECKS); do \
 	    echo "=== $$step ($(SIGNOFF_LOGS)/$$step.log)"; \
 	    grep -h "^SIGNOFF \|PASS\|FAIL" $(SIGNOFF_LOGS)/$$step.log | tail -4; \
 	done; \
@@ -202,8 +180,7 @@ model:
 # ----------------------------------------------------------------------------
 
 check-floorplan:
-	tclsh scripts/check_floorplan.tcl $(CANCELLER_BUILD)/placed.def flow/ecr_canceller/config.mk \
-	    $(wildcard flow/ecr_canceller/$(VARIANT).mk)
+	tclsh scripts/check_floorplan.tcl $(CANCELLER_BUILD)/placed.def flow/ecr_canceller/config.mk
 
 # A placement whose die differs from its settings, with a pin on the wrong
 # edge, a short chain and an unchained flop, must be refused.
@@ -240,7 +217,7 @@ include ci.mk
 include views.mk
 
 # ----------------------------------------------------------------------------
-# Functional ECO of release 1.2
+# Functional ECO on the routed top
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk

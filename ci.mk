@@ -5,7 +5,7 @@
 CI_OUT := build/ci
 
 # Each step runs even when an earlier one fails, and the summary counts them.
-CI_STEPS := ci-top-function ci-canceller-function ci-eco-function ci-release-bound ci-flow ci-flow-compact
+CI_STEPS := ci-top-function ci-canceller-function ci-release-bound ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
@@ -29,12 +29,6 @@ ci:
 ci-top-function:
 	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ecr_top
 
-# The ECO's patches applied to a copy, and the patched bench with coverage
-# on the patched RTL
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-sources eco-cone-fails VARIANT=compact
-	signoff run signoff/ecr_top-eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/ecr_top_eco
-
 # The release and cancel bound monitor on the RTL, its failing cases, and
 # the assertion guards' arming and failing cases
 ci-release-bound:
@@ -44,9 +38,3 @@ ci-release-bound:
 # The partition is tested where it stands, by the top's bench
 ci-canceller-function:
 	signoff run signoff/ecr_canceller.toml --only lock,design,bench,mutants --out $(CI_OUT)/ecr_canceller
-
-# The compact variant's partition through global placement, its early
-# sign-off and its floorplan check
-ci-flow-compact:
-	$(MAKE) --no-print-directory global-place-canceller early-canceller check-floorplan \
-	    VARIANT=compact CANCELLER_STAGE=3_3_place_gp

@@ -1,17 +1,20 @@
 # ============================================================================
-# eco.mk : functional ECO of release 1.2 on the routed compact top
+# eco.mk : functional ECO on the routed top
 # ============================================================================
 
-# The frozen design's RTL and testbench stay as they are. The change stands in
-# eco/pass_done/ as patches, applied here to a copy in the build folder, and the
-# ECO runs on the routed top of the compact variant.
-
-ECO_NAME    := pass_done
-ECO_PATCHES := $(addprefix eco/$(ECO_NAME)/,rtl.patch ref.patch tb.patch)
+# The frozen design's RTL and testbench stay as they are. A change stands in
+# eco/NAME/ as patches of rtl/, tb/ and the reference (rtl.patch, tb.patch,
+# ref.patch, each where it exists) with its sign-off configuration,
+# signoff.toml, and make ECO=NAME applies them to a copy in the build folder
+# and runs the ECO on the routed top.
+ECO         ?=
+ECO_PATCHES  = $(wildcard $(addprefix eco/$(ECO)/,rtl.patch ref.patch tb.patch))
 ECO_BUILD    = $(ECR_BUILD)/eco
 ECO_SRC      = $(ECO_BUILD)/src
 ECO_SYNTH    = $(ECO_BUILD)/synth
 ECO_TOP_RTL  = $(subst rtl/,$(ECO_SRC)/rtl/,$(TOP_RTL))
+
+eco_named = $(if $(ECO),,$(error the ECO targets need ECO=NAME, a folder under eco/))
 
 .PHONY: eco-sources eco-synth
 
@@ -22,6 +25,7 @@ ECO_TOP_RTL  = $(subst rtl/,$(ECO_SRC)/rtl/,$(TOP_RTL))
 # A copy of rtl/ and tb/ with every patch that exists applied, and the design
 # description with its paths moved to the copy
 $(ECO_SRC)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*) design.json
+	$(eco_named)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
@@ -46,7 +50,7 @@ eco-synth: $(ECO_SYNTH)/netlist.v
 # ----------------------------------------------------------------------------
 
 # The equivalence checker lists the register inputs whose function differs
-# between release 1.1's synthesized netlist and the patched one. The cone is
+# between the base layout's synthesized netlist and the patched one. The cone is
 # what the patched netlist builds for them, back to nets that the old one has.
 ECO_CONE = $(ECO_BUILD)/cone
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
@@ -71,7 +75,7 @@ eco-cone: $(ECO_CONE)/cone.tcl
 # ----------------------------------------------------------------------------
 
 # The ECO is a variant of the top's flow, eco, beside base. Its stages read
-# release 1.1's final database and never change it.
+# the base layout's final database and never change it.
 ECO_RESULTS = $(TOP_WORK)/results/asap7/ecr_top/eco
 ECO_START   = $(TOP_WORK)/results/asap7/ecr_top/base
 ECO_ORFS    = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS) FLOW_VARIANT=eco
@@ -92,10 +96,11 @@ eco-route:
 	$(ECO_ORFS) do-6_report do-gds
 
 # Routed timing at both corners as for the base layout, and the paths into
-# the new and changed registers
+# the new and changed registers, whose name prefixes eco/NAME/endpoints lists
 eco-report:
 	$(MAKE) --no-print-directory top-report-route TOP_FLOW_VARIANT=eco
-	$(ECO_ORFS) RUN_SCRIPT=flow/ecr_top/eco_report.tcl RUN_LOG_NAME_STEM=7_5_eco_report run
+	$(ECO_ORFS) RUN_SCRIPT=flow/ecr_top/eco_report.tcl RUN_LOG_NAME_STEM=7_5_eco_report \
+	    ECO_ENDPOINTS="$$(cat eco/$(ECO)/endpoints)" run
 
 eco-layout: eco-place
 	$(MAKE) eco-route
@@ -107,13 +112,15 @@ eco-layout: eco-place
 # Sign-off of the ECO'd top
 # ----------------------------------------------------------------------------
 
-# Its own configuration, with the patched design description. The clock
+# Its own configuration, eco/NAME/signoff.toml, with the patched design
+# description. The clock
 # report, the own checks and the hand-off views run on the ECO's layout, each
-# into a folder of its own beside release 1.1's.
+# into a folder of its own beside the base layout's.
 ECO_VARIANT = TOP_FLOW_VARIANT=eco CHECKS_DIR=$(ECO_BUILD)/checks
 
 eco-signoff:
-	signoff run signoff/ecr_top-eco.toml -D build=$(ECR_BUILD) -D design=$(ECO_SRC)/design.json \
+	$(eco_named)
+	signoff run eco/$(ECO)/signoff.toml -D build=$(ECR_BUILD) -D design=$(ECO_SRC)/design.json \
 	    -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff
 
 eco-clock-report:

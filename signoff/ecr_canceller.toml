@@ -2,14 +2,12 @@
 # ecr_canceller.toml : sign-off configuration of the canceller partition
 # ============================================================================
 
-include = ["signoff/ecr_canceller.limits.toml", "signoff/goals/ecr_canceller$variant.toml"]
-name    = "ecr_canceller$variant"
+include = ["signoff/ecr_canceller.limits.toml", "signoff/goals/ecr_canceller.toml"]
+name    = "ecr_canceller"
 design  = "designs/ecr_canceller.json"
 
-# Release 1.0 by default. The compact variant of release 1.1 runs with
-# -D variant=-compact -D build=build/compact and adds its own goals.
+# The build folder, which another checkout or release run may move
 [vars]
-variant = ""
 build   = "build"
 
 # ----------------------------------------------------------------------------

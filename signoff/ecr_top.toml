@@ -2,14 +2,12 @@
 # ecr_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/ecr_top.limits.toml", "signoff/goals/ecr_top$variant.toml"]
-name    = "ecr_top$variant"
+include = ["signoff/ecr_top.limits.toml", "signoff/goals/ecr_top.toml"]
+name    = "ecr_top"
 design  = "design.json"
 
-# Release 1.0 by default. The compact variant of release 1.1 runs with
-# -D variant=-compact -D build=build/compact and adds its own goals.
+# The build folder, which another checkout or release run may move
 [vars]
-variant = ""
 build   = "build"
 
 # ----------------------------------------------------------------------------

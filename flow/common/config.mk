@@ -52,6 +52,5 @@ export SKIP_REPORT_METRICS   = 1
 # ----------------------------------------------------------------------------
 
 # Cut layers along the outline go into the abstract's obstructions, so that
-# the top's router keeps its vias clear of the partition's own. Release 1.0 at
-# its own commit was routed against abstracts without them.
+# the top's router keeps its vias clear of the partition's own.
 export ABSTRACT_CUT_OBSTRUCTIONS = 1

@@ -18,16 +18,15 @@ export SDC_FILE            = constraints/ecr_canceller_func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The specification's 60% counts the cells at routing. Synthesis gives 2,858 um2
-# at 56 taps (RTL of 35a0c84). The scan flops add 344 um2 (4,715 flops, each
-# 0.073 um2 larger), and the port buffers, scan enable tree, clock tree, timing
-# repair and taps another 206 um2, so the routed partition holds 3,408 um2. A
-# core of 1,375 sites by 291 rows (74.25 x 78.57 um, 5,834 um2) holds that at
-# 58%, inside a band of 2.16 um (8 rows) that holds the pins and keeps cells
-# off the die edge. The core only grows upward, because the top places the
-# partitions side by side and has room above them.
-export DIE_AREA  = 0 0 78.57 82.89
-export CORE_AREA = 2.16 2.16 76.41 80.73
+# The specification's 60% counts the cells at routing, 3,385 um2 at 56 taps
+# with scan, port buffers, clock tree and repair. The core is 138 x 0.432 um
+# wide, a whole number of sites and of M5 pitches, and 361 rows high: 59.62 x
+# 97.47 um (5,811 um2, 58.3%). The die adds a band of 2.16 um (8 rows) that
+# holds the pins and keeps cells off its edge: 63.94 x 101.79 um (6,508 um2),
+# inside the partition's area goal. The upright shape lets two columns stand
+# east of the ring bank.
+export DIE_AREA  = 0 0 63.936 101.79
+export CORE_AREA = 2.16 2.16 61.776 99.63
 export MAX_ROUTING_LAYER = M6
 
 export PDN_TCL      = flow/ecr_canceller/pdn.tcl
@@ -62,16 +61,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/ecr_canceller/post_cts.tcl
 export CANCELLER_FUNC_SDC     = constraints/ecr_canceller_func.sdc
 
-# Margins, in ps. Extraction takes about 5 ps of hold from the estimates, and
-# flat timing across the hierarchy another 4 to 6 inside the partition, so
-# hold repair aims at 20 ps at the fast corner.
-export SETUP_SLACK_MARGIN = 10
+# Margins, in ps. The upright core puts the multipliers' Booth digit nets and
+# the port registers farther apart than a square one. Setup repair aims at 60
+# ps. Extraction takes about 5 ps of hold from the estimates, and flat timing
+# across the hierarchy another 4 to 6 inside the partition, so hold repair
+# aims at 20 ps, and 8 ps further at the input pins alone. A margin of 26 ps
+# for every path padded 1,100 more paths of the delay line and took the core
+# over 60%.
+export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN  = 20
-export PORT_HOLD_MARGIN   = 0
-
-# ----------------------------------------------------------------------------
-# Variant
-# ----------------------------------------------------------------------------
-
-# The settings of a variant other than release 1.0 override the ones above.
--include flow/ecr_canceller/$(VARIANT).mk
+export PORT_HOLD_MARGIN   = 8

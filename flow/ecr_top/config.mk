@@ -39,16 +39,24 @@ export ADDITIONAL_TYPICAL_LIBS = $(ECR_RING_LIB) $(ECR_CANCELLER_TYPICAL_LIB)
 # ----------------------------------------------------------------------------
 
 # Core width is the ring bank (8 x 20.33 + 4 x 11.88 = 210.16 um), the channel
-# to the partitions (11.56 um) and two partition widths (2 x 78.57 um), rounded
-# to 7,016 sites: 378.86 um. The die adds 2.16 um on each side and takes its
-# height from the 3:2 outline, rounded to 930 rows: 383.18 x 255.42 um.
-export DIE_AREA  = 0 0 383.184 255.42
-export CORE_AREA = 2.16 2.16 381.024 253.26
+# to the partitions (11.56 um) and two columns of the upright partition (2 x
+# 63.94 um), rounded to 6,474 sites: 349.60 um. Core height is two partition
+# rows and their channel (2 x 101.79 + 11.88 um) over an east strip of 17.28
+# um (64 rows) for the report and replay link ports: 232.74 um, 862 rows. The
+# die adds 2.16 um on each side: 353.92 x 237.06 um (83,899 um2, aspect 1.49).
+export DIE_AREA  = 0 0 353.916 237.06
+export CORE_AREA = 2.16 2.16 351.756 234.9
 
-# The west end of the band, beside the sample and register pins, holds the
-# register port below capture.
+# The band under the bank is 61.8 um high. Capture needs 2,067 um2 at 45% for
+# its 930 um2 of placed cells, so it takes the west end down to 14.31 um, and
+# the register port, with 40 um2 of cells and 84 pins, the 12.15 um below.
 export TOP_WEST_WIDTH = 64.80
-export TOP_WEST_SPLIT = 40.50
+export TOP_WEST_SPLIT = 14.31
+
+# Outline targets, read by the floorplan check and ignored by the flow
+export TOP_DIE_AREA_MAX = 85000
+export TOP_ASPECT_MIN   = 1.45
+export TOP_ASPECT_MAX   = 1.55
 
 export MACRO_PLACEMENT_TCL  = flow/ecr_top/macro_place.tcl
 export POST_TAPCELL_TCL     = flow/ecr_top/clock_gates.tcl
@@ -64,8 +72,12 @@ export MACRO_PLACE_HALO     = 1.08 1.08
 # ----------------------------------------------------------------------------
 
 # One chain a clock in the top. Reset synchronizers and the first stage of
-# every data synchronizer stay plain flops, off the chains.
+# every data synchronizer stay plain flops, off the chains. Segments of the
+# top's core_clk flops go ahead of the 16 partition chains, whose longest
+# holds 1,179 flops, so that they and the top's core_clk chain come out
+# about equal.
 export SCAN_CHAINS     = core_clk 16 1 ds_clk 17 1 us_clk 18 1 reg_clk 19 1
+export SCAN_PARTITION_CHAIN_FLOPS = 1179
 export SCAN_KEEP_PLAIN = u_rst_* *_sync.meta*
 export POST_GLOBAL_PLACE_TCL = flow/ecr_top/scan_partitions.tcl
 
@@ -92,16 +104,22 @@ export PRE_CTS_TCL  = flow/ecr_top/clock_trunk.tcl
 export CTS_ARGS     = -clk_nets {core_clk_always_on core_clk_read ds_clk us_clk reg_clk} -max_skew 40
 export POST_CTS_TCL = flow/ecr_top/post_cts.tcl
 
-# Release 1.0 leaves the tree builder's leaf buffers outside the band's
-# regions, where legalization put them.
-export TOP_LEAVES_IN_REGIONS = 0
+# Legalization put the leaf buffers of the band's registers on the regions'
+# edges, where four leaves drove their registers from the band's top edge at
+# up to 77 ps of slew at the typical corner, against 60. The leaves join their
+# registers' region at the centre of their loads.
+export TOP_LEAVES_IN_REGIONS = 1
 
 # Timing repair runs in the hook, behind the balanced tree, with the
-# constraints read again.
+# constraints read again. Extraction and the final evening of the regions
+# take 13 to 15 ps of hold from the global-route estimates and give 19 ps of
+# setup back. With margins of 0 and 10 ps the ring inputs ended at -1.2 ps of
+# hold at the fast corner, so the hold repair aims at 30 ps and keeps 40 ps of
+# setup, which the setup repair aims at too.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FUNC_SDC       = constraints/ecr_top_func.sdc
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN  = 30
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -122,9 +140,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = flow/ecr_top/repair_route.tcl
 
 # Extraction still moves the region means apart by 5 to 12 ps, so they are
-# evened out once more on the extracted detailed routes.
+# evened out once more on the extracted detailed routes. The always-on mean
+# swung by up to 12 ps between rounds, so the rounds stop within 4 ps.
 export POST_DETAIL_ROUTE_TCL   = flow/ecr_top/clock_routed.tcl
-export TOP_REGION_SPREAD_AIM  = 2.0
+export TOP_REGION_SPREAD_AIM  = 4.0
 
 # ----------------------------------------------------------------------------
 # Final stage
@@ -141,10 +160,3 @@ export GND_NETS_VOLTAGES =
 ECR_CANCELLER_GDS ?= $(ECR_BUILD)/ecr_canceller/flow/results/asap7/ecr_canceller/base/6_final.gds
 export ADDITIONAL_GDS  = $(abspath $(wildcard $(ECR_CANCELLER_GDS)))
 export GDS_ALLOW_EMPTY = fakeram.*$(if $(wildcard $(ECR_CANCELLER_GDS)),,|ecr_canceller)
-
-# ----------------------------------------------------------------------------
-# Variant
-# ----------------------------------------------------------------------------
-
-# The settings of a variant other than release 1.0 override the ones above.
--include flow/ecr_top/$(VARIANT).mk

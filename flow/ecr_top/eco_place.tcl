@@ -305,10 +305,13 @@ proc clock_source {net} {
   return ""
 }
 
-# Scan flops of the register block on the core clock, the new ones aside
+# Scan flops on the core clock in the new flops' own modules, the new ones
+# aside
+set modules [lsort -unique [lmap flop $new_flops { lindex [split [$flop getName] .] 0 }]]
 set block_flops {}
 foreach inst [$block getInsts] {
-  if {![string match u_regs.* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[lindex [split [$inst getName] .] 0] ni $modules} continue
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
   if {[lsearch -exact $new_flops $inst] >= 0} continue
   if {[clock_source [[$inst findITerm CLK] getNet]] ne "core_clk"} continue
   lappend block_flops $inst

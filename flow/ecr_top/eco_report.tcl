@@ -14,13 +14,14 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# New registers and the read data that the cone now drives
-set ends [get_pins -quiet {u_regs.u_pass_done.count*/D u_regs.pass_step*/D u_regs.plain_data_q*/D}]
+# Register groups that the ECO adds or changes, by name prefix
+set groups $::env(ECO_ENDPOINTS)
+set ends [get_pins -quiet [lmap group $groups { string cat $group */D }]]
 if {![llength $ends]} { error "eco report: no ECO endpoint found" }
 
 puts "eco paths (ps):"
 puts [format "  %-34s %9s %9s" endpoint "setup SS" "hold FF"]
-foreach group {u_regs.u_pass_done.count u_regs.pass_step u_regs.plain_data_q} {
+foreach group $groups {
   set pins [get_pins -quiet "${group}*/D"]
   set setup [lindex [find_timing_paths -to $pins -corner slow -path_delay max -sort_by_slack] 0]
   set hold  [lindex [find_timing_paths -to $pins -corner fast -path_delay min -sort_by_slack] 0]
@@ -30,5 +31,5 @@ foreach group {u_regs.u_pass_done.count u_regs.pass_step u_regs.plain_data_q} {
 set report $::env(REPORTS_DIR)/eco_paths.rpt
 report_checks -to $ends -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} > $report
 report_checks -to $ends -path_delay min -corner fast -group_path_count 3 >> $report
-report_checks -from [get_pins -quiet {u_regs.u_pass_done.count*/CLK u_regs.pass_step*/CLK}] \
+report_checks -from [get_pins -quiet [lmap group $groups { string cat $group */CLK }]] \
   -path_delay max -corner slow -group_path_count 3 >> $report
