@@ -22,14 +22,14 @@ CHECKS_KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
         check-vt check-vt-fails check-flat-timing check-flat-timing-fails check-power check-power-fails \
         check-top-floorplan check-top-floorplan-fails check-release-bound check-release-bound-fails \
         check-cancel-bound-fails check-guard-fails check-guard-arming check-guard-arming-fails \
-        check-views check-views-fails area-use
+        check-views check-views-fails check-top-pins check-top-pins-fails area-use
 
 checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-floorplan check-flat-timing \
         check-power check-release-bound check-guard-arming
 checks-fail: check-fourstate-fails check-fourstate-netlists-fails check-scan-fails check-vt-fails \
              check-top-floorplan-fails check-flat-timing-fails check-power-fails check-release-bound-fails \
              check-cancel-bound-fails check-guard-fails check-guard-arming-fails check-views-fails \
-             views-sdc-fails
+             views-sdc-fails check-top-pins-fails
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -315,24 +315,30 @@ endef
 # $(1) run folder, $(2) netlists, $(3) more sources and defines
 checks_flush = $(call checks_simulate,$(1),ecr_scan_flush,$(abspath $(2)) $(3) $(abspath scripts/scan_flush.sv) -f flush.f,flush.log)
 
+# The specification's longest chain
+CHECKS_SCAN_MAX_LENGTH := 1400
+
 CHECKS_SCAN_CANCELLER = $(CHECKS_LEVELS)/ecr_canceller/netlist.v
 CHECKS_SCAN_TOP       = $(CHECKS_LEVELS)/ecr_top/netlist.v $(CHECKS_LEVELS)/ecr_canceller/netlist.v
 
 check-scan: checks-cells checks-export-canceller checks-export-top
 	$(call checks_flush_count,$(CHECKS_DIR)/scan_canceller,ecr_canceller,$(CHECKS_SCAN_CANCELLER))
-	$(call checks_flush,$(CHECKS_DIR)/scan_canceller,$(CHECKS_SCAN_CANCELLER),)
+	$(call checks_flush,$(CHECKS_DIR)/scan_canceller,$(CHECKS_SCAN_CANCELLER),+max_length=$(CHECKS_SCAN_MAX_LENGTH))
 	$(call checks_flush_count,$(CHECKS_DIR)/scan_top,ecr_top,$(CHECKS_SCAN_TOP))
-	$(call checks_flush,$(CHECKS_DIR)/scan_top,$(CHECKS_SCAN_TOP),$(abspath models/fakeram7_2048x39.sv) +define+FLUSH_TOP)
+	$(call checks_flush,$(CHECKS_DIR)/scan_top,$(CHECKS_SCAN_TOP),$(abspath models/fakeram7_2048x39.sv) +define+FLUSH_TOP \
+	    +max_length=$(CHECKS_SCAN_MAX_LENGTH))
 
 # A partition netlist with a chain cut after its first flop, an inverter at
-# the end of another and a flop on no chain.
+# the end of another and a flop on no chain, judged against a longest chain
+# of two flops.
 check-scan-fails: checks-cells
 	$(call checks_flush_count,$(CHECKS_DIR)/scan_bad,ecr_canceller,tests/cases/checks_scan_broken/ecr_canceller.v)
-	! ($(call checks_flush,$(CHECKS_DIR)/scan_bad,tests/cases/checks_scan_broken/ecr_canceller.v,))
+	! ($(call checks_flush,$(CHECKS_DIR)/scan_bad,tests/cases/checks_scan_broken/ecr_canceller.v,+max_length=2))
 	grep -q "^    1 .*data differs" $(CHECKS_DIR)/scan_bad/flush.log
 	grep -q "^    2 .*data differs" $(CHECKS_DIR)/scan_bad/flush.log
 	grep -q "^chains hold 7 flops, the netlist 9" $(CHECKS_DIR)/scan_bad/flush.log
-	@echo "check-scan-fails: the cut chain, the extra inverter and the unchained flop were found, as expected"
+	grep -q "longer than 2 flops" $(CHECKS_DIR)/scan_bad/flush.log
+	@echo "check-scan-fails: the cut chain, the extra inverter, the unchained flop and the long chain were found, as expected"
 
 # ----------------------------------------------------------------------------
 # SLVT share and partition utilization
@@ -359,9 +365,25 @@ CHECKS_RING_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
 
 check-top-floorplan: checks-export-top
 	python3 scripts/check_top_floorplan.py $(CHECKS_LEVELS)/ecr_top/layout.def \
-	    flow/ecr_top/config.mk $(wildcard flow/ecr_top/$(VARIANT).mk) \
+	    flow/ecr_top/config.mk \
 	    $(CHECKS_RING_LEF) $(or $(ECR_CANCELLER_LEF),$(CANCELLER_BUILD)/abstract/ecr_canceller.lef) \
 	    | tee $(CHECKS_DIR)/top_floorplan.log; exit $${PIPESTATUS[0]}
+
+# The top's outline and ports as release 1.2 has them, from its LEF view
+CHECKS_TOP_LEF ?= $(TOP_VIEWS_DIR)/ecr_top.lef
+
+check-top-pins:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/top_pins.py compare $(CHECKS_TOP_LEF) tests/cases/top_pins_release_1_2.txt \
+	    | tee $(CHECKS_DIR)/top_pins.log; exit $${PIPESTATUS[0]}
+
+# A port moved by one track must be refused.
+check-top-pins-fails:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/top_pins.py compare tests/cases/top_pins_moved/ecr_top.lef \
+	    tests/cases/top_pins_moved/table.txt > $(CHECKS_DIR)/top_pins_moved.log
+	grep -q "^  only in the LEF:   pin bf_report\[10\] INPUT M4 353.832 10.272" $(CHECKS_DIR)/top_pins_moved.log
+	@echo "check-top-pins-fails: the moved port was refused, as expected"
 
 # A die off its settings and outside the outline targets, a 14 um channel, a
 # port on the wrong edge, an unplaced port, ports above their strips and
@@ -482,9 +504,7 @@ CHECKS_VIEWS_CORNERS  := slow typical fast
 
 # Outline from the flow setting, strap layer of the supply pins, planned edge
 # of the signal pins by name, and the partitions that a level holds
-# A variant's settings file overrides the outline of config.mk.
-checks_views_die = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/$(1)/config.mk \
-    $(wildcard flow/$(1)/$(VARIANT).mk) | tail -1)
+checks_views_die = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/$(1)/config.mk)
 
 CHECKS_VIEWS_STRAP_ecr_top        := M9
 CHECKS_VIEWS_STRAP_ecr_canceller  := M6

@@ -15,9 +15,10 @@ module ecr_scan_flush;
   // Shift at 100 MHz on every clock pin
   localparam real PERIOD_NS = 10.0;
 
-  int cycles = 0;
-  int flops  = 0;
-  int seed   = 1;
+  int cycles     = 0;
+  int flops      = 0;
+  int seed       = 1;
+  int max_length = 0;
 
   logic              clock    = 1'b0;
   logic              scan_en  = 1'b1;
@@ -101,6 +102,7 @@ module ecr_scan_flush;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("flops=%d", flops));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_length=%d", max_length));
     void'($urandom(seed));
     if (cycles <= 0 || flops <= 0) begin
       $error("FLUSH FAIL: +cycles and +flops are needed");
@@ -153,6 +155,10 @@ module ecr_scan_flush;
             errors++;
         result = errors ? "data differs" : "ok";
         total += length;
+      end
+      if (max_length > 0 && length > max_length) begin
+        result = $sformatf("%s, longer than %0d flops", result, max_length);
+        failures++;
       end
       if (errors)
         failures++;

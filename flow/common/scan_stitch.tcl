@@ -14,82 +14,19 @@ set db    [ord::get_db]
 # Bands of four rows for the serpentine order
 set band  [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
-# ----------------------------------------------------------------------------
-# Helpers
-# ----------------------------------------------------------------------------
-
-proc port_net {block name} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { error "scan stitch: no port $name" }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc output_net {block inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-proc move_to {iterm net} {
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    $iterm connect $net
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# The clock port behind a clock pin, through buffers, inverters and clock gates.
-proc clock_source {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set input ""
-        foreach pin {CLK A} {
-            set iterm [$driver findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set input [$iterm getNet]; break }
-        }
-        if {$input eq ""} { return "" }
-        set net $input
-    }
-    return ""
-}
-
-# Orders flops upward (direction 1) or downward (-1) in bands of the given
-# height, alternating left and right from band to band.
-proc serpentine {flops direction band} {
-    set keyed {}
-    foreach flop $flops {
-        lassign [centre $flop] x y
-        set row [expr {$y / $band}]
-        if {$direction < 0} { set row [expr {-$row}] }
-        set across [expr {($row % 2) ? -$x : $x}]
-        lappend keyed [list $row $across $flop]
-    }
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
-}
+source flow/common/scan_procs.tcl
 
 # ----------------------------------------------------------------------------
 # Scan flops by clock domain
 # ----------------------------------------------------------------------------
 
+# Flops that the caller has stitched already, such as the top's segments in
+# front of the partitions, are left out.
+if {![info exists ::scan_stitched]} { set ::scan_stitched {} }
 set domains {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[dict exists $::scan_stitched [$inst getName]]} continue
     set clock [clock_source [[$inst findITerm CLK] getNet]]
     dict lappend domains $clock $inst
 }

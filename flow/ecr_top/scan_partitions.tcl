@@ -1,6 +1,136 @@
 # ============================================================================
-# scan_partitions.tcl : top chains, then the partitions' scan outputs
+# scan_partitions.tcl : top segments, top chains and partition chain ends
 # ============================================================================
+
+set block [ord::get_db_block]
+set band  [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+source flow/common/scan_procs.tcl
+
+# ----------------------------------------------------------------------------
+# Partition chain inputs
+# ----------------------------------------------------------------------------
+
+set pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ecr_canceller"} continue
+  if {![regexp {canceller[^/.]*?([0-3])} [$inst getName] -> partition]} {
+    error "scan: partition [$inst getName] has no index in its name"
+  }
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set iterm [$inst findITerm "scan_in\[$chain\]"]
+    set box [$iterm getBBox]
+    lappend pins [list [expr {4 * $partition + $chain}] $iterm \
+                    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {[llength $pins] != 16} { error "scan: [llength $pins] partition chain inputs, not 16" }
+
+# ----------------------------------------------------------------------------
+# Segment length
+# ----------------------------------------------------------------------------
+
+# The top's core_clk flops are shared out between the 16 partition chains
+# and the top's own core_clk chain, so that a segment plus the longest
+# partition chain and the rest on the top's chain come out about equal.
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[clock_source [[$inst findITerm CLK] getNet]] ne "core_clk"} continue
+  lappend core_flops $inst
+}
+set partition_chain $::env(SCAN_PARTITION_CHAIN_FLOPS)
+set segment [expr {([llength $core_flops] - $partition_chain) / ([llength $pins] + 1)}]
+set rest    [expr {[llength $core_flops] - [llength $pins] * $segment}]
+if {$segment < 1} { error "scan: no segment length for [llength $core_flops] core_clk flops" }
+
+# The westmost flops, farthest from the partitions, stay on the top's chain.
+set by_x [lmap flop $core_flops { list [lindex [centre $flop] 0] $flop }]
+set by_x [lmap entry [lsort -integer -index 0 $by_x] { lindex $entry 1 }]
+set segment_flops [lrange $by_x $rest end]
+
+# ----------------------------------------------------------------------------
+# Segments by location
+# ----------------------------------------------------------------------------
+
+# Halves along the longer side of their spread, until each holds one segment
+proc split_segments {flops count size} {
+  if {$count == 1} { return [list $flops] }
+  set xs [lmap flop $flops { lindex [centre $flop] 0 }]
+  set ys [lmap flop $flops { lindex [centre $flop] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap flop $flops { list [lindex [centre $flop] $axis] $flop }]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  set first [expr {$count / 2}]
+  set cut [expr {$first * $size}]
+  concat [split_segments [lrange $sorted 0 [expr {$cut - 1}]] $first $size] \
+         [split_segments [lrange $sorted $cut end] [expr {$count - $first}] $size]
+}
+
+set pieces [split_segments $segment_flops [llength $pins] $segment]
+
+# Each segment goes to the nearest free chain input, the closest pairs first.
+set pairs {}
+for {set piece 0} {$piece < [llength $pieces]} {incr piece} {
+  set flops [lindex $pieces $piece]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set cx [expr {$sum_x / [llength $flops]}]
+  set cy [expr {$sum_y / [llength $flops]}]
+  for {set pin 0} {$pin < [llength $pins]} {incr pin} {
+    lassign [lindex $pins $pin] index iterm px py
+    lappend pairs [list [expr {abs($px - $cx) + abs($py - $cy)}] $piece $pin]
+  }
+}
+set piece_of {}
+set piece_used {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance piece pin
+  if {[dict exists $piece_of $pin] || [dict exists $piece_used $piece]} continue
+  dict set piece_of $pin $piece
+  dict set piece_used $piece 1
+}
+
+# A segment runs from the port's buffer to the partition pin, in the
+# serpentine direction that ends nearer the pin.
+set ::scan_stitched {}
+set units [[$block getDataBase] getDbuPerMicron]
+for {set pin 0} {$pin < [llength $pins]} {incr pin} {
+  lassign [lindex $pins $pin] index iterm px py
+  set flops [lindex $pieces [dict get $piece_of $pin]]
+  set best ""
+  foreach direction {1 -1} {
+    set order [serpentine $flops $direction $band]
+    lassign [centre [lindex $order end]] x y
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set chosen $order
+    }
+  }
+
+  set previous [$iterm getNet]
+  if {$previous eq "NULL"} { error "scan: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is open" }
+  $iterm disconnect
+  foreach flop $chosen {
+    move_to [$flop findITerm SI] $previous
+    set previous [output_net $block $flop QN]
+    dict set ::scan_stitched [$flop getName] 1
+  }
+  $iterm connect $previous
+  puts [format "scan: segment of %d core_clk flops ahead of %s/scan_in, chain %d, end %.1f um from the pin" \
+          [llength $chosen] [[$iterm getInst] getName] $index [expr {double($best) / $units}]]
+}
+puts "scan: [llength $core_flops] core_clk flops, 16 segments of $segment, $rest on the top's chain"
+
+# ----------------------------------------------------------------------------
+# Top chains and scan enable
+# ----------------------------------------------------------------------------
 
 source flow/common/scan_stitch.tcl
 
