@@ -26,6 +26,8 @@ views:
 	test -f $(CANCELLER_VIEWS)/ecr_canceller.lef || $(MAKE) --no-print-directory abstract-canceller
 	$(MAKE) --no-print-directory top-views
 	$(MAKE) --no-print-directory views-collect
+	$(MAKE) --no-print-directory check-top-pins CHECKS_TOP_LEF=$(VIEWS_DIR)/ecr_top.lef
+	cp $(CHECKS_DIR)/top_pins.log $(VIEWS_DIR)/top_pins.txt
 	$(MAKE) --no-print-directory views-netlists
 	$(MAKE) --no-print-directory views-sdc
 	$(MAKE) --no-print-directory views-reports

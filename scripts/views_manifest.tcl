@@ -31,6 +31,8 @@ foreach level $levels {
         "abstract of the final layout, written by flow/common/write_views.tcl"
     dict set kinds $level.v \
         "routed netlist with every cell, fill, decap and tap cells included, written by flow/common/write_netlist.tcl"
+    dict set kinds ${level}_spares.csv \
+        "spare cells of the final layout with type, group and place, written by scripts/check_spares.tcl"
     dict set kinds ${level}_sim.v \
         "routed netlist without fill, decap and tap cells, written by flow/common/write_netlist.tcl"
     foreach corner $corners {
@@ -49,6 +51,8 @@ foreach level $levels {
 }
 dict set kinds clock_report.txt \
     "clock report of the final top, scripts/clock_report.tcl (make top-clock-report)"
+dict set kinds top_pins.txt \
+    "the top LEF's outline and port shapes against release 1.2's, scripts/top_pins.py (make check-top-pins)"
 dict set kinds power_ratio.txt \
     "idle to full-load standard-cell power from the workload run's windows (make check-power)"
 
