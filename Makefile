@@ -57,6 +57,7 @@ place-canceller: synth-canceller
 	$(MAKE) canceller-detail-place
 	$(MAKE) canceller-check-place CANCELLER_STAGE=3_place
 	$(MAKE) canceller-defs
+	$(MAKE) check-spares SPARES_LEVEL=ecr_canceller SPARES_STAGE=3_place
 	$(MAKE) canceller-timing
 	cp $(CANCELLER_RESULTS)/3_place.def $(CANCELLER_BUILD)/placed.def
 
@@ -65,6 +66,7 @@ global-place-canceller: synth-canceller
 	$(MAKE) canceller-global-place
 	$(MAKE) canceller-check-place CANCELLER_STAGE=3_3_place_gp
 	$(MAKE) canceller-defs
+	$(MAKE) check-spares SPARES_LEVEL=ecr_canceller SPARES_STAGE=3_3_place_gp
 	cp $(CANCELLER_RESULTS)/3_3_place_gp.def $(CANCELLER_BUILD)/placed.def
 
 # Clock tree, repair, routing, fill and GDS from the placed partition, with
@@ -201,6 +203,8 @@ ci-flow:
 	$(MAKE) early-canceller
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) check-floorplan-spare-fails
+	$(MAKE) check-spares-fails
 	$(MAKE) early-top
 
 # ----------------------------------------------------------------------------
@@ -208,6 +212,7 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 -include checks.mk
+include spares.mk
 include ci.mk
 
 # ----------------------------------------------------------------------------

@@ -29,7 +29,7 @@ checks: check-fourstate check-fourstate-netlists check-scan check-vt check-top-f
 checks-fail: check-fourstate-fails check-fourstate-netlists-fails check-scan-fails check-vt-fails \
              check-top-floorplan-fails check-flat-timing-fails check-power-fails check-release-bound-fails \
              check-cancel-bound-fails check-guard-fails check-guard-arming-fails check-views-fails \
-             views-sdc-fails check-top-pins-fails
+             views-sdc-fails check-top-pins-fails check-spares-fails check-floorplan-spare-fails
 
 # ----------------------------------------------------------------------------
 # Cell models

@@ -28,6 +28,10 @@ views:
 	$(MAKE) --no-print-directory views-collect
 	$(MAKE) --no-print-directory check-top-pins CHECKS_TOP_LEF=$(VIEWS_DIR)/ecr_top.lef
 	cp $(CHECKS_DIR)/top_pins.log $(VIEWS_DIR)/top_pins.txt
+	for level in ecr_top ecr_canceller; do \
+	    $(MAKE) --no-print-directory check-spares SPARES_LEVEL=$$level \
+	        SPARES_CSV=$(VIEWS_DIR)/$${level}_spares.csv || exit 1; \
+	done
 	$(MAKE) --no-print-directory views-netlists
 	$(MAKE) --no-print-directory views-sdc
 	$(MAKE) --no-print-directory views-reports

@@ -16,7 +16,7 @@
 #   routing layers M1 to M6 in the settings, supply pins on M6
 #   macros, if any, turned R0 or MY
 #   SCAN_CHAINS chains, each from scan_in[i] to scan_out[i], lengths within 1%
-#   every flop on a chain, except those that SCAN_KEEP_PLAIN names
+#   every flop on a chain, except those that SCAN_KEEP_PLAIN names and spares
 
 # Settings of a variant, named after the config.mk, override those before them.
 if {[llength $argv] < 2} {
@@ -339,10 +339,17 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] > 1.01 * [tcl::mathfu
     fail "chain lengths $lengths differ by more than 1%"
 }
 
+# Spare flops carry the prefix spare_gNN_ of their group and stay off the
+# chains until an ECO takes them.
 set keep_plain [setting SCAN_KEEP_PLAIN]
 set unchained {}
 set chained_plain {}
+set spare_flops 0
 foreach flop $flops {
+    if {[regexp {^spare_g[0-9]+_} $flop]} {
+        incr spare_flops
+        continue
+    }
     set plain 0
     foreach pattern $keep_plain { if {[string match $pattern $flop]} { set plain 1 } }
     if {$plain && [dict exists $chained $flop]} { lappend chained_plain $flop }
@@ -351,7 +358,7 @@ foreach flop $flops {
 if {[llength $unchained]} {
     fail "[llength $unchained] flops on no chain, first [lrange $unchained 0 2]"
 } else {
-    pass "[dict size $chained] of [llength $flops] flops on chains"
+    pass "[dict size $chained] of [expr {[llength $flops] - $spare_flops}] flops on chains, $spare_flops spare flops exempt"
 }
 if {[llength $chained_plain]} {
     fail "[llength $chained_plain] synchronizer flops on a chain, first [lrange $chained_plain 0 2]"

@@ -5,7 +5,8 @@
 
 # Usage: tclsh scripts/scan_flush.tcl TOP ARGS.f NETLIST...
 # Writes the plusargs of scripts/scan_flush.sv: the number of scan flops under
-# TOP, and a shift long enough for one chain that holds them all.
+# TOP, spare flops left out, and a shift long enough for one chain that holds
+# them all.
 
 if {[llength $argv] < 3} {
     puts stderr "usage: scan_flush.tcl TOP ARGS.f NETLIST..."
@@ -36,7 +37,9 @@ foreach netlist $netlists {
             set module ""
             continue
         }
-        if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+\S+\s*\(} $line -> master] && $master ni $keywords} {
+        # Spare cells (spare_gNN_) stay off the chains, so they are not counted.
+        if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\S+)\s*\(} $line -> master instance] && $master ni $keywords} {
+            if {[regexp {^\\?spare_g[0-9]+_} $instance]} continue
             set masters [dict get $modules $module]
             dict incr masters $master
             dict set modules $module $masters

@@ -55,9 +55,24 @@ estimate_parasitics -placement
 # check_setup answers 1 when it finds no gap.
 set mode [file rootname [file tail $::env(CHECK_SDC)]]
 set setup_report $::env(REPORTS_DIR)/check_setup_$::env(STAGE)_$mode.rpt
-if {![check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock \
+if {![check_setup -verbose -unconstrained_endpoints -no_output_delay \
         -multiple_clock -loops -generated_clocks > $setup_report]} {
     lappend failures "check_setup finds gaps, listed in $setup_report"
+}
+
+# Spare flops take their clock from a tie cell until an ECO connects them.
+# Every other register pin must have a clock.
+set clock_report $::env(REPORTS_DIR)/check_clocks_$::env(STAGE)_$mode.rpt
+check_setup -verbose -no_clock > $clock_report
+set unclocked {}
+set channel [open $clock_report]
+foreach line [split [read $channel] \n] {
+    if {![regexp {^\s+(\S+)$} $line -> pin]} continue
+    if {![regexp {^spare_g[0-9]+_} $pin]} { lappend unclocked $pin }
+}
+close $channel
+if {[llength $unclocked]} {
+    lappend failures "[llength $unclocked] register pins without a clock, first [lindex $unclocked 0]"
 }
 
 # Inputs without a delay must be bounded by a set_max_delay.

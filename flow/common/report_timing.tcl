@@ -55,12 +55,13 @@ if {$tree_built} {
 
 # Early and late arrival of the rising edge at each register clock pin. The
 # spread counts the latest late arrival against the earliest early one, so it
-# holds the derates too.
+# holds the derates too. Spare flops have no clock until an ECO connects one.
 set early {}
 set late  {}
 set slews {}
 if {$tree_built} {
     foreach pin [all_registers -clock_pins] {
+        if {[regexp {^spare_g[0-9]+_} [get_full_name $pin]]} continue
         lappend early [get_property $pin arrival_min_rise]
         lappend late  [get_property $pin arrival_max_rise]
         lappend slews [get_property $pin slew_max]

@@ -39,6 +39,15 @@ export POST_PDN_TCL = flow/ecr_canceller/pins.tcl
 export SCAN_CHAINS = core_clk 0 4
 
 # ----------------------------------------------------------------------------
+# Scan chains and spare cells after global placement
+# ----------------------------------------------------------------------------
+
+# Four groups cover the core within 40 um, so each holds five sets of the mix
+# to reach about 1% of the partition's cells.
+export POST_GLOBAL_PLACE_TCL = flow/ecr_canceller/global_place.tcl
+export SPARE_SETS            = 5
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

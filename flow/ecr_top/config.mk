@@ -79,7 +79,11 @@ export MACRO_PLACE_HALO     = 1.08 1.08
 export SCAN_CHAINS     = core_clk 16 1 ds_clk 17 1 us_clk 18 1 reg_clk 19 1
 export SCAN_PARTITION_CHAIN_FLOPS = 1179
 export SCAN_KEEP_PLAIN = u_rst_* *_sync.meta*
-export POST_GLOBAL_PLACE_TCL = flow/ecr_top/scan_partitions.tcl
+
+# Spare cells follow the chains. The 40 um rule in every placement region
+# already asks for about 1% of the top's cells, so each group holds one set.
+export POST_GLOBAL_PLACE_TCL = flow/ecr_top/global_place.tcl
+export SPARE_SETS            = 1
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -98,6 +98,7 @@ place-top: synth-top
 	$(MAKE) top-detail-place
 	$(MAKE) top-check-place
 	$(MAKE) top-defs
+	$(MAKE) check-spares SPARES_LEVEL=ecr_top SPARES_STAGE=3_place
 	$(MAKE) top-report
 	cp $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
 
