@@ -121,6 +121,22 @@ report_checks -path_delay min -group_path_count 5 -fields {slew capacitance} -di
 report_checks -path_delay max -through $boundary -group_path_count 3 -digits 1 > $report.boundary
 report_checks -path_delay min -through $boundary -group_path_count 3 -digits 1 >> $report.boundary
 
+# Scan chains cross from the top's flops into each partition at its scan_in
+# pins. In shift the hold margin at those crossings closes them, since the
+# chains have no lockup latches.
+set crossing_pins {}
+foreach copy $copies {
+    lappend crossing_pins {*}[get_pins -quiet $copy/scan_in*]
+}
+set crossing_hold ""
+if {$mode eq "shift"} {
+    if {[llength $crossing_pins] == 0} { give_up "no partition scan_in pins" }
+    set path [lindex [find_timing_paths -through $crossing_pins -path_delay min -sort_by_slack] 0]
+    if {$path eq ""} { give_up "no timed path through the partitions' scan_in pins" }
+    set crossing_hold [get_property $path slack]
+    report_checks -through $crossing_pins -path_delay min -group_path_count 3 -digits 1 > $report.scan_crossing
+}
+
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
@@ -133,10 +149,16 @@ puts [format "%-12s %10.1f %12.1f %8s" hold $hold $hold_tns ">= 0"]
 puts [format "%-12s %10d %12s %8s" unannotated $unannotated "" "0"]
 puts "FIGURE flat_setup_slack_ps_${mode}_$corner [format %.1f $setup]"
 puts "FIGURE flat_hold_slack_ps_${mode}_$corner [format %.1f $hold]"
+if {$crossing_hold ne ""} {
+    puts "FIGURE flat_scan_crossing_hold_ps_$corner [format %.1f $crossing_hold]"
+}
 
 set failures {}
 if {$setup < 0} { lappend failures "setup slack [format %.1f $setup] ps" }
 if {$hold < 0}  { lappend failures "hold slack [format %.1f $hold] ps" }
+if {$crossing_hold ne "" && $crossing_hold < 0} {
+    lappend failures "hold slack [format %.1f $crossing_hold] ps into a partition's scan_in"
+}
 if {$unannotated > 0} { lappend failures "$unannotated nets without parasitics" }
 if {[llength $failures]} {
     puts "FLAT FAIL ($mode, $corner): [join $failures {, }]"
