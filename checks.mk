@@ -240,9 +240,11 @@ check-cancel-bound-fails: checks-cells
 # start_when_idle, and a controller whose replay command is high through the
 # reset must fire wake_limit, each at the first edge at which its check is on.
 # In the run below that is 43.75 ns for wake_limit, the edge at which
-# core_srst_n rises, and 1,663.75 ns for start_when_idle, the first edge of
+# core_srst_n rises, and 1,753.75 ns for start_when_idle, the first edge of
 # partition 0 after its reset, because its gate stays shut from the second
-# edge after the release until the first register access to it.
+# edge after the release until the first register access to it. The register
+# run of the testbench with PASS_DONE reaches that access 90 ns later than
+# the one before it did (1,663.75 ns).
 CHECKS_GUARD_BAD   = $(CHECKS_DIR)/guard_bad
 CHECKS_GUARD_BENCH = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_tb.sv models/fakeram7_2048x39.sv) \
     +test=$(CHECKS_GUARD_TEST) +seed=1 +period_ns=1.0
@@ -260,7 +262,7 @@ checks_guard_case = rm -rf $(CHECKS_GUARD_BAD)/$(1) \
     && grep -m 1 -A 1 "ProcAssertFail" $(CHECKS_GUARD_BAD)/$(1)/run.log | grep "Time: $(3)"
 
 check-guard-fails: checks-cells
-	$(call checks_guard_case,checks_guard_start_when_idle,rtl/ecr_canceller.sv,1663750  Scope: ecr_tb.dut.u_canceller_0.start_when_idle$$)
+	$(call checks_guard_case,checks_guard_start_when_idle,rtl/ecr_canceller.sv,1753750  Scope: ecr_tb.dut.u_canceller_0.start_when_idle$$)
 	$(call checks_guard_case,checks_guard_wake_limit,rtl/ecr_replay_ctrl.sv,43750  Scope: ecr_tb.dut.g_wake.0..wake_limit$$)
 	@echo "check-guard-fails: start_when_idle and wake_limit fired at the first edge after the reset, as expected"
 
@@ -374,7 +376,7 @@ CHECKS_TOP_LEF ?= $(TOP_VIEWS_DIR)/ecr_top.lef
 
 check-top-pins:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/top_pins.py compare $(CHECKS_TOP_LEF) tests/cases/top_pins_release_1_2.txt \
+	python3 scripts/top_pins.py compare $(CHECKS_TOP_LEF) flow/ecr_top/pins_release_1_2.txt \
 	    | tee $(CHECKS_DIR)/top_pins.log; exit $${PIPESTATUS[0]}
 
 # A port moved by one track must be refused.

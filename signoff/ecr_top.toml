@@ -136,10 +136,10 @@ reason = "offset channel and value, held while the transfer toggle crosses and a
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_canceller_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the layout flow swaps every flop but the synchronizers for its scan twin and stitches one chain a clock, then joins the partitions' chains"
+reason = "the layout flow swaps every flop but the synchronizers for its scan twin, puts a segment of the top's core_clk flops ahead of each partition chain's scan_in pin, stitches one more chain a clock and joins the partitions' chains; the partitions' scan_in pins, which only the SI pins of their scan flops read and which a top segment now drives, are held at 0 for the comparison like scan_en"
 
 # ----------------------------------------------------------------------------
 # Coverage

@@ -1,52 +1,30 @@
 # ============================================================================
-# pins.tcl : port sides and ranges of ecr_top
+# pins.tcl : ports of ecr_top where release 1.2 has them
 # ============================================================================
 
-# West and east pins stay below the macros, where the band of top logic and
-# the strip under the partitions meet the die edge. The ranges follow the
-# placed macros and the regions of the band.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-
-set bank_bottom ""
-set strip_top   ""
-foreach inst [$block getInsts] {
-  set bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
-  switch [[$inst getMaster] getName] {
-    fakeram7_2048x39 { set bank_bottom [expr {$bank_bottom eq "" ? $bottom : min($bank_bottom, $bottom)}] }
-    ecr_canceller    { set strip_top [expr {$strip_top eq "" ? $bottom : min($strip_top, $bottom)}] }
+# A chip built for release 1.2 takes release 1.3 in its place, so every
+# signal port keeps its layer, place and shape. The table holds release
+# 1.2's ports as its LEF view gives them. They were placed by the pin placer
+# within these ranges: west, the register port beside its region and the
+# sample streams beside capture; east, the report and replay link under the
+# partitions; south, core_clk and core_rst_n at the middle and scan east of
+# them. Pins placed here are fixed, so the pin placer leaves them.
+set table flow/ecr_top/pins_release_1_2.txt
+set channel [open $table]
+set placed 0
+foreach line [split [read $channel] \n] {
+  if {![regexp {^pin (\S+) (INPUT|OUTPUT) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name direction layer x0 y0 x1 y1]} {
+    continue
   }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  incr placed
 }
+close $channel
 
-proc span {low high} { format "%.2f-%.2f" $low $high }
-
-# West edge, beside the regions of the register port and of capture
-proc region_span {block name} {
-  set dbu [$block getDbUnitsPerMicron]
-  set box [lindex [[$block findRegion $name] getBoundaries] 0]
-  list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getSigType }] {POWER|GROUND}]]
+if {$placed != $ports} {
+  error "pins: $placed ports placed from $table, the design has $ports signal ports"
 }
-lassign [region_span $block reg_port] port_low port_high
-lassign [region_span $block capture] capture_low capture_high
-set capture_middle [expr {($capture_low + $capture_high) / 2}]
-
-set_io_pin_constraint -region left:[span [expr {$port_low + 2.0}] $port_high] \
-  -pin_names {reg_clk reg_rst_n csr_req csr_we csr_addr* csr_wdata* csr_ack csr_rdata*}
-set_io_pin_constraint -region left:[span $capture_low $capture_middle] \
-  -pin_names {ds_clk ds_rst_n dsin_*}
-set_io_pin_constraint -region left:[span $capture_middle [expr {$bank_bottom - 3.0}]] \
-  -pin_names {us_clk us_rst_n usin_*}
-
-# East edge, under the partitions
-set east_top [expr {$strip_top - 3.0}]
-set east_middle [expr {(4.0 + $east_top) / 2}]
-set_io_pin_constraint -region right:[span 4.0 $east_middle] -pin_names {bf_*}
-set_io_pin_constraint -region right:[span $east_middle $east_top] -pin_names {rp_*}
-
-# South edge: core clock and reset at the middle, scan east of them
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -region bottom:[span [expr {$middle - 2.0}] [expr {$middle + 2.0}]] \
-  -pin_names {core_clk core_rst_n}
-set_io_pin_constraint -region bottom:[span [expr {$middle + 40.0}] [expr {$middle + 140.0}]] \
-  -pin_names {scan_en scan_in* scan_out*}
+puts "pins: $placed ports placed from $table"
