@@ -5,18 +5,19 @@ ecr_canceller,bench_idle_from_ns,24025
 ecr_canceller,bench_idle_to_ns,28025
 ecr_canceller,bench_pass_cycles,28790
 ecr_canceller,bench_taps,56
-ecr_canceller,cell_area_um2,3384.97
-ecr_canceller,core_area_um2,5833.82
-ecr_canceller,die_area_um2,6512.67
+ecr_canceller,cell_area_um2,3399.31
+ecr_canceller,core_area_um2,5810.77
+ecr_canceller,die_area_um2,6508.05
 ecr_canceller,excepted_endpoints,0
 ecr_canceller,exceptions,2
-ecr_canceller,hold_slack_ns,0.016126
+ecr_canceller,hold_slack_ns,0.01807
 ecr_canceller,period_ns,1
-ecr_canceller,power_mw,5.56497
-ecr_canceller,setup_slack_ns,0.049597
+ecr_canceller,power_mw,5.51713
+ecr_canceller,setup_slack_ns,0.085653
 ecr_canceller,synth_cells,19295
 ecr_canceller,timed_endpoints,18928
-ecr_canceller,wire_length_um,93655.2
+ecr_canceller,utilization,0.585002
+ecr_canceller,wire_length_um,95346.0
 ecr_canceller-compact,bench_full_from_ns,28322
 ecr_canceller-compact,bench_full_to_ns,56632
 ecr_canceller-compact,bench_idle_from_ns,24025
@@ -42,20 +43,20 @@ ecr_top,bench_idle_from_ns,24025
 ecr_top,bench_idle_to_ns,28025
 ecr_top,bench_pass_cycles,28790
 ecr_top,bench_taps,56
-ecr_top,cell_area_um2,4507.55
-ecr_top,core_area_um2,95132.8
-ecr_top,die_area_um2,97872.9
+ecr_top,cell_area_um2,5290.66
+ecr_top,core_area_um2,81365.0
+ecr_top,die_area_um2,83899.3
 ecr_top,excepted_endpoints,928
 ecr_top,exceptions,20
-ecr_top,hold_slack_ns,0.008129
+ecr_top,hold_slack_ns,0.015461
 ecr_top,max_delays_ns,13.4414
 ecr_top,pass_cycles_per_tap_sample,1.00412
 ecr_top,period_ns,1
-ecr_top,power_mw,88.0852
-ecr_top,setup_slack_ns,0.049662
-ecr_top,synth_cells,22207
-ecr_top,timed_endpoints,23378
-ecr_top,wire_length_um,542631
+ecr_top,power_mw,88.7942
+ecr_top,setup_slack_ns,0.118448
+ecr_top,synth_cells,22276
+ecr_top,timed_endpoints,23454
+ecr_top,wire_length_um,623163.0
 ecr_top-compact,bench_full_from_ns,28322
 ecr_top-compact,bench_full_to_ns,56632
 ecr_top-compact,bench_idle_from_ns,24025
