@@ -13,7 +13,8 @@ The architecture of Blustery-ECR was reviewed before any design work by reviewer
 who had no part in it and worked from the requirements and the architecture
 description alone. Each finding gives a failing case worked through that
 architecture. The architecture was then fixed, and the specification carries the
-fixes. A second review of the architecture added five cases.
+fixes. A second review of the architecture added five cases. The compact
+outline and the respin of release 1.3 were later reviewed in the same way.
 Each row below names the failing case, its severity, the fix or the reason for
 none, and the test or run in this repository that covers it. The testbench runs
 each test once with a seed of its own, and a row names the test by its argument
@@ -316,3 +317,80 @@ found rows D1 to D5. The rows are listed below.
      - No fault, 17 ps is inside 25 ps. The clock report now also gives the gate
        arrivals and their spread at the fast corner, against the same limits.
      - the clock report of the compact top and of release 1.0, fast corner
+
+Review of the release 1.3 respin
+================================
+
+Release 1.3 changes the scan chains of both levels, adds spare cells and folds
+release 1.2's change into the RTL, so it was reviewed as the architecture was.
+One reviewer with only the requirements and the architecture's section on the
+respin hunted faults before that section was filed, and found the rows below.
+Their numbers R1 to R5 are this section's own and do not refer to the second
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 30 22
+
+   * - ID
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Chains that crossed clock domains (``ds_clk``, ``us_clk`` and
+       ``reg_clk`` flops on one port) shift correctly only while the clocks run
+       in phase. A chip built for release 1.2 may drive ``ds_clk`` and
+       ``us_clk`` in shift from separate sources. With the ``us_clk`` edge late
+       by more than the hold margin, the first ``us_clk`` flop takes the value
+       launched in the same cycle, the chain loses a stage and every pattern
+       is off by one bit. A lockup latch only narrows the failing phase range.
+     - Every chain stays inside one clock domain, with the shift clocking of
+       release 1.2. The top's ``core_clk`` flops go in segments of about 166
+       in front of the 16 partition chains and the rest, about 1,347, on port
+       16, so the longest chain stays under 1,400 flops (specification,
+       section 12).
+     - scan flush through every chain (``make check-scan``), with the chain
+       lengths from the stitched netlist, and shift-mode hold at the fast
+       corner in the sign-off of both levels (run release-1.3)
+   * - R2
+     - minor
+     - The spare mix named a multiplexer, and the kit has no mux cell at any
+       threshold voltage.
+     - An ``AO22x1`` with an inverter of the mix stands in (specification,
+       section 13.11).
+     - the spare list of each level in the hand-off views, and the record of
+       run release-1.3
+   * - R3
+     - minor
+     - Spare flops sit on no chain. The scan rule puts every flop but the
+       reset synchronizers, the first synchronizer stages and the rings on a
+       chain, and the CI chain check fails on every other flop.
+     - Spare instances carry the prefix ``spare_g`` and their group number,
+       and the chain checks exempt that prefix and no other name
+       (specification, sections 12 and 13.11).
+     - the CI floorplan and scan check, with its failing cases
+       ``make check-floorplan-spare-fails`` (a functional flop off a chain
+       fails and a spare flop does not) and ``make check-scan-fails``
+   * - R4
+     - minor
+     - The plan said that releases 1.1 and 1.2 share one base layout, but
+       release 1.2's ECO placed 361 cells in free sites, so it changed the
+       base layers.
+     - Release 1.2 is stated as an all-layer ECO on release 1.1's routed top
+       (specification, section 14.2).
+     - the record of run release-1.2 (cells added, every layer)
+   * - R5
+     - minor
+     - A lockup latch transparent low in the top before a partition's
+       ``scan_in`` releases its data after the falling edge, past the
+       partition's shift input budget of 4 ns. One inside the partition on its
+       own clock is open in the low phase and does not stop a value from the
+       top that arrives before a late partition edge.
+     - No latch is used. Every crossing of a clock region on a chain, the top
+       into a partition above all, is closed by hold margin proved at the fast
+       corner in mode ``shift``, and the specification no longer claims
+       latches (specification, section 12).
+     - shift-mode sign-off of both levels at the fast corner, and flat timing
+       in mode ``shift`` across the boundary (``make check-flat-timing``)

@@ -16,17 +16,49 @@ on the block's M9 straps and the scan ports. This note gives what the chip must
 provide and what it receives. The ports and registers are specified in the
 interface description, and the design in the specification.
 
-The block is delivered in two outlines built from one checkout. Release 1.0.1 is
-the outline fixed at RTL freeze, rebuilt from release 1.0 with the cut layers in
-its abstracts (section 8, Placement and keep-outs). Release 1.1 is the compact
-outline (specification, section 14.1), with a smaller die and its pins at other
-positions on the same edges. Both contain the same RTL and have the same ports,
-registers, clocks, budgets and supply. Release 1.2 is release 1.1 with a
-functional ECO on its routed top, which adds the register ``PASS_DONE`` and
-register map version 2 (specification, Functional ECO of release 1.2). Its
-ports, pins, outline, clocks, budgets and supply are those of release 1.1.
-Where this note gives a figure of one release alone, it names the run that
-measured it.
+The block has been released as listed below. Each release is built from a clean
+checkout of its commit, and the head of the repository builds release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 60
+
+   * - Release
+     - Commit
+     - Outline
+     - Content
+   * - 1.0
+     - 67d5182
+     - at RTL freeze
+     - the frozen RTL, signed off in run release-1
+   * - 1.0.1
+     - f76b70b
+     - at RTL freeze
+     - the layouts of release 1.0, with the cut layers in its abstracts
+       (section 8, Placement and keep-outs) and the assertions' guard
+   * - 1.1
+     - f76b70b
+     - compact
+     - the same RTL in a smaller die (specification, section 14.1), with its
+       pins at other positions on the same edges
+   * - 1.2
+     - 6161a5f
+     - compact
+     - release 1.1 with a functional ECO on its routed top, which adds the
+       register ``PASS_DONE`` and register map version 2 (specification,
+       section 14.2)
+   * - 1.3
+     - 47124d4
+     - compact
+     - a base-layer respin of the compact outline (specification, section
+       14.3), with release 1.2's change in the RTL, spare cells in both levels
+       (section 10, Spare cells) and balanced scan chains (section 7, Scan
+       ports)
+
+All releases have the same ports, clocks, budgets and supply, and releases 1.2
+and 1.3 the same registers. Release 1.3 is built to take the place of release
+1.2 in a chip, with its outline and pins. Where this note gives a figure of one
+release alone, it names the run that measured it.
 
 Clocks
 ======
@@ -70,7 +102,8 @@ hand-over includes a clock report with the arrival at each regional gate and eac
 region's insertion and skew.
 
 In scan shift every clock is driven at 100 MHz through its own pin, and
-``scan_en`` holds every regional gate open.
+``scan_en`` holds every regional gate open. Every chain stays on one clock, so
+the four clocks may run at any phase to each other in shift.
 
 Resets
 ======
@@ -178,10 +211,11 @@ later than its budget plus the clock's mean arrival at the block's registers at
 the slow corner, and may change no earlier than that mean arrival at the fast
 corner. An output is valid at the latest one period, less its budget, plus the
 mean arrival at the slow corner, and holds until at least the mean arrival at
-the fast corner. The mean arrivals below were measured on the final layout by
-``make views`` in run release-1, over every register of the clock, and the
-insertion of each port group's clock tree is that of the clock report of the
-same run.
+the fast corner. The mean arrivals below were measured on release 1.0's final
+layout by ``make views`` in run release-1, over every register of the clock,
+and the insertion of each port group's clock tree is that of the clock report
+of the same run. The hand-off SDC of each release carries its own arrivals,
+with the run that measured them.
 
 .. list-table::
    :header-rows: 1
@@ -310,29 +344,66 @@ capture runs, 32 mW at the ring bank in the north-west.
 Scan ports
 ==========
 
-The block has 20 scan chains, shifted at 100 MHz with ``scan_en`` high. They map
-onto ``scan_in`` and ``scan_out`` as listed below.
+The block has 20 scan chains, shifted at 100 MHz with ``scan_en`` high, and
+every chain stays on one clock. Port ``4p + i`` (0 to 15) holds a segment of
+about 166 top flops on ``core_clk``, stitched by location near the chain that
+follows it, then chain ``i`` (0 to 3) of partition ``p`` (0 to 3). The top's
+other ``core_clk`` flops form the chain of port 16, as derived in the
+specification, section 12.1. The chains of release 1.3 are listed below with
+their lengths from the stitched netlist, as ``make check-scan`` counts them in
+run release-1.3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 12 14 54 20
 
-   * - Bit
+   * - Ports
+     - Clock
      - Chain
-   * - ``4p + i`` (0 to 15)
-     - partition ``p`` (0 to 3), chain ``i`` (0 to 3), on ``core_clk``
+     - Flops
+   * - 0 to 3
+     - ``core_clk``
+     - top segment and a chain of partition 0
+     - 1,344 or 1,345
+   * - 4 to 7
+     - ``core_clk``
+     - top segment and a chain of partition 1
+     - 1,344 or 1,345
+   * - 8 to 11
+     - ``core_clk``
+     - top segment and a chain of partition 2
+     - 1,344 or 1,345
+   * - 12 to 15
+     - ``core_clk``
+     - top segment and a chain of partition 3
+     - 1,344 or 1,345
    * - 16
-     - top flops on ``core_clk``, always-on region and read side
+     - ``core_clk``
+     - the rest of the top's flops, always-on region and read side
+     - 1,347
    * - 17
-     - ``ds_clk`` flops
+     - ``ds_clk``
+     - the top's ``ds_clk`` flops
+     - 540
    * - 18
-     - ``us_clk`` flops
+     - ``us_clk``
+     - the top's ``us_clk`` flops
+     - 758
    * - 19
-     - ``reg_clk`` flops
+     - ``reg_clk``
+     - the top's ``reg_clk`` flops
+     - 70
 
-In functional mode ``scan_en`` must be held low. The reset synchronizers, the first
-stages of the data synchronizers and the rings are not on any chain. Chain lengths
-are reported from the stitched netlist in the run records.
+The longest chain must hold at most 1,400 flops. Releases 1.0 to 1.2 had one
+chain for each of the top's clocks and the partition chains alone on ports 0 to
+15, so port 16 held 3,984 flops in release 1.1 and 4,003 in release 1.2. No
+chain has a lockup latch. Where a chain passes from one clock region to
+another, above all from a top segment into a partition, hold is met by margin
+at the fast corner in shift (specification, section 12.2).
+
+In functional mode ``scan_en`` must be held low. The reset synchronizers, the
+first stages of the data synchronizers, the rings and the spare flops are on no
+chain.
 
 Placement and keep-outs
 =======================
@@ -348,58 +419,70 @@ allows, and a chip built on release 1.0 must cover the band in its own rule
 check. Chip wires meet the west and east pins
 on M4 and the south pins on M5, at the die edge. The block's own rows start
 2.16 um inside its outline, so chip cells may abut the outline. The outlines
-and pin spans of both releases are listed below, in um from the block's
+and pin spans of the releases are listed below, in um from the block's
 lower left corner. Each pin group lies along its edge within the span given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Item
      - Release 1.0.1 (and 1.0)
-     - Release 1.1
+     - Releases 1.1 and 1.2
+     - Release 1.3
    * - die, width x height
      - 383.184 x 255.42
+     - 353.916 x 237.06
      - 353.916 x 237.06
    * - die area
      - 97,873 um2
      - 83,899 um2
+     - 83,899 um2
    * - core, inside the die edge
      - 2.16 to 381.024, 2.16 to 253.26
+     - 2.16 to 351.756, 2.16 to 234.9
      - 2.16 to 351.756, 2.16 to 234.9
    * - west, ``csr_*``, ``reg_clk``, ``reg_rst_n``
      - y 4.24 to 38.41
      - y 4.24 to 14.22
+     - as releases 1.1 and 1.2
    * - west, ``dsin_*``, ``ds_clk``, ``ds_rst_n``
      - y 58.57 to 61.36
      - y 32.08 to 39.08
+     - as releases 1.1 and 1.2
    * - west, ``usin_*``, ``us_clk``, ``us_rst_n``
      - y 61.45 to 76.04
      - y 39.18 to 57.61
+     - as releases 1.1 and 1.2
    * - east, ``bf_*``
      - y 4.04 to 38.22
      - y 4.04 to 10.19
+     - as releases 1.1 and 1.2
    * - east, ``rp_*``
      - y 70.00 to 72.59
      - y 13.84 to 16.43
+     - as releases 1.1 and 1.2
    * - south, ``core_clk``, ``core_rst_n``
      - x 189.61 to 189.71
      - x 175.02 to 175.12
+     - as releases 1.1 and 1.2
    * - south, ``scan_*``
      - x 231.66 to 331.50
      - x 216.97 to 316.91
+     - as releases 1.1 and 1.2
 
-The pin positions are those of the placed layouts of runs release-1.0.1 and
-release-1.1c (the same as release-1 and release-1.1b), and the hand-off LEF of
-each release gives them exactly.
+The pin positions are those of the placed layouts of runs release-1.0.1,
+release-1.1c (the same as release-1 and release-1.1b) and release-1.3. The ECO
+of release 1.2 moved no pin. The hand-off LEF of each release gives them
+exactly.
 
 Views handed over
 =================
 
 ``make views`` writes the hand-off set of both levels into ``build/views``
-from their routed databases, and ``make signoff`` ends with it. For release 1.1
-both are run with ``VARIANT=compact`` and write into ``build/compact/views``. The partition's
-files describe ``ecr_canceller`` as placed four times inside the top, for a chip
+from their routed databases, and ``make signoff`` ends with it. Releases 1.1
+and 1.2 wrote theirs at their own commits, into ``build/compact/views`` and
+``build/compact/eco/views``. The partition's files describe ``ecr_canceller`` as placed four times inside the top, for a chip
 that times or checks the block flat. The files are listed below, with ``LEVEL``
 standing for ``ecr_top`` and ``ecr_canceller``.
 
@@ -444,16 +527,19 @@ standing for ``ecr_top`` and ``ecr_canceller``.
    * - ``MANIFEST.rst``
      - every file with its size, SHA-256, generator, run and commit
 
-For release 1.2, ``make signoff VARIANT=compact`` also writes the views of the
-ECO'd top into ``build/compact/eco/views`` and reads them back. Against release
-1.1's set, the partition's files are the same but for the run and commit in
-the SDC headers, and the top's LEF is the same, since the ECO keeps the
-ports, pins, outline and obstructions. The top's GDS, netlists and SPEF carry
-the ECO's cells and wires. The top's Liberty views differ only in the
-smallest slew of a few table indexes (7.4852 against 7.4863 ps at the slow
-corner), and the top's SDC files in the run, the commit and the measured clock
-arrivals that the port budgets count from. The clock report gains the 19 new
-flops in the always-on region, and the power ratio is measured again.
+The views also list every spare cell of each level (section 10, Spare cells),
+one CSV file a level, with its type (the cell's master), its group and its
+place (x and y in um and the orientation).
+
+Release 1.2's views differed from release 1.1's as follows. The partition's
+files were the same but for the run and commit in the SDC headers, and the
+top's LEF was the same, since the ECO kept the ports, pins, outline and
+obstructions. The top's GDS, netlists and SPEF carried the ECO's cells and
+wires. The top's Liberty views differed only in the smallest slew of a few
+table indexes (7.4852 against 7.4863 ps at the slow corner), and the top's SDC
+files in the run, the commit and the measured clock arrivals that the port
+budgets count from. The clock report gained the 19 new flops in the always-on
+region, and the power ratio was measured again.
 
 Each view is read back once in a fresh tool session by ``make check-views``.
 The LEF is loaded with the three Liberty views, and their pins, directions,
@@ -482,7 +568,36 @@ partitions' current at their supply pins through the abstract and counts 4 mW
 for each ring, and the clock report takes the tree inside each partition from
 its timing view. The top's own Liberty views take the rings' typical view,
 without derates, at every corner and the partitions' views of their corner, so
-they are estimates in the same way.
+they are estimates in the same way. The figures in this paragraph are release
+1.0's, and the run record of each later release gives its own.
+
+Spare cells
+===========
+
+Both levels of release 1.3 carry spare cells for metal-only ECOs, in groups
+spread so that no standard cell lies farther than about 40 um from a group.
+Each group holds one or more sets of ``INVx2`` (two), ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1`` and the scan flop
+``SDFHx1``, all LVT, and one ``TIELOx1`` whose net ties every input of the
+group, the flop's clock included. The outputs are open. The mix, the count and
+the spacing are derived in the specification, section 13.11, with the figures
+of each level. Every spare instance name starts with ``spare_g`` and the two
+digits of its group (``spare_g07_nand2_0``). Every spare but the flops is
+dont_touch, and the spare flops are on no scan chain.
+
+The views list every spare with its type, group and place (section 9, Views
+handed over). A metal-only ECO takes a spare as follows:
+
+1. choose, from that list, the nearest group that holds a free spare of the
+   type needed,
+2. disconnect the spare's inputs from the group's tie net, and connect them and
+   its output to the ECO's nets on the upper metals,
+3. for a spare flop, connect its clock to the nearest leaf of its region's
+   clock tree.
+
+The base layers (the cells, their placement and M1 inside the cells) do not
+change. The kit has no multiplexer cell, so a two-input multiplexer is built
+from an ``AO22x1`` and one of the group's inverters.
 
 Using the block
 ===============
@@ -510,3 +625,138 @@ block would pair such a burst with samples of the new epoch.
 A report that reaches words aligned before the offset was applied is dropped as
 stale. The first window that lies wholly after that point, about 5.5 us after step
 3, is accepted.
+
+Known gaps of the verification
+==============================
+
+The verification leaves the gaps below. Each names the run or check that
+found it.
+
+Mutants and coverage
+--------------------
+
+The mutant bars are met on both levels (top 28 of 30 and 19 of 20, partition 27
+of 30 and 19 of 20, in runs release-1.1c and release-1.0.1, with the survivors
+of release-1, and the same on the top of release-1.2 and on both levels of
+release-1.3). Coverage is 100% of lines (1,247) and branches (540) in
+release-1.3, the assertions' guard and the pass counter included. The surviving
+mutants change nothing at the top's ports, so the bench cannot see them:
+
+- the read-side busy term without the tag flag, and the read-side gate held
+  open, which cost clock power only,
+- a second, identical service of a tap or step-size access, whose extra
+  acknowledge never reaches the register port,
+- the partition's history filling at half rate, which lengthens a pass by 21
+  cycles inside the 1% limit, and two partition counters that the next pass
+  start clears before use.
+
+Release and cancel bounds
+-------------------------
+
+A release or a cancel must set each stream's bound one past the newest word of
+its channel at the write stage, that word included. The sign-off's bench may
+not reach inside the design, so a monitor that the testbench binds into
+``ecr_replay_ctrl`` checks this rule in ``make check-release-bound``, which CI
+runs on the RTL in the five bench runs that release or cancel a window. The
+monitor also checks that each cancel occurs exactly on its three causes, and
+that presence is clear after a capture stop. Where a first word or an offset
+change meets a cancel, the bound is that word's own count, and 16 cancels of
+the cancel run meet that case.
+
+The bench cannot place a register write on a chosen ``core_clk`` cycle, so
+``test=release`` ends with a sweep that starts the release write in each tenth
+of a channel's sample period. In run release-1, 15 of the 49 releases of that
+run met a word at the write stage, against 2 of 50 in the other runs.
+``test=cancel`` steps ten capture stops in the same way, and 10 of its 59
+cancels meet a word at the write stage, which the check requires along with a
+cancel of every cause. ``make check-release-bound-fails`` and
+``make check-cancel-bound-fails`` give the monitor RTL copies whose release or
+cancel bound leaves that word out, and one whose cancel sets the bound one past
+such a word. The monitor fails each while the bench alone passes.
+
+The monitor does not run in the sign-off's bench, mutant and netlist runs. No
+run places a release and a cancel in one cycle, and none has a release meet a
+first word or an offset change.
+
+Assertions and four-state runs
+------------------------------
+
+The rule that no word is suppressed in the cycle of a cancel is checked by an
+assertion only. The four-state check runs on the RTL, and
+``make check-fourstate-netlists`` runs it on the final netlists, the partition
+alone under a bench of its own ports and the top with its four partitions. The
+netlist runs use the kit's cell models without timing, so they see no unknown
+value that a timing violation would cause. The arming of the assertions' guard
+is simulated from every start value of the reset chain on the RTL only
+(``make check-guard-arming``), and the gate-level runs cover only the start
+states that the sign-off draws.
+
+Hand-off views
+--------------
+
+The standalone SDC times every input exactly as the project's constraints do,
+but its outputs lose the common-path credit of the reference register and read
+up to 35.6 ps less slack at the slow corner (run release-1), which is the
+pessimistic side. The read-back counts one warning of the router's timer as
+allowed, because the top's constant ``scan_en`` reaches the partitions' pins,
+which their timing models cannot follow. The top's own Liberty views take the
+rings' typical view without derates and the partitions' views, so they are
+estimates. The simulation netlists of the views are not simulated themselves,
+and the four-state check runs on netlists written the same way.
+
+Compact outline
+---------------
+
+The rule check judges about a fifth of the windows of each die. Three draws
+passed on the compact top of release 1.1 (the sign-off of release-1.1c and runs
+drc-1.1b-s2 and drc-1.1c-s3 on the same layout) and three on the top of release
+1.0 and 1.0.1 (its sign-off and runs drc-1.0-s2 and drc-1.0.1-s3). Windows
+outside them were not checked. The compact layout rests on settings of its own
+(repair margins, a hold margin at the partition inputs, leaf buffers inside the
+regions and a wider stop of the routed clock rounds), each found in one run. The
+region mean mismatch was 3.9 of 5 ps in release-1.1c. The derivation's estimate
+of the top's IR drop (1.6%) was pessimistic against the 0.68% measured in
+release-1.1c.
+
+Pass counter
+------------
+
+These gaps came with ``PASS_DONE`` in release 1.2 and stay in release 1.3,
+whose RTL keeps the counter as it was. The replay link takes one sample a cycle
+and a pass ends with its last one, so at most one pass ends in a cycle, and the
+counter's steps of 2 to 4 cannot be reached from the ports. A mutant that
+replaces the sum by an OR of the four ``pass_done``, or one that drops a pulse
+in the cycle of a clear, would survive (none was drawn in release-1.2). The
+bench cannot place a clear on a chosen ``core_clk`` cycle, so it accepts every
+outcome that the interface allows and checks their order only. Saturation at
+0xFFFF is not simulated.
+
+Release 1.2's ECO adds two gaps of its own. Its cone stops only at nets of the
+same structure, so it is 326 cells for about 60 cells of RTL. Its walk of the
+top's ``core_clk`` chain follows 1,853 of the chain's 3,984 flops, which bounds
+where a new flop can be stitched, and the scan flush check covers the whole
+chain.
+
+Release 1.3
+-----------
+
+- No spare cell has been connected by an ECO yet, so the procedure of section
+  10 is untried on this layout.
+- The spare cell script must run after the scan stitching. Run before it, the
+  stitching would put the spare flops on chains and remove the spare buffers
+  and inverters, whose outputs are open.
+- The top needs 34 spare groups for the 40 um rule, more than the plan's 20 to
+  25, because the ring pair channels and the channels to the partitions count
+  as one area with the rest of the core. The greedy cover of the script is not
+  the least number of groups.
+- Equivalence holds the partitions' ``scan_in`` pins at 0 with ``scan_en``,
+  so these 16 macro inputs are not compared with the RTL. Only the partitions'
+  scan flops read them, and the scan flush check shifts through them.
+- The top's ports are placed from a table of release 1.2's port shapes, so a
+  later change of a port needs a new table.
+- The top's hold at sign-off, on a ring address input, is 7.9 ps under release
+  1.2's and above release 1.0's (record of run release-1.3).
+- The guard's failing case waits for its assertion at an absolute time, which
+  moved by 90 ns with the testbench of release 1.2.
+
+No other gap of release 1.3 is known.

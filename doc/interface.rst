@@ -310,7 +310,7 @@ cleared by a write of any value). The registers are listed below.
    * - 0x00E
      - ``PASS_DONE``
      - RC
-     - passes ended, from release 1.2
+     - passes ended, from register map version 2
    * - 0x010
      - ``TAG_MISMATCH``
      - RC
@@ -394,7 +394,8 @@ ID (0x000)
    * - 15:8
      - ``version``
      - 0x02
-     - register map version, 0x01 up to release 1.1
+     - register map version, 0x02 in releases 1.2 and 1.3, 0x01 up to
+       release 1.1
    * - 7:0
      - ``taps``
      - ``TAPS``
@@ -577,15 +578,16 @@ PASS_DONE (0x00E)
 -----------------
 
 ``PASS_DONE`` counts the passes that have ended, on all four channels together, so
-that firmware sees passes that ended between two reads of ``STATUS``. It is part of
-register map version 2 (release 1.2), and reads 0 in earlier releases, where 0x00E
-is unmapped. A pass ends when the partition raises ``pass_done`` after its last
-cancelled sample has left. The counter adds every pass that ended at one
-``core_clk`` edge, up to 4, one cycle after the ``pass_done`` pulses. The replay
-link takes one cancelled sample a cycle and a pass ends with its last one, so
-passes of the four channels end in different cycles even when they run together. A write of any value and
-``core_rst_n`` clear the counter. A reset of ``ds_clk``, ``us_clk`` or ``reg_clk``
-alone leaves it as it is.
+that firmware sees passes that ended between two reads of ``STATUS``. It is part
+of register map version 2, the map of releases 1.2 and 1.3, and reads 0 in earlier
+releases, where 0x00E is unmapped. A pass ends when the partition raises
+``pass_done`` after its last cancelled sample has left. The counter adds every
+pass that ended at one ``core_clk`` edge, up to 4, one cycle after the
+``pass_done`` pulses. The replay link takes one cancelled sample a cycle and a
+pass ends with its last one, so passes of the four channels end in different
+cycles even when they run together. A write of any value and ``core_rst_n`` clear
+the counter. A reset of ``ds_clk``, ``us_clk`` or ``reg_clk`` alone leaves it as
+it is.
 
 .. list-table::
    :header-rows: 1

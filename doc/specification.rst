@@ -973,15 +973,68 @@ in the sign-off configuration.
 Scan
 ====
 
-The block has 20 scan chains at the top, stitched by clock domain and by location,
-and shifted at 100 MHz with every regional gate held open by ``scan_en``. Each
-partition has four chains of its own, balanced to within one flop. Every flop is on
-a chain except the reset synchronizers, the first stages of the data synchronizers
-and the ring macros. A lockup latch is placed where a chain passes from one clock
-region to another. The partitions' chains take ports 0 to 15 and the top's four
-domains ports 16 to 19, as mapped in the integration notes, section 7.
+The block has 20 scan chains at the top, on ``scan_in[19:0]`` and
+``scan_out[19:0]``, shifted at 100 MHz with every regional gate held open by
+``scan_en``. Every chain stays inside one clock domain, because the chip may
+drive the four clock pins in shift from separate sources at any phase between
+them, and a chain that passed from one clock to another would then gain or lose
+a stage. Every flop is on a chain except the reset synchronizers, the first
+stages of the data synchronizers, the ring macros and the spare flops of
+section 13.11. The chain checks recognize a spare flop by the prefix
+``spare_g`` and the group number that start its instance name
+(``spare_g07_sdfh_0``), and by no other name.
 
 ``scan_out`` is tied low in the RTL until the chains are stitched.
+
+Chains
+------
+
+Each partition has four chains of its own, balanced to one flop, so its 4,715
+scan flops give chains of 1,178 or 1,179 flops. The top has 4,003 scan flops on
+``core_clk``, the 19 of ``PASS_DONE`` included, 540 on ``ds_clk``, 758 on
+``us_clk`` and 70 on ``reg_clk``. The 24,231 scan flops of the block average
+1,212 a port, and shift time per pattern is set by the longest chain, which
+must hold at most 1,400 flops.
+
+The top's ``core_clk`` flops are shared out by location. Port ``k`` (0 to 15)
+runs from ``scan_in[k]`` through a segment of ``s`` top flops near the
+``scan_in`` pin of partition chain ``k`` (chain ``i`` of partition ``p``, for
+``k = 4p + i``), then through that chain to ``scan_out[k]``. The rest of the top's ``core_clk`` flops form the chain of
+port 16. The segment balances the partition ports against port 16::
+
+   1,179 + s = 4,003 - 16 s      s = 2,824 / 17 = 166.1
+
+With ``s`` = 166 the partition ports hold 1,344 or 1,345 flops and port 16
+holds 4,003 - 16 x 166 = 1,347, the longest chain, 53 flops under the limit.
+Ports 17, 18 and 19 hold the ``ds_clk``, ``us_clk`` and ``reg_clk`` flops, one
+chain each. Each segment ends at the top flop nearest to its partition pin.
+The chains are mapped with their stitched lengths in the integration notes,
+section 7.
+
+Crossings between clock regions
+-------------------------------
+
+A chain stays on one clock but passes between its clock regions. Inside the top
+port 16 runs from the always-on region into the read side, and each of ports 0
+to 15 runs from a top segment into a partition. Common-path credit ends at the
+trunk split, so such a crossing sees the skew between two regions, up to the
+block-wide 100 ps, against the clock-to-output and wire of its launch flop.
+
+No lockup latch is used. A latch that is transparent low, in the top before a
+partition's ``scan_in``, releases its data after the falling edge, past the
+partition's shift input budget. A latch inside the partition on its own clock
+is open in the low phase and does not stop a value from the top that arrives
+before a late partition edge. Every crossing is therefore closed by hold
+margin, proved at the fast corner in mode ``shift`` at three places:
+
+- the partition's shift constraints give ``scan_in`` a minimum input delay of
+  0 and a maximum of 4 ns from the mean clock arrival at its registers, which
+  is its own shift budget (section 13.10),
+- the top's sign-off times the top's last segment flop into the partition's
+  timing view,
+- the flat timing check times the same paths across the hierarchy in mode
+  ``shift`` at the fast corner, and gives +53.5 ps of hold slack at the
+  partition boundary in run release-1.3.
 
 Sizes and margins
 =================
@@ -1302,14 +1355,17 @@ and macros and partitions take 61% of it.
 The outline is set again from the first synthesis. At 20,008 cells a partition
 needs about 5,200 um2 at 60%. The pipelined canceller took more, and the routed
 partition is 78.57 x 82.89 um at 58% utilization, with the die at
-383.18 x 255.42 um, still 3:2, as recorded in the run records. The outline at RTL freeze is the one that sign-off holds.
+383.18 x 255.42 um, still 3:2, as recorded in the run records. Releases 1.0 and
+1.0.1 were signed off in the outline at RTL freeze, and the compact outline of
+section 14.1 replaced it from release 1.1 on.
 
 The RTL is frozen at commit 38796be. A later change of the RTL needs a reason from
-a report, a review or a failing test. One change followed, to checking code
-only: the assertions' guard of section 10.4 (Assertions after a random start),
-after the compact top's gate-level run fired a check inside the reset. Both
-levels synthesize to the same netlists as before it. The outline at freeze is
-listed below.
+a report, a review or a failing test. Two changes followed. The first, to
+checking code only, is the assertions' guard of section 10.4 (Assertions after a
+random start), after the compact top's gate-level run fired a check inside the
+reset, and both levels synthesize to the same netlists as before it. The second
+folds release 1.2's pass counter into the RTL of release 1.3 (section 14.3).
+The outline at freeze is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1366,6 +1422,113 @@ between the two rows of partitions and the skew between regions, so it takes
 register and a pin buffer. In mode ``shift`` every port gets 40% of the 10 ns
 shift period on its own clock.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of function can be made
+as a metal-only ECO, with the cells, their placement and M1 inside the cells
+unchanged. The spares stand in groups, created after global placement by a
+script that finds the placement regions and free sites by query. A group holds
+one or more sets of the mix listed below and one ``TIELOx1``. Every cell is LVT
+(``_ASAP7_75t_L``), the threshold voltage that the flow takes first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Cell
+     - Count
+     - Use in an ECO
+   * - ``INVx2``
+     - 2 a set
+     - inversion, one of them the inverter of a multiplexer
+   * - ``BUFx2``
+     - 1 a set
+     - buffering and delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each a set
+     - two-input logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each a set
+     - and-or logic
+   * - ``XOR2x1``
+     - 1 a set
+     - comparison and parity
+   * - ``AO22x1``
+     - 1 a set
+     - with an inverter, a two-input multiplexer
+   * - ``SDFHx1``
+     - 1 a set
+     - one state bit or pipeline stage
+   * - ``TIELOx1``
+     - 1 a group
+     - ties every input of the group
+
+The kit has no multiplexer cell at any threshold voltage, so an ``AO22x1`` with
+one of the inverters stands in. A set holds ten cells in 4.91 um of row,
+1.33 um2. Every input of a group is tied to its ``TIELOx1``, the flop's clock
+included, and every output is left open. No clock tree therefore reaches a
+spare flop until an ECO connects it, and the spares add leakage only, with no
+effect on the function, the gate-level runs or equivalence. Every spare but the
+flops is dont_touch. The flops are left free, because the clock tree builder
+stops on a flop marked dont_touch. Spare instance names start with ``spare_g`` and the group number
+(section 12).
+
+The spares count about 1% of the level's functional cells and at most 2%, and
+are reported apart from the functional cells and from the synthesized cell
+counts. The functional cells are the placed standard cells other than taps,
+fill and the spares themselves, buffers and the clock tree included. The final
+layouts hold about 21,100 in a partition and 38,700 in the top, so 1% is about
+210 and 390 cells.
+
+No standard cell of a level may lie farther than about 40 um from a spare
+group, in every placement region of the top and across the partition. The
+script covers each region with groups at a radius of 36 um, which leaves 4 um
+for legalization to move the cells, and the group count follows from that
+cover. The partition core of 59.62 x 97.47 um needs four groups, so each holds
+five sets (204 cells) to reach 1%. The top needs 34 groups: one in the
+register port region, three in capture, six in the band's control region and
+24 in the rest of its core, which holds the ring pair channels, the channel to
+the partitions, the channel between the partition rows and the east strip.
+At one set each (374 cells) these come to about 1% already.
+
+The partition must stay within 60% utilization with its spares. At the
+3,385 um2 of routed cells of release 1.0 its core is 58.3% full. The 20 sets
+add 26.7 um2 or 0.5 point, and the 2% limit about 0.9 point, so the core stays
+at 59.2% or less.
+
+The spare check (``make check-spares``) measures the spacing and the count on
+the placed and on the final database of each level, and fails when a cell lies
+farther than 40 um from a group or the spares exceed 2%. The hand-off views
+list every spare cell with its type, group and place, and the integration notes
+say how an ECO takes one. Run release-1.3 gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 14 14 14
+
+   * - Level
+     - Groups
+     - Sets a group
+     - Spare cells
+     - Share of functional cells
+     - Farthest cell from a group
+     - Utilization with spares
+   * - ``ecr_top``
+     - 34
+     - 1
+     - 374
+     - 0.97% of 38,736
+     - 37.7 um
+     -
+   * - ``ecr_canceller``
+     - 4
+     - 5
+     - 204
+     - 0.96% of 21,149
+     - 35.1 um
+     - 58.5%
+
 Floorplan and power grid
 ========================
 
@@ -1419,9 +1582,10 @@ in width, and by the 3:2 aspect in height, so that its standard cells fill
 stands the partition upright at the same area, so that the partition field east
 of the bank gets narrower and the two partition rows set the height. The
 target is a die of at most 85,000 um2 at an aspect of 1.45 to 1.55, wider than
-tall, with every other target of section 1 unchanged. The variant is built with
-``VARIANT=compact`` and signed off as ``ecr_canceller-compact`` and
-``ecr_top-compact``.
+tall, with every other target of section 1 unchanged. Release 1.1 built it at
+its own commit as a variant beside the outline at freeze. From release 1.3 on
+it is the only outline that the head of the repository builds, signed off as
+``ecr_canceller`` and ``ecr_top`` with its goals.
 
 The width is fixed by the macro field. The ring bank stays as in release 1.0,
 8 x 20.33 um of macro and four pair channels of 11.88 um (210.16 um), against
@@ -1584,14 +1748,13 @@ The compact floorplan is drawn below.
 Functional ECO of release 1.2
 -----------------------------
 
-Release 1.2 adds the event counter ``PASS_DONE`` (0x00E) to the register block
-and raises ``ID.version`` to 2, as a functional ECO on release 1.1's routed top.
+Release 1.2 added the event counter ``PASS_DONE`` (0x00E) to the register block
+and raised ``ID.version`` to 2, as a functional ECO on release 1.1's routed top.
 Firmware reads the counter to see the passes that ended between two reads of
 ``STATUS``. The register and its rules are given in the interface description.
-The RTL, testbench and scripts of release 1.1 stay as they are, so that release
-1.1 still builds from the same checkout. The change is kept as patches of
-``ecr_regs``, ``ecr_top``, the reference package and the testbench, which the
-build applies to a copy.
+At release 1.2's commit the RTL, testbench and scripts of release 1.1 stayed as
+they were, and the change was kept as patches of ``ecr_regs``, ``ecr_top``, the
+reference package and the testbench, which the build applied to a copy.
 
 The counter takes the four ``pass_done`` outputs of the partitions, which already
 run to the controller. Their sum is registered once (``pass_step``, 3 bits) before
@@ -1602,29 +1765,47 @@ can tell apart. A clear by write wins over a count in the same cycle, as for the
 other counters.
 
 Synthesis of the patched RTL restructures logic far from the change, so the ECO
-does not take the difference of the two netlists. An equivalence check pairs the
-registers of release 1.1's synthesized netlist, with stub flops for the new ones,
-against the patched netlist, and lists the register inputs whose function
-differs: the 16 low bits of the registered read data (``plain_data_q``) and the
-19 new registers. The cone is what the patched netlist builds for these inputs,
-back to nets whose structure release 1.1's netlist has too: 307 gates and 19
-registers, 326 cells. Each changed data pin moves to the cone, and the 156 gates
-of the old read-data multiplexer that then drive nothing are removed, with 18
-buffers and gates that the layout had put behind them.
+did not take the difference of the two netlists. An equivalence check paired the
+registers of both netlists and listed the register inputs whose function
+differs: the 16 low bits of the registered read data and the 19 new registers.
+The cone was what the patched netlist builds for these inputs, back to nets
+whose structure release 1.1's netlist has too, 326 cells. The new cells were
+placed in the placement region of the band's control logic, beside the
+register block, with every cell of release 1.1 locked, clocked from the
+nearest leaves of the always-on tree and stitched into the top's one
+``core_clk`` chain. Release 1.1's layout has no spare cells, so the ECO took
+free sites and changed every layer.
 
-The new cells are placed in the placement region of the band's control logic,
-next to the register block's own cells, with every cell of release 1.1 locked.
-Each cell starts at the mean place of the placed cells on its nets. The
-counter's flops lie at 174 to 183 um across and 28 to 35 um up the die, beside
-the registered read data (189 to 207 um, 27 to 51 um), whose multiplexer they
-feed, and ``pass_step`` at 181 to 186 um, 47 to 51 um, towards the partitions
-whose pins drive it. The new flops are clocked from the leaves of the always-on
-tree that clock the nearest flops of the register block, and take those flops'
-scan enable. They join the top's ``core_clk`` chain in front of the nearest
-chain flop, because the top has one chain for that clock. Repair sizes and
-buffers only new cells and nets, and only the nets that gained or lost a pin are
-routed again. The released layout has no spare cells, so the ECO changes every
-layer.
+The ECO's scripts stay in the repository for a later ECO. The patches of
+release 1.2 and their CI step remain at its commit only, since release 1.3
+carries the change in its RTL.
+
+Base-layer respin of release 1.3
+--------------------------------
+
+Release 1.3 is a new base-layer spin of the compact outline, which a chip can
+take in place of release 1.2. It keeps release 1.2's outline, pins, ports,
+register map (version 2), limits, goals and shift-mode clocking. Release 1.2's
+change is written into the RTL, both levels carry spare cells (section 13.11),
+and the scan chains are balanced (section 12).
+
+Release 1.2's patches of the RTL and testbench are folded in unchanged.
+Release 1.3 must take release 1.2's place, so its register behaviour stays
+exactly release 1.2's, and the fold is the only change of the RTL. The replay
+link takes one sample a cycle and a pass ends with its last one, so at most one
+pass ends in a cycle, and a counter that adds one would show the same counts at
+the ports. It would still be a further change of the RTL, so ``PASS_DONE``
+keeps the registered 3-bit sum of the four ``pass_done`` pulses of section
+14.2, and a pass is still counted one cycle after its pulse. The steps of 2 to
+4 therefore cannot be reached from the ports, and a mutant that replaces the
+sum by an OR of the pulses would survive, as the integration notes list among
+the known gaps in section 12.
+
+The top's outline and ports do not move. The layout places every signal port,
+fixed, from a table of the port shapes of release 1.2's top LEF, and the views
+compare the new top LEF with the same table (outline, pin names, directions,
+layers and shapes). The partition keeps its pins, since the segments reach its
+``scan_in`` pins where they were.
 
 Protocol model results
 ======================

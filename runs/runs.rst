@@ -811,3 +811,36 @@ with free tracks.
      - 0 router, 0 deck
      - 4,508
      - release_1_2.rst
+   * - r13-1
+     - ecr_canceller
+     - 3576431
+     - GDS, sign-off
+     - +74.3
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 3,399
+     - release_1_3.rst
+   * - r13-1
+     - ecr_top
+     - 3576431
+     - GDS, ports moved
+     - +78.5
+     - 0
+     - +11.3
+     - n/r
+     - 0 router
+     - 5,245
+     - release_1_3.rst
+   * - r13-2
+     - ecr_top
+     - b43fad2
+     - GDS, sign-off
+     - +115.8
+     - 0
+     - +13.8
+     - 20 tracks
+     - 0 router
+     - 5,291
+     - release_1_3.rst
