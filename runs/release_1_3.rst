@@ -160,7 +160,28 @@ as in mode ``func``, on the ring input above.
 
 Run release-1.3 ran ``make signoff SIGNOFF_FLAGS=--release
 VIEWS_RUN=release-1.3`` on a clean clone of 47124d4 with an empty build
-folder.
+folder, in 98 minutes. Both levels passed with the release bars:
+
+::
+
+   SIGNOFF PASS ecr_canceller: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       22 of 22 items passed, 0 s
+   FLUSH PASS                      (24,231 scan flops on 20 chains, longest 1,347)
+   FLAT PASS (shift, fast)         (flat_scan_crossing_hold_ps_fast 53.5)
+   SPARES PASS: 374 spare cells in 34 groups, 0.97% of the functional cells, none farther than 37.7 um
+   SPARES PASS: 204 spare cells in 4 groups, 0.96% of the functional cells, none farther than 35.1 um
+   PINS PASS: outline, pin names, directions, layers and port shapes equal the table
+   idle 8.363 mW, full load 64.249 mW, ratio 13.0%, limit 15%
+   clock report: every figure within its limit
+   signoff: every level and check passed
+
+The routed DEF, netlist and SPEF of both levels are byte-identical to those
+of r13-1 (partition) and r13-2 (top), so every figure above holds for the
+release. The mutants are as before: 28 of 30 and 19 of 20 at the top, 27 of
+30 and 19 of 20 in the partition, and coverage is 100% of 1,247 lines and 540
+branches. The CI dry run on a clean clone of 47124d4 with an empty home
+folder gave ``ci: 4 passed, 0 failed`` in about 17 minutes.
 
 5. Not checked
 ==============

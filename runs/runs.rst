@@ -844,3 +844,25 @@ with free tracks.
      - 0 router
      - 5,291
      - release_1_3.rst
+   * - release-1.3
+     - ecr_canceller
+     - 47124d4
+     - GDS, release bars, empty build
+     - +74.3
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 3,399
+     - release_1_3.rst
+   * - release-1.3
+     - ecr_top
+     - 47124d4
+     - GDS, release bars, empty build
+     - +115.8
+     - 0
+     - +13.8
+     - 20 tracks
+     - 0 router, 0 deck
+     - 5,291
+     - release_1_3.rst
