@@ -997,18 +997,28 @@ scan flops give chains of 1,178 or 1,179 flops. The top has 4,003 scan flops on
 must hold at most 1,400 flops.
 
 The top's ``core_clk`` flops are shared out by location. Port ``k`` (0 to 15)
-runs from ``scan_in[k]`` through a segment of ``s`` top flops near the
+runs from ``scan_in[k]`` through a segment of ``s`` top flops to the
 ``scan_in`` pin of partition chain ``k`` (chain ``i`` of partition ``p``, for
-``k = 4p + i``), then through that chain to ``scan_out[k]``. The rest of the top's ``core_clk`` flops form the chain of
-port 16. The segment balances the partition ports against port 16::
+``k = 4p + i``), then through that chain to ``scan_out[k]``. The rest of the
+top's ``core_clk`` flops form the chain of port 16. The segment balances the
+partition ports against port 16::
 
    1,179 + s = 4,003 - 16 s      s = 2,824 / 17 = 166.1
 
 With ``s`` = 166 the partition ports hold 1,344 or 1,345 flops and port 16
 holds 4,003 - 16 x 166 = 1,347, the longest chain, 53 flops under the limit.
 Ports 17, 18 and 19 hold the ``ds_clk``, ``us_clk`` and ``reg_clk`` flops, one
-chain each. Each segment ends at the top flop nearest to its partition pin.
-The chains are mapped with their stitched lengths in the integration notes,
+chain each.
+
+The 1,347 westmost ``core_clk`` flops, farthest from the partitions, stay on
+port 16. The other 2,656 are halved along the longer side of their spread
+until 16 groups of 166 remain, and each group goes to the nearest free
+partition chain input, the closest pairs first. A segment runs through its
+flops in bands of four rows, in the direction that ends nearer the partition
+pin. Most of the top's flops lie in the band under the ring bank, so a
+segment may end far from its pin (up to 283 um in run release-1.3). In shift
+that wire has the whole 10 ns period, and the flow repairs its slew like any
+other net. The chains are mapped with their stitched lengths in the integration notes,
 section 7.
 
 Crossings between clock regions
