@@ -346,8 +346,8 @@ Scan ports
 
 The block has 20 scan chains, shifted at 100 MHz with ``scan_en`` high, and
 every chain stays on one clock. Port ``4p + i`` (0 to 15) holds a segment of
-about 166 top flops on ``core_clk``, stitched by location near the chain that
-follows it, then chain ``i`` (0 to 3) of partition ``p`` (0 to 3). The top's
+166 top flops on ``core_clk``, chosen by location, then chain ``i`` (0 to 3)
+of partition ``p`` (0 to 3). The top's
 other ``core_clk`` flops form the chain of port 16, as derived in the
 specification, section 12.1. The chains of release 1.3 are listed below with
 their lengths from the stitched netlist, as ``make check-scan`` counts them in
