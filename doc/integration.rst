@@ -482,8 +482,9 @@ Views handed over
 ``make views`` writes the hand-off set of both levels into ``build/views``
 from their routed databases, and ``make signoff`` ends with it. Releases 1.1
 and 1.2 wrote theirs at their own commits, into ``build/compact/views`` and
-``build/compact/eco/views``. The partition's files describe ``ecr_canceller`` as placed four times inside the top, for a chip
-that times or checks the block flat. The files are listed below, with ``LEVEL``
+``build/compact/eco/views``. The partition's files describe
+``ecr_canceller`` as placed four times inside the top, for a chip that times
+or checks the block flat. The files are listed below, with ``LEVEL``
 standing for ``ecr_top`` and ``ecr_canceller``.
 
 .. list-table::
@@ -524,12 +525,14 @@ standing for ``ecr_top`` and ``ecr_canceller``.
    * - ``power_ratio.txt``
      - idle to full-load standard-cell power from the testbench's idle and
        full-load windows
+   * - ``LEVEL_spares.csv``
+     - every spare cell of the level (section 10, Spare cells) with its type
+       (the cell's master), its group and region, and its place (x and y in
+       um and the orientation)
+   * - ``top_pins.txt``
+     - the comparison of the top LEF's outline and ports with release 1.2's
    * - ``MANIFEST.rst``
      - every file with its size, SHA-256, generator, run and commit
-
-The views also list every spare cell of each level (section 10, Spare cells),
-one CSV file a level, with its type (the cell's master), its group and its
-place (x and y in um and the orientation).
 
 Release 1.2's views differed from release 1.1's as follows. The partition's
 files were the same but for the run and commit in the SDC headers, and the
