@@ -544,6 +544,10 @@ files in the run, the commit and the measured clock arrivals that the port
 budgets count from. The clock report gained the 19 new flops in the always-on
 region, and the power ratio was measured again.
 
+Release 1.3 is a new layout of both levels, so every file differs from
+release 1.2's but the top LEF's outline and ports, which ``top_pins.txt``
+shows equal to release 1.2's. The spare cell lists are new.
+
 Each view is read back once in a fresh tool session by ``make check-views``.
 The LEF is loaded with the three Liberty views, and their pins, directions,
 supply pins, pin sides and outline must agree. Each SDC is read onto the routed
