@@ -11,6 +11,8 @@
 # The check reads a level's DEF with the kit's LEF files and those of the
 # level's macros, and writes the list of spare cells to SPARES_CSV.
 # SPARES_LEVEL=ecr_top checks the top, SPARES_STAGE=3_place a placed level.
+# SPARES_USED names a metal-only ECO's list of used spare pins
+# (instance,pin,net), and the check then judges the level after the ECO.
 SPARES_LEVEL ?= ecr_canceller
 SPARES_STAGE ?= 6_final
 SPARES_DIR    = $(CHECKS_DIR)/spares
@@ -28,16 +30,18 @@ SPARES_MACRO_LEFS_ecr_top        = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_204
 SPARES_DEF  ?= $(SPARES_RESULTS_$(SPARES_LEVEL))/$(SPARES_STAGE).def
 SPARES_LEFS ?= $(SPARES_KIT_LEFS) $(SPARES_MACRO_LEFS_$(SPARES_LEVEL))
 SPARES_CSV  ?= $(SPARES_DIR)/$(SPARES_LEVEL)_spares.csv
+SPARES_USED ?=
 
-# $(1) DEF, $(2) LEF files, $(3) log, $(4) list of spare cells or nothing
+# $(1) DEF, $(2) LEF files, $(3) log, $(4) list of spare cells or nothing,
+# $(5) list of used spares or nothing
 check_spares = $(call checks_layout,scripts/check_spares.tcl,$(3),\
-    SPARES_DEF=$(1) SPARES_LEFS="$(2)" SPARES_CSV=$(4))
+    SPARES_DEF=$(1) SPARES_LEFS="$(2)" SPARES_CSV=$(4) SPARES_USED=$(5))
 
 # A session passes only with its verdict line, so that a crash or a script
 # that stops early fails.
 check-spares:
 	mkdir -p $(SPARES_DIR) $(dir $(SPARES_CSV))
-	($(call check_spares,$(SPARES_DEF),$(SPARES_LEFS),$(SPARES_DIR)/$(SPARES_LEVEL).log,$(SPARES_CSV)))
+	($(call check_spares,$(SPARES_DEF),$(SPARES_LEFS),$(SPARES_DIR)/$(SPARES_LEVEL).log,$(SPARES_CSV),$(SPARES_USED)))
 	grep -q "^SPARES PASS" $(SPARES_DIR)/$(SPARES_LEVEL).log
 
 # ----------------------------------------------------------------------------
@@ -46,9 +50,13 @@ check-spares:
 
 # A cell 100 um from the only group, a group without XOR2 whose NAND2 input,
 # buffer output and flop clock are wired into the logic, a placement without
-# spares and a missing DEF must all be refused.
+# spares and a missing DEF must all be refused. After an ECO, a spare wired
+# into the logic but left off the list of used spares, a used spare wired
+# otherwise than listed and a row naming a spare that the layout lacks must
+# be refused too, and the listed spares wired as listed must pass.
 SPARES_BAD   = $(CHECKS_DIR)/spares_bad
 SPARES_CASES = tests/cases/spares_far
+SPARES_ECO   = tests/cases/spares_used
 
 check-spares-fails:
 	rm -rf $(SPARES_BAD)
@@ -68,7 +76,18 @@ check-spares-fails:
 	grep -q "^FAIL  no spare cells in placed.def" $(SPARES_BAD)/none.log
 	! ($(call check_spares,$(SPARES_BAD)/missing.def,$(SPARES_KIT_LEFS),$(SPARES_BAD)/missing.log,))
 	grep -q "^FAIL  no file $(SPARES_BAD)/missing.def" $(SPARES_BAD)/missing.log
-	@echo "check-spares-fails: the far cell, the group without XOR2 and its wired pins, the placement without spares and the missing DEF were refused, as expected"
+	! ($(call check_spares,$(SPARES_ECO)/eco.def,$(SPARES_KIT_LEFS),$(SPARES_BAD)/unlisted.log,,$(SPARES_ECO)/used.csv))
+	grep -q "^FAIL  spare input spare_g01_buf_0/A is on data_4, not on a spare tie net, and used.csv does not list the cell" \
+	    $(SPARES_BAD)/unlisted.log
+	grep -q "^FAIL  spare output spare_g01_buf_0/Y drives data_2, and used.csv does not list the cell" $(SPARES_BAD)/unlisted.log
+	grep -q "^PASS  used spare spare_g01_sdfh_0 wired as listed, 5 pins" $(SPARES_BAD)/unlisted.log
+	grep -q "^PASS  used spare spare_g01_nand2_0 wired as listed, 3 pins" $(SPARES_BAD)/unlisted.log
+	grep -q "^FIGURE spare_cells_used 2" $(SPARES_BAD)/unlisted.log
+	! ($(call check_spares,$(SPARES_ECO)/eco.def,$(SPARES_KIT_LEFS),$(SPARES_BAD)/faulty.log,,$(SPARES_ECO)/faulty.csv))
+	grep -q "^FAIL  faulty.csv line 12 names spare spare_g02_inv_0, which eco.def does not hold" $(SPARES_BAD)/faulty.log
+	grep -q "^FAIL  used spare spare_g01_buf_0 pin A is on data_4, listed on data_3" $(SPARES_BAD)/faulty.log
+	grep -q "^FAIL  used spare spare_g01_buf_0 pin Y is on data_2 and not in faulty.csv" $(SPARES_BAD)/faulty.log
+	@echo "check-spares-fails: the far cell, the group without XOR2, the placement without spares, the missing DEF, the unlisted used spare and the faulty list of used spares were refused, as expected"
 
 # The floorplan and scan check exempts spare flops from the chains, and a
 # functional flop left off them must still be refused.

@@ -32,7 +32,7 @@ foreach level $levels {
     dict set kinds $level.v \
         "routed netlist with every cell, fill, decap and tap cells included, written by flow/common/write_netlist.tcl"
     dict set kinds ${level}_spares.csv \
-        "spare cells of the final layout with type, group and place, written by scripts/check_spares.tcl"
+        "spare cells of the final layout with type, group, place and use, written by scripts/check_spares.tcl"
     dict set kinds ${level}_sim.v \
         "routed netlist without fill, decap and tap cells, written by flow/common/write_netlist.tcl"
     foreach corner $corners {
