@@ -13,6 +13,9 @@ VIEWS_COMMIT  := $(shell git rev-parse --short=7 HEAD 2>/dev/null || echo none)$
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES   := func shift
 
+# The list of the top's spares that a metal-only ECO has used, if any
+VIEWS_SPARES_USED ?=
+
 CANCELLER_FINAL = $(CANCELLER_RESULTS)/6_final
 TOP_FINAL       = $(TOP_RESULTS)/6_final
 
@@ -28,10 +31,10 @@ views:
 	$(MAKE) --no-print-directory views-collect
 	$(MAKE) --no-print-directory check-top-pins CHECKS_TOP_LEF=$(VIEWS_DIR)/ecr_top.lef
 	cp $(CHECKS_DIR)/top_pins.log $(VIEWS_DIR)/top_pins.txt
-	for level in ecr_top ecr_canceller; do \
-	    $(MAKE) --no-print-directory check-spares SPARES_LEVEL=$$level \
-	        SPARES_CSV=$(VIEWS_DIR)/$${level}_spares.csv || exit 1; \
-	done
+	$(MAKE) --no-print-directory check-spares SPARES_LEVEL=ecr_top SPARES_USED=$(VIEWS_SPARES_USED) \
+	    SPARES_CSV=$(VIEWS_DIR)/ecr_top_spares.csv
+	$(MAKE) --no-print-directory check-spares SPARES_LEVEL=ecr_canceller SPARES_USED= \
+	    SPARES_CSV=$(VIEWS_DIR)/ecr_canceller_spares.csv
 	$(MAKE) --no-print-directory views-netlists
 	$(MAKE) --no-print-directory views-sdc
 	$(MAKE) --no-print-directory views-reports

@@ -102,11 +102,48 @@ eco-report:
 	$(ECO_ORFS) RUN_SCRIPT=flow/ecr_top/eco_report.tcl RUN_LOG_NAME_STEM=7_5_eco_report \
 	    ECO_ENDPOINTS="$$(cat eco/$(ECO)/endpoints)" run
 
+# ----------------------------------------------------------------------------
+# Metal-only ECO from spare cells
+# ----------------------------------------------------------------------------
+
+# An ECO whose folder holds spares.csv rewires spare cells of the routed top
+# and adds, removes and moves no cell. The list gives every pin that the ECO
+# wires, spare or not, with its net. The nets that it touches are routed on
+# M2 to M4 in a scratch session that holds all other wiring, and spliced
+# into the start DEF, whose other nets pass through unchanged.
+ECO_SPARES_LIST = eco/$(ECO)/spares.csv
+ECO_SPARES_DIR  = $(ECO_BUILD)/spares
+ECO_ALL_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ECO_LEFS)
+ECO_SPARES_ENV  = ECO_OUT=$(ECO_SPARES_DIR) ECO_LEFS="$(ECO_ALL_LEFS)" ECO_THREADS=$(THREADS) \
+                  ECO_SPARES=$(ECO_SPARES_LIST) ECO_START_DEF=$(ECO_START)/6_final.def ECO_WINDOW_UM=10
+
+eco-spares:
+	$(eco_named)
+	rm -rf $(ECO_RESULTS) $(ECO_SPARES_DIR)
+	mkdir -p $(ECO_RESULTS) $(ECO_SPARES_DIR)
+	($(call checks_layout,flow/ecr_top/eco_spares.tcl,$(ECO_SPARES_DIR)/eco_spares.log,$(ECO_SPARES_ENV)))
+	grep -q "^ECO PASS" $(ECO_SPARES_DIR)/eco_spares.log
+	python3 scripts/eco_splice.py $(ECO_START)/6_final.def $(ECO_SPARES_DIR)/eco_scratch.def \
+	    $(ECO_SPARES_DIR)/eco_splice.txt $(ECO_SPARES_LIST) $(ECO_SPARES_DIR)/6_spliced.def \
+	    $(ECO_SPARES_DIR)/eco_layers.txt
+	($(call checks_layout,flow/ecr_top/eco_finish.tcl,$(ECO_SPARES_DIR)/eco_finish.log,$(ECO_SPARES_ENV) \
+	    ECO_DEF=$(ECO_SPARES_DIR)/6_spliced.def ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb))
+	grep -q "^ECO FINISH PASS" $(ECO_SPARES_DIR)/eco_finish.log
+	cp $(ECO_START)/6_1_fill.sdc $(ECO_START)/6_final.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) do-6_report do-gds
+
+# The cone ECO of release 1.2 copies new cells in; a list of spares takes
+# the metal-only stage instead.
+ifneq ($(wildcard eco/$(ECO)/spares.csv),)
+eco-layout: eco-spares
+	$(MAKE) eco-report
+else
 eco-layout: eco-place
 	$(MAKE) eco-route
 	$(MAKE) eco-report
+endif
 
-.PHONY: eco-cone eco-place eco-route eco-report eco-layout
+.PHONY: eco-cone eco-place eco-route eco-report eco-layout eco-spares
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO'd top
@@ -129,13 +166,16 @@ eco-clock-report:
 eco-checks:
 	$(MAKE) --no-print-directory check-fourstate-netlists check-scan check-vt check-top-floorplan \
 	    check-flat-timing check-power $(ECO_VARIANT) CHECKS_RTL="$(ECO_TOP_RTL)" CHECKS_TB=$(ECO_SRC)/tb
+	$(if $(wildcard $(ECO_SPARES_LIST)),$(MAKE) --no-print-directory check-spares SPARES_LEVEL=ecr_top \
+	    SPARES_USED=$(ECO_SPARES_LIST) $(ECO_VARIANT))
 
 eco-area-use:
 	$(MAKE) --no-print-directory area-use $(ECO_VARIANT)
 
 eco-views:
 	$(MAKE) --no-print-directory views $(ECO_VARIANT) VIEWS_DIR=$(ECO_BUILD)/views \
-	    VIEWS_WORK=$(ECO_BUILD)/views_work CHECKS_RTL="$(ECO_TOP_RTL)" CHECKS_TB=$(ECO_SRC)/tb
+	    VIEWS_WORK=$(ECO_BUILD)/views_work CHECKS_RTL="$(ECO_TOP_RTL)" CHECKS_TB=$(ECO_SRC)/tb \
+	    VIEWS_SPARES_USED=$(wildcard $(ECO_SPARES_LIST))
 
 .PHONY: eco-signoff eco-clock-report eco-checks eco-area-use eco-views
 
