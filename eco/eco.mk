@@ -132,6 +132,18 @@ eco-spares:
 	cp $(ECO_START)/6_1_fill.sdc $(ECO_START)/6_final.sdc $(ECO_RESULTS)/
 	$(ECO_ORFS) do-6_report do-gds
 
+# The ECO's area with only the touched nets drawn, for the documents
+ECO_PICTURE      ?= doc/images/ecr_top_eco_$(ECO).png
+ECO_PICTURE_AREA ?= 184 26 210 48
+
+eco-picture:
+	$(eco_named)
+	mkdir -p $(dir $(ECO_PICTURE))
+	PICTURE_DEF=$(ECO_SPARES_DIR)/6_spliced_touched.def PICTURE_IMAGE=$(ECO_PICTURE) \
+	PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_LEFS="$(filter-out %_1x_220121a.lef,$(ECO_LEFS))" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -log $(ECO_SPARES_DIR)/picture.log \
+	    flow/ecr_top/eco_picture.tcl
+
 # The cone ECO of release 1.2 copies new cells in; a list of spares takes
 # the metal-only stage instead.
 ifneq ($(wildcard eco/$(ECO)/spares.csv),)
@@ -143,7 +155,7 @@ eco-layout: eco-place
 	$(MAKE) eco-report
 endif
 
-.PHONY: eco-cone eco-place eco-route eco-report eco-layout eco-spares
+.PHONY: eco-cone eco-place eco-route eco-report eco-layout eco-spares eco-picture
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO'd top

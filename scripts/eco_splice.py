@@ -180,6 +180,14 @@ def main():
     if outside:
         fail(f"layers {','.join(sorted(outside))} changed, outside {','.join(sorted(CHANGED_LAYERS))}")
     open(out_def, "w").write(text)
+
+    # For the picture, the layout with only the touched nets
+    start, end = section(text, "NETS")
+    picture = text[:start.start()] + f"NETS {len(kinds)} ;\n" \
+        + "".join(out_nets[name] + "\n" for name in kinds) + text[end.start():]
+    special_start, special_end = section(picture, "SPECIALNETS")
+    picture = picture[:special_start.start()] + picture[special_end.end() + 1:]
+    open(out_def.replace(".def", "_touched.def"), "w").write(picture)
     print(f"SPLICE PASS: {len(kinds)} nets spliced, layers changed {','.join(sorted(changed))}")
 
 
