@@ -97,3 +97,23 @@ ecr_top-compact-eco,setup_slack_ns,0.073195
 ecr_top-compact-eco,synth_cells,22276
 ecr_top-compact-eco,timed_endpoints,23454
 ecr_top-compact-eco,wire_length_um,599631
+ecr_top_1_3_1,bench_full_from_ns,28322
+ecr_top_1_3_1,bench_full_to_ns,56632
+ecr_top_1_3_1,bench_idle_from_ns,24025
+ecr_top_1_3_1,bench_idle_to_ns,28025
+ecr_top_1_3_1,bench_pass_cycles,28790
+ecr_top_1_3_1,bench_taps,56
+ecr_top_1_3_1,cell_area_um2,5290.66
+ecr_top_1_3_1,core_area_um2,81365.0
+ecr_top_1_3_1,die_area_um2,83899.3
+ecr_top_1_3_1,excepted_endpoints,928
+ecr_top_1_3_1,exceptions,20
+ecr_top_1_3_1,hold_slack_ns,0.015461
+ecr_top_1_3_1,max_delays_ns,13.4414
+ecr_top_1_3_1,pass_cycles_per_tap_sample,1.00412
+ecr_top_1_3_1,period_ns,1
+ecr_top_1_3_1,power_mw,88.7942
+ecr_top_1_3_1,setup_slack_ns,0.118448
+ecr_top_1_3_1,synth_cells,22297
+ecr_top_1_3_1,timed_endpoints,23456
+ecr_top_1_3_1,wire_length_um,623253.0
