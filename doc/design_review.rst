@@ -14,7 +14,8 @@ who had no part in it and worked from the requirements and the architecture
 description alone. Each finding gives a failing case worked through that
 architecture. The architecture was then fixed, and the specification carries the
 fixes. A second review of the architecture added five cases. The compact
-outline and the respin of release 1.3 were later reviewed in the same way.
+outline, the respin of release 1.3 and the metal-only ECO of release 1.3.1 were
+later reviewed in the same way.
 Each row below names the failing case, its severity, the fix or the reason for
 none, and the test or run in this repository that covers it. The testbench runs
 each test once with a seed of its own, and a row names the test by its argument
@@ -394,3 +395,75 @@ review.
        latches (specification, section 12).
      - shift-mode sign-off of both levels at the fast corner, and flat timing
        in mode ``shift`` across the boundary (``make check-flat-timing``)
+
+Review of the metal-only ECO of release 1.3.1
+=============================================
+
+Release 1.3.1 builds a register-map change from the top's spare cells on
+release 1.3's routed top, so it was reviewed as the architecture was. One
+reviewer with only the requirements and the architecture's section on the ECO
+hunted faults before that section was filed, and found the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 30 22
+
+   * - ID
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The ``[frozen]`` layers of the sign-off configuration named the layers
+       that the ECO changes (M1 to M4, V1 to V3). The check holds unchanged
+       the layers that it names, so it would fail on the rewired layers and
+       never compare M5 to M9, which carry the metal-only claim.
+     - The list names the layers that must stay unchanged (V0, V4 to V8, M5
+       to M9). The changed layers and masks are stated in the specification,
+       section 14.4, and in the record of the ECO.
+     - the ``[frozen]`` check of the release 1.3.1 sign-off against release
+       1.3's final top (19 of 19 items in run r131-5), and the ECO route
+       record (touched nets, their layers and the layers changed)
+   * - E2
+     - serious
+     - Clock nets route on M4 and up (M4 horizontal, M5 vertical), so the
+       leaf that takes the spare flop has M5 wiring. Ripping it up and routing
+       it again, as the architecture's ECO steps did for a changed net,
+       changes M5 and V4, and so does a touched signal net already on M5. The
+       architecture treated this as a matter of routing capacity.
+     - Every touched net is named with its layers before routing. A net that
+       gains a pin keeps its wiring and gains wire on M2 to M4, and every
+       untouched net is held. The leaf keeps all 87 of its wiring statements
+       and gains 8, so M5 and V4 stay as in release 1.3 (specification,
+       section 14.4).
+     - the ``[frozen]`` check of the release 1.3.1 sign-off (V4 and M5
+       held), and the ECO route record
+   * - E3
+     - serious
+     - The spare check fails every spare whose inputs are off its tie net,
+       whose output drives a net or whose flop clock is off a tie, and the
+       views stop on it, so release 1.3.1 would get no views. It would also
+       still count the used cells as spares.
+     - The check reads the ECO's list of used spare pins, counts and spaces
+       only the unused spares, confirms that each used one is wired as
+       listed, and reports what each group still holds.
+     - the spare check of release 1.3.1's top with the list (368 of 374
+       unused, each used spare wired as listed, in run r131-5), and its
+       failing cases in CI, ``make check-spares-fails`` (a used spare left off
+       the list, a used spare wired otherwise than listed, a listed spare that
+       the layout lacks)
+   * - E4
+     - minor
+     - An OR of the 16 count bits, with only QN at hand, takes about eight
+       first-level gates from four groups and five or six levels, about 500
+       to 800 ps before the read multiplexer by the library tables, and
+       leaves the register bank's region almost without spares.
+     - The RTL builds a sticky flag that equals "count not 0", from six
+       spares of group g07 (a flop, AOI22, NOR2, AO22, OAI22 and an
+       inverter).
+     - the assertion ``pass_ended_is_count`` in every cycle of the patched
+       bench, ``test=registers`` (a ``STATUS`` read with each clear timed
+       against a pass end) and ``test=pass_ended`` (passes on all four
+       channels between two ``STATUS`` reads, ``core_rst_n`` during a write
+       to ``PASS_DONE``)

@@ -17,7 +17,8 @@ provide and what it receives. The ports and registers are specified in the
 interface description, and the design in the specification.
 
 The block has been released as listed below. Each release is built from a clean
-checkout of its commit, and the head of the repository builds release 1.3.
+checkout of its commit, and the head of the repository builds releases 1.3 and
+1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -54,11 +55,20 @@ checkout of its commit, and the head of the repository builds release 1.3.
        14.3), with release 1.2's change in the RTL, spare cells in both levels
        (section 10, Spare cells) and balanced scan chains (section 7, Scan
        ports)
+   * - 1.3.1
+     - head
+     - compact
+     - release 1.3 with a metal-only ECO from the top's spare cells, which
+       adds ``STATUS.pass_ended`` and register map version 3 (specification,
+       section 14.4)
 
 All releases have the same ports, clocks, budgets and supply, and releases 1.2
-and 1.3 the same registers. Release 1.3 is built to take the place of release
-1.2 in a chip, with its outline and pins. Where this note gives a figure of one
-release alone, it names the run that measured it.
+and 1.3 the same registers. Release 1.3.1 adds one status bit to them
+(interface description, section 3.1). Release 1.3 is built to take the place
+of release 1.2 in a chip, with its outline and pins. Release 1.3.1 takes the
+place of release 1.3 on the same base layers. Only the masks of M1 to M4 and
+V1 to V3 differ, and its LEF, pins and outline are release 1.3's. Where this
+note gives a figure of one release alone, it names the run that measured it.
 
 Clocks
 ======
@@ -403,7 +413,8 @@ at the fast corner in shift (specification, section 12.2).
 
 In functional mode ``scan_en`` must be held low. The reset synchronizers, the
 first stages of the data synchronizers, the rings and the spare flops are on no
-chain.
+chain. Release 1.3.1 keeps release 1.3's chains. Its ``pass_ended`` register is
+the spare flop ``spare_g07_sdfh_0``, which stays off every chain.
 
 Placement and keep-outs
 =======================
@@ -429,7 +440,7 @@ lower left corner. Each pin group lies along its edge within the span given.
    * - Item
      - Release 1.0.1 (and 1.0)
      - Releases 1.1 and 1.2
-     - Release 1.3
+     - Releases 1.3 and 1.3.1
    * - die, width x height
      - 383.184 x 255.42
      - 353.916 x 237.06
@@ -472,9 +483,9 @@ lower left corner. Each pin group lies along its edge within the span given.
      - as releases 1.1 and 1.2
 
 The pin positions are those of the placed layouts of runs release-1.0.1,
-release-1.1c (the same as release-1 and release-1.1b) and release-1.3. The ECO
-of release 1.2 moved no pin. The hand-off LEF of each release gives them
-exactly.
+release-1.1c (the same as release-1 and release-1.1b) and release-1.3. The ECOs
+of releases 1.2 and 1.3.1 moved no pin. The hand-off LEF of each release gives
+them exactly.
 
 Views handed over
 =================
@@ -482,7 +493,8 @@ Views handed over
 ``make views`` writes the hand-off set of both levels into ``build/views``
 from their routed databases, and ``make signoff`` ends with it. Releases 1.1
 and 1.2 wrote theirs at their own commits, into ``build/compact/views`` and
-``build/compact/eco/views``. The partition's files describe
+``build/compact/eco/views``. Release 1.3.1 writes its own beside release 1.3's,
+into ``build/eco/views``. The partition's files describe
 ``ecr_canceller`` as placed four times inside the top, for a chip that times
 or checks the block flat. The files are listed below, with ``LEVEL``
 standing for ``ecr_top`` and ``ecr_canceller``.
@@ -527,8 +539,9 @@ standing for ``ecr_top`` and ``ecr_canceller``.
        full-load windows
    * - ``LEVEL_spares.csv``
      - every spare cell of the level (section 10, Spare cells) with its type
-       (the cell's master), its group and region, and its place (x and y in
-       um and the orientation)
+       (the cell's master), its group and region, its place (x and y in um
+       and the orientation), and whether a metal-only ECO used it (``used``,
+       yes or no)
    * - ``top_pins.txt``
      - the comparison of the top LEF's outline and ports with release 1.2's
    * - ``MANIFEST.rst``
@@ -547,6 +560,13 @@ region, and the power ratio was measured again.
 Release 1.3 is a new layout of both levels, so every file differs from
 release 1.2's but the top LEF's outline and ports, which ``top_pins.txt``
 shows equal to release 1.2's. The spare cell lists are new.
+
+Release 1.3.1 changes the top's metal only. Its top LEF is release 1.3's, with
+the same pins, outline and obstructions. The top's GDS, netlists and SPEF are
+new and carry the rewired spares and their wires, and the top's other files
+are written again from the ECO's layout. The top's spare list marks the six
+spares that the ECO used. The partition's files describe the same layout as
+release 1.3's, since the ECO does not touch the partition.
 
 Each view is read back once in a fresh tool session by ``make check-views``.
 The LEF is loaded with the three Liberty views, and their pins, directions,
@@ -598,13 +618,19 @@ handed over). A metal-only ECO takes a spare as follows:
 1. choose, from that list, the nearest group that holds a free spare of the
    type needed,
 2. disconnect the spare's inputs from the group's tie net, and connect them and
-   its output to the ECO's nets on the upper metals,
-3. for a spare flop, connect its clock to the nearest leaf of its region's
-   clock tree.
+   its output to the ECO's nets,
+3. for a spare flop, connect its clock to the nearest ungated leaf of its
+   region's clock tree, keeping the leaf's wiring and adding a stub to the new
+   pin,
+4. hold every net that the ECO does not touch, and route the touched nets on
+   M2 to M4.
 
-The base layers (the cells, their placement and M1 inside the cells) do not
-change. The kit has no multiplexer cell, so a two-input multiplexer is built
-from an ``AO22x1`` and one of the group's inverters.
+A spare's pins and its tie wiring lie on M1 and M2, so a metal-only ECO on this
+block changes the masks of M1 to M4 and V1 to V3, and keeps V0 and M5 up. The
+cells, their placement and their own M1 shapes do not change. The kit has no
+multiplexer cell, so a two-input multiplexer is built from an ``AO22x1`` and
+one of the group's inverters. Release 1.3.1 took six spares of group g07 in
+the top's control region (specification, section 14.4).
 
 Using the block
 ===============
@@ -624,6 +650,10 @@ A typical sequence after reset is:
    channels,
 5. take the 512 cancelled samples of each channel from the replay link, then write
    ``CMD.release``.
+
+Firmware that polls ``STATUS.pass_ended`` must first read ``ID.version`` and
+poll that bit only at version 3 or more, because it reads 0 in release 1.3 and
+earlier (interface description, section 3.1).
 
 After an upstream restart the demodulator must drop the report of any burst that
 ended before the latest ``usin_zero``. A report carries no capture epoch, so the
@@ -728,10 +758,10 @@ release-1.1c.
 Pass counter
 ------------
 
-These gaps came with ``PASS_DONE`` in release 1.2 and stay in release 1.3,
-whose RTL keeps the counter as it was. The replay link takes one sample a cycle
-and a pass ends with its last one, so at most one pass ends in a cycle, and the
-counter's steps of 2 to 4 cannot be reached from the ports. A mutant that
+These gaps came with ``PASS_DONE`` in release 1.2 and stay in releases 1.3 and
+1.3.1, whose RTL keeps the counter as it was. The replay link takes one sample
+a cycle and a pass ends with its last one, so at most one pass ends in a cycle,
+and the counter's steps of 2 to 4 cannot be reached from the ports. A mutant that
 replaces the sum by an OR of the four ``pass_done``, or one that drops a pulse
 in the cycle of a clear, would survive (none was drawn in release-1.2). The
 bench cannot place a clear on a chosen ``core_clk`` cycle, so it accepts every
@@ -767,3 +797,39 @@ Release 1.3
   moved by 90 ns with the testbench of release 1.2.
 
 No other gap of release 1.3 is known.
+
+Release 1.3.1
+-------------
+
+- The flop ``spare_g07_sdfh_0``, which holds ``STATUS.pass_ended``, is on no
+  chain, since its SE and SI stay on the group's tie net. Scan patterns
+  neither load nor observe it, so the flop and its next-state gate are not
+  tested by scan.
+- The partition's spares are still unused, so the procedure of section 10 has
+  been tried in the top only.
+- Group g07 keeps one ``INVx2``, the ``BUFx2``, ``NAND2x1`` and ``XOR2x1``. A
+  later change of the register bank that needs a flop, an AOI22, OAI22, AO22
+  or NOR2 must take it from a group farther away.
+- The flag shares the counter's gap above. The bench cannot place a clear on a
+  chosen ``core_clk`` cycle, so its directed cases and the assertion
+  ``pass_ended_is_count`` check a pass that ends in the cycle of a clear only
+  where a run meets that cycle. The assertion starts at the first reset edge,
+  and the cycles before it are not checked.
+- Near a pass end the bench accepts either value of ``STATUS`` bit 21, as it
+  accepts a range of ``PASS_DONE`` values there. Its polls while four passes
+  ran read 0 every time (319 reads), because the passes end within a few
+  cycles of each other, so the rise of the flag is checked by the read after
+  the passes and in each cycle only by the assertion, which netlist runs lack.
+- ``core_rst_n`` meets a ``PASS_DONE`` write at eight fixed delays of the
+  directed case, not in every ``core_clk`` cycle of the write, and no probe
+  confirms which cycle each delay hits.
+- No mutant of the sign-off's draw fell in the new flag logic. Seven faults
+  planted by hand in a scratch copy of the patched RTL (flag never cleared,
+  set over clear, no reset, bit 21 stuck at 0, flag in bit 22, old version,
+  clear decoded at the wrong address) were each caught by the bench, but that
+  copy is not part of the project.
+- The head's RTL stays release 1.3's, and the change exists as a patch that
+  the build applies to a copy. CI runs the patched bench with its coverage but
+  without mutants, which run in the sign-off of release 1.3.1 only.
+- The figures of release 1.3.1 in these notes and in the specification are
+  those of development run r131-5, not of a release run.

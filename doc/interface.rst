@@ -371,6 +371,40 @@ The counters hold 16 bits in bits 15:0 and stop at 0xFFFF. The read-side counter
 (``TAG_MISMATCH``, ``ECC_CORR``, ``ECC_UNCORR``) count in the gated read side, which
 every access to them opens.
 
+Register map versions
+---------------------
+
+``ID.version`` gives the version of the register map, which has changed with the
+releases as listed below. The ``ID`` values are given at 56 taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 48
+
+   * - Version
+     - Releases
+     - ``ID``
+     - Change
+   * - 1
+     - 1.0, 1.0.1, 1.1
+     - 0x0EC70138
+     - first map
+   * - 2
+     - 1.2, 1.3
+     - 0x0EC70238
+     - adds ``PASS_DONE`` (0x00E)
+   * - 3
+     - 1.3.1
+     - 0x0EC70338
+     - adds ``STATUS.pass_ended`` (bit 21)
+
+Firmware tells the versions apart by ``ID`` bits 15:8 alone and reads them
+before it relies on a later field. In version 1, 0x00E is unmapped and reads 0.
+In versions 1 and 2, ``STATUS`` bit 21 always reads 0, so firmware must not
+poll it unless the version is 3 or more, or it will never see a pass end.
+Firmware that serves every version from 2 on can read ``PASS_DONE`` instead,
+which is not 0 exactly when ``pass_ended`` would read 1.
+
 Registers
 =========
 
@@ -393,9 +427,9 @@ ID (0x000)
      - block identity
    * - 15:8
      - ``version``
-     - 0x02
-     - register map version, 0x02 in releases 1.2 and 1.3, 0x01 up to
-       release 1.1
+     - 0x03
+     - register map version (section 3.1), 0x03 in release 1.3.1, 0x02 in
+       releases 1.2 and 1.3, 0x01 up to release 1.1
    * - 7:0
      - ``taps``
      - ``TAPS``
@@ -455,6 +489,16 @@ synchronized into ``core_clk`` and lag the streams by a few cycles.
    * - 20
      - ``offset_busy``
      - an offset transfer is in flight or a channel is marked dirty
+   * - 21
+     - ``pass_ended``
+     - ``PASS_DONE`` is not 0, that is, at least one pass has ended since the
+       last write to ``PASS_DONE`` or ``core_rst_n``. The bit exists from
+       register map version 3 on and reads 0 in earlier versions.
+
+``pass_ended`` rises in the cycle in which ``PASS_DONE`` leaves 0 and falls in
+the cycle in which it is cleared, so a read of ``STATUS`` shows it exactly as
+a read of ``PASS_DONE`` in the same cycle would. It lets firmware that polls
+``STATUS`` see an ended pass without reading the counter.
 
 START_DELTA (0x003)
 -------------------
@@ -579,11 +623,12 @@ PASS_DONE (0x00E)
 
 ``PASS_DONE`` counts the passes that have ended, on all four channels together, so
 that firmware sees passes that ended between two reads of ``STATUS``. It is part
-of register map version 2, the map of releases 1.2 and 1.3, and reads 0 in earlier
-releases, where 0x00E is unmapped. A pass ends when the partition raises
-``pass_done`` after its last cancelled sample has left. The counter adds every
-pass that ended at one ``core_clk`` edge, up to 4, one cycle after the
-``pass_done`` pulses. The replay link takes one cancelled sample a cycle and a
+of register map versions 2 and 3, the maps of releases 1.2, 1.3 and 1.3.1, and
+reads 0 in earlier releases, where 0x00E is unmapped. In version 3
+``STATUS.pass_ended`` (section 4.3) shows whether it is 0. A pass ends when the
+partition raises ``pass_done`` after its last cancelled sample has left. The
+counter adds every pass that ended at one ``core_clk`` edge, up to 4, one cycle
+after the ``pass_done`` pulses. The replay link takes one cancelled sample a cycle and a
 pass ends with its last one, so passes of the four channels end in different
 cycles even when they run together. A write of any value and ``core_rst_n`` clear
 the counter. A reset of ``ds_clk``, ``us_clk`` or ``reg_clk`` alone leaves it as
@@ -977,7 +1022,8 @@ Counter clear against a count
 An event in the same cycle as the clear of its counter may or may not be counted.
 The counter then holds 0 or 1. For ``PASS_DONE`` the passes that are taken into
 the counter in the cycle of the clear are counted together or not at all, so it
-then holds 0 or their number, 1 to 4.
+then holds 0 or their number, 1 to 4. ``STATUS.pass_ended`` follows the counter
+in that case too, and reads 1 only if the counter holds 1 to 4.
 
 Error injection against write suppression
 -----------------------------------------

@@ -1817,6 +1817,134 @@ compare the new top LEF with the same table (outline, pin names, directions,
 layers and shapes). The partition keeps its pins, since the segments reach its
 ``scan_in`` pins where they were.
 
+Metal-only ECO of release 1.3.1
+-------------------------------
+
+Release 1.3.1 is release 1.3 with register map version 3, built from the top's
+spare cells on release 1.3's routed top, so that a chip holding release 1.3's
+base layers takes it with new metal masks only. ``ID.version`` reads 0x03, and
+``STATUS`` bit 21 (``pass_ended``) reads 1 while ``PASS_DONE`` is not 0, so
+that firmware polling ``STATUS`` alone sees an ended pass. The registers are
+given in the interface description. The partition stays as in release 1.3.
+
+The change is a patch of ``ecr_regs`` that the build applies to a copy, as in
+release 1.2, and the RTL at the head stays release 1.3's. The patch adds a
+sticky flag ``pass_ended``, which the synchronous core reset and a plain write
+to ``PASS_DONE`` clear and a registered pass step other than 0 sets. The clear
+wins, as in the counter. The flag therefore equals "count not 0" in every
+cycle, which the assertion ``pass_ended_is_count`` checks in every cycle after
+the first reset edge. An OR of the 16 count bits would need gates from several
+spare groups and most of the cycle (design review, section 5), and is not
+used.
+
+One spare set holds the change. The flag is one flop. Its next state depends
+on its own QN, on the existing net that signals a pass step of zero and on the
+counter's clear, so one AOI22 with both B pins on the clear forms it. The read
+of the flag is an AND with the ``STATUS`` address, one NOR2 on QN and the
+existing inverted address. Two registered read-data bits change, bit 21 for
+``STATUS`` and bit 8 for ``ID`` (0x02 and 0x03 differ in the field's bit 0
+only), and each gets a new term ORed into its old D input. The set's one AO22
+serves bit 21, and bit 8 takes the OAI22 with an inverter on its old D. That
+is six of a set's ten cells, and every group of the top holds one set. Group
+g07 of the control region, the group of the register bank, therefore serves
+alone. It is centred near x = 199.5 um and y = 32.0 um, among the read-data
+registers. It keeps one ``INVx2``, the
+``BUFx2``, ``NAND2x1`` and ``XOR2x1`` and its ``TIELOx1``. The used spares are
+listed below, with the existing nets of release 1.3's netlist at their inputs.
+The D pins of ``u_regs.plain_data_q[21]`` and ``u_regs.plain_data_q[8]`` move
+from their old nets to the outputs of the AO22 and the OAI22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Spare
+     - Function
+     - Existing nets at its inputs
+   * - ``spare_g07_sdfh_0``
+     - ``pass_ended`` register, QN = NOT flag, SE and SI left tied
+     - ``clknet_leaf_119_core_clk_always_on`` (nearest ungated leaf, 1.1 um)
+   * - ``spare_g07_aoi22_0``
+     - next state, NOT((step zero AND NOT flag) OR clear)
+     - ``net4277`` (step zero), ``_10505_`` (clear)
+   * - ``spare_g07_nor2_0``
+     - ``STATUS`` term, NOT(NOT ``STATUS`` address OR NOT flag)
+     - ``net6394`` (``STATUS`` address, low active)
+   * - ``spare_g07_ao22_0``
+     - D of bit 21, (decode state AND ``STATUS`` term) OR old D
+     - ``net4992`` (decode state), ``_07602_`` (old D)
+   * - ``spare_g07_inv_0``
+     - old D of bit 8, inverted
+     - ``_07513_`` (old D)
+   * - ``spare_g07_oai22_0``
+     - D of bit 8, (decode state AND ``ID`` address) OR old D
+     - ``net5534``, ``net6393`` (decode state and ``ID`` address, low
+       active)
+
+The flop's hold is met without a spare buffer. With SE and SI tied it is on
+no scan chain, a gap of test coverage that the integration notes list in
+section 12.
+
+The ECO is a scripted stage on release 1.3's final DEF and adds, removes and
+moves no cell. Its pin list (``eco/pass_ended/spares.csv``) names every pin of
+each used spare and the two register D pins, each with its net. A scratch
+session of the router rewires these pins, holds every untouched net as a
+special net, with its wiring within 10 um of the ECO copied as fixed wiring,
+and routes the touched nets on M2 to M4. A splice script puts only the touched
+nets into the start DEF and checks that every other net passes through
+unchanged. The spliced layout is then checked with its true shapes by the
+router's rule check and the wiring check, which must both find nothing,
+before the flow's final report and the GDS merge. Of the 16 nets touched,
+three are routed again because they lost a pin (the tie net ``spare_g07_low``
+and the two old D nets) and six are new. The other seven, the existing input
+nets of the table, keep their wiring and gain wire to the new pin. The clock
+leaf keeps all 87 of its wiring statements and gains 8.
+
+Because a spare's pins and its tie wiring lie on M1 and M2, any spare ECO on
+this block changes M1. The masks that change are M1, V1, M2, V2, M3, V3 and M4.
+V0, V4 to V8, M5 to M9, the base layers, placement, fill, pins, ports, outline
+and the clock tree but for the spare flop stay as in release 1.3.
+
+Release 1.3.1 has a sign-off configuration of its own with the same limits.
+Its ``[frozen]`` table compares it with release 1.3's final top. It keeps the
+ports, pins, pin order, outline, placement, base layers and clock tree, with
+only ``spare_g07_sdfh_0`` excepted, and its layers list names the layers that
+must stay unchanged (V0, V4 to V8, M5 to M9). Its goals allow no cell to be
+added, removed or moved. Equivalence runs against the patched RTL
+resynthesized, and the rtl check against the patched RTL. The spare check
+reads the pin list, counts and spaces only the unused spares and confirms that
+each used one is wired as listed. The top's margins must stay at or above
+release 1.0's (+49.7 ps of setup and +8.1 ps of hold in sign-off, +35.2 ps and
++8.2 ps timed flat), and every loss over 5 ps against release 1.3 must be
+explained. The ECO lengthens the paths into read-data bits 21 and 8 by one or
+two gates and adds one load to each extended net, so a loss can arise only on
+paths through the touched nets. At the head ``make signoff`` builds and signs
+off release 1.3 at both levels and then release 1.3.1. Development run r131-5
+gave the figures below, which the release run replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Run r131-5
+   * - cells added, removed and moved, nets rerouted
+     - 0, 0 and 0, 16
+   * - ``[frozen]`` items held
+     - 19 of 19
+   * - rule check and wiring check of the spliced layout
+     - 0 and 0
+   * - equivalence and rtl check against the patched RTL
+     - pass
+   * - unused spares, their share of functional cells, farthest cell
+     - 368 of 374, 0.95%, 37.7 um
+   * - ``spare_g07_sdfh_0``, setup at SS and hold at FF
+     - +392.5 ps and +34.7 ps
+   * - ``u_regs.plain_data_q[21]``, setup and hold
+     - +489.8 ps and +45.0 ps
+   * - ``u_regs.plain_data_q[8]``, setup and hold
+     - +217.8 ps and +60.8 ps
+
 Protocol model results
 ======================
 
