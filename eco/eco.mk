@@ -134,7 +134,7 @@ eco-spares:
 
 # The ECO's area with only the touched nets drawn, for the documents
 ECO_PICTURE      ?= doc/images/ecr_top_eco_$(ECO).png
-ECO_PICTURE_AREA ?= 184 26 210 48
+ECO_PICTURE_AREA ?= 186 26 210 46
 
 eco-picture:
 	$(eco_named)

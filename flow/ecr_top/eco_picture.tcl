@@ -10,11 +10,13 @@ foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 # The DEF holds only the nets that the ECO touched, so the picture shows
-# cell outlines and the ECO's wiring on M2 to M4. The cells' own M1 and
-# the blockages would hide it.
+# cell outlines and the ECO's wiring on M2 to M4. The cells' own M1, fill,
+# tracks and blockages would hide it.
 set options {}
 foreach name {M1 V0 V1} {
     lappend options -display_option [list "Layers/$name" false]
 }
-lappend options -display_option [list "Blockages/Placement" false]
+foreach control {"Instances/Physical/Fill cell" "Tracks/Pref" "Misc/Instances/Blockages" "Blockages/Placement"} {
+    lappend options -display_option [list $control false]
+}
 save_image -area $::env(PICTURE_AREA) -resolution 0.012 {*}$options $::env(PICTURE_IMAGE)
