@@ -423,7 +423,7 @@ hunted faults before that section was filed, and found the rows below.
        to M9). The changed layers and masks are stated in the specification,
        section 14.4, and in the record of the ECO.
      - the ``[frozen]`` check of the release 1.3.1 sign-off against release
-       1.3's final top (19 of 19 items in run r131-5), and the ECO route
+       1.3's final top (19 of 19 items in run release-1.3.1), and the ECO route
        record (touched nets, their layers and the layers changed)
    * - E2
      - serious
@@ -449,7 +449,7 @@ hunted faults before that section was filed, and found the rows below.
        only the unused spares, confirms that each used one is wired as
        listed, and reports what each group still holds.
      - the spare check of release 1.3.1's top with the list (368 of 374
-       unused, each used spare wired as listed, in run r131-5), and its
+       unused, each used spare wired as listed, in run release-1.3.1), and its
        failing cases in CI, ``make check-spares-fails`` (a used spare left off
        the list, a used spare wired otherwise than listed, a listed spare that
        the layout lacks)

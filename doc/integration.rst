@@ -56,7 +56,7 @@ checkout of its commit, and the head of the repository builds releases 1.3 and
        (section 10, Spare cells) and balanced scan chains (section 7, Scan
        ports)
    * - 1.3.1
-     - head
+     - 61911f7
      - compact
      - release 1.3 with a metal-only ECO from the top's spare cells, which
        adds ``STATUS.pass_ended`` and register map version 3 (specification,
@@ -831,5 +831,7 @@ Release 1.3.1
 - The head's RTL stays release 1.3's, and the change exists as a patch that
   the build applies to a copy. CI runs the patched bench with its coverage but
   without mutants, which run in the sign-off of release 1.3.1 only.
-- The figures of release 1.3.1 in these notes and in the specification are
-  those of development run r131-5, not of a release run.
+- The rows of release 1.3.1 in the sign-off record come from the sign-off of
+  development run r131-5 and release 1.3's power, not from a recording run of
+  the whole sign-off. Run release-1.3.1 measured them within the record's
+  bounds.

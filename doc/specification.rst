@@ -1919,15 +1919,16 @@ release 1.0's (+49.7 ps of setup and +8.1 ps of hold in sign-off, +35.2 ps and
 explained. The ECO lengthens the paths into read-data bits 21 and 8 by one or
 two gates and adds one load to each extended net, so a loss can arise only on
 paths through the touched nets. At the head ``make signoff`` builds and signs
-off release 1.3 at both levels and then release 1.3.1. Development run r131-5
-gave the figures below, which the release run replaces.
+off release 1.3 at both levels and then release 1.3.1. Run release-1.3.1 gave
+the figures below, the same as development run r131-5, whose layout it built
+again byte for byte.
 
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
    * - Item
-     - Run r131-5
+     - Run release-1.3.1
    * - cells added, removed and moved, nets rerouted
      - 0, 0 and 0, 16
    * - ``[frozen]`` items held
@@ -1938,6 +1939,8 @@ gave the figures below, which the release run replaces.
      - pass
    * - unused spares, their share of functional cells, farthest cell
      - 368 of 374, 0.95%, 37.7 um
+   * - top setup and hold at sign-off, and timed flat
+     - +118.4 ps and +15.5 ps, +74.3 ps and +15.8 ps
    * - ``spare_g07_sdfh_0``, setup at SS and hold at FF
      - +392.5 ps and +34.7 ps
    * - ``u_regs.plain_data_q[21]``, setup and hold

@@ -866,3 +866,91 @@ with free tracks.
      - 0 router, 0 deck
      - 5,291
      - release_1_3.rst
+   * - r131-1
+     - ecr_top, ECO
+     - 19489f8
+     - ECO route, stopped
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 37 scratch
+     - 5,291
+     - release_1_3_1.rst
+   * - r131-2
+     - ecr_top, ECO
+     - 19489f8
+     - ECO route, stopped
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 99 scratch
+     - 5,291
+     - release_1_3_1.rst
+   * - r131-3
+     - ecr_top, ECO
+     - 19489f8
+     - ECO route, stopped
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 62 scratch
+     - 5,291
+     - release_1_3_1.rst
+   * - r131-4
+     - ecr_top, ECO
+     - 19489f8
+     - ECO route, stopped
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 6 scratch, 4 spliced
+     - 5,291
+     - release_1_3_1.rst
+   * - r131-5
+     - ecr_top, ECO
+     - 8342294
+     - GDS, sign-off
+     - +115.8
+     - 0
+     - +13.8
+     - 0
+     - 0 scratch, 0 spliced, 0 deck
+     - 5,291
+     - release_1_3_1.rst
+   * - release-1.3.1
+     - ecr_canceller
+     - 61911f7
+     - GDS, release bars, empty build
+     - +74.3
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 3,399
+     - release_1_3_1.rst
+   * - release-1.3.1
+     - ecr_top
+     - 61911f7
+     - GDS, release bars, empty build
+     - +115.8
+     - 0
+     - +13.8
+     - 20 tracks
+     - 0 router, 0 deck
+     - 5,291
+     - release_1_3_1.rst
+   * - release-1.3.1
+     - ecr_top, ECO
+     - 61911f7
+     - GDS, release bars, empty build
+     - +115.8
+     - 0
+     - +13.8
+     - 0
+     - 0 scratch, 0 spliced, 0 deck
+     - 5,291
+     - release_1_3_1.rst
