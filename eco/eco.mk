@@ -155,7 +155,14 @@ eco-layout: eco-place
 	$(MAKE) eco-report
 endif
 
-.PHONY: eco-cone eco-place eco-route eco-report eco-layout eco-spares eco-picture
+# The same paths on the start layout, for the record's comparison. Spare
+# cells there have no paths yet.
+eco-report-start:
+	$(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS) FLOW_VARIANT=base \
+	    RUN_SCRIPT=flow/ecr_top/eco_report.tcl RUN_LOG_NAME_STEM=7_5_eco_report_start \
+	    ECO_ENDPOINTS="$$(grep -v '^spare_' eco/$(ECO)/endpoints)" run
+
+.PHONY: eco-cone eco-place eco-route eco-report eco-report-start eco-layout eco-spares eco-picture
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO'd top

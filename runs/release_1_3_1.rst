@@ -144,15 +144,25 @@ since it reads the new bit::
 The paths into the ECO's registers at the routed top are listed below. The
 worst paths of the top are unchanged, since the ECO touches none of them.
 
-==============================  ===============  ==============
-Endpoint                        Setup, SS (ps)   Hold, FF (ps)
-==============================  ===============  ==============
-``spare_g07_sdfh_0``            +392.5           +34.7
-``u_regs.plain_data_q[21]``     +489.8           +45.0
-``u_regs.plain_data_q[8]``      +217.8           +60.8
-==============================  ===============  ==============
+The routed timing of the flow (``make eco-report`` and, on release 1.3's
+layout, ``make eco-report-start``) gives the paths before and after the ECO
+below, with the clock arrival at each register.
 
-No spare buffer was needed for hold. The own checks on r131-5 passed: the
+==============================  ===============  ==============  ==================
+Endpoint                        Setup, SS (ps)   Hold, FF (ps)   Clock, SS/FF (ps)
+==============================  ===============  ==============  ==================
+``spare_g07_sdfh_0``, after     +392.5           +34.7           458.1, 248.9
+``u_regs.plain_data_q[21]``     +549.6           +57.5           456.6, 248.1
+same, after                     +489.8           +45.0           456.6, 248.1
+``u_regs.plain_data_q[8]``      +273.6           +48.5           457.4, 248.5
+same, after                     +217.8           +60.8           457.5, 248.6
+==============================  ===============  ==============  ==================
+
+The two read-data inputs lose 56 to 60 ps of setup to the AO22 and to the
+inverter and OAI22 now in front of them. Bit 21's shortest path now starts
+at the spare flop itself (QN, NOR2, AO22), 12.5 ps shorter than the old one. Both stay far above the top's worst paths. The spare flop's clock
+arrives 1.5 ps later than that of the bit-21 register beside it on the same
+leaf, and its hold holds +34.7 ps, so no spare buffer was needed. The own checks on r131-5 passed: the
 four-state runs, the scan flush through every chain (the used spare flop
 exempt by its prefix), the SLVT share, the top floorplan, the clock report and
 flat timing (+74.3 ps setup, +15.8 ps hold, +53.5 ps scan crossing hold at

@@ -28,6 +28,24 @@ foreach group $groups {
   puts [format "  %-34s %9.1f %9.1f" $group [get_property $setup slack] [get_property $hold slack]]
 }
 
+# Clock arrival at each group's first register, late at SS and early at FF
+proc clock_arrival {pin corner column} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  foreach line [split $text \n] {
+    if {[regexp {^\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+      return [expr {$column eq "late" ? $late : $early}]
+    }
+  }
+  error "eco report: no rising core_clk arrival at $pin"
+}
+
+puts "eco clock arrival (ps):"
+puts [format "  %-34s %9s %9s" register "late SS" "early FF"]
+foreach group $groups {
+  set pin [lindex [get_pins "${group}*/CLK"] 0]
+  puts [format "  %-34s %9.1f %9.1f" $group [clock_arrival $pin slow late] [clock_arrival $pin fast early]]
+}
+
 set report $::env(REPORTS_DIR)/eco_paths.rpt
 report_checks -to $ends -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} > $report
 report_checks -to $ends -path_delay min -corner fast -group_path_count 3 >> $report
