@@ -219,3 +219,22 @@ Cells added, removed, moved            not an ECO        0, 0, 0
 Neither top's worst path passes through a touched net, so no margin moved
 against release 1.3, and both stay above release 1.0's (+49.7 and +8.1 ps at
 sign-off, +35.2 and +8.2 ps flat).
+
+The clock reports, the own checks, the area use and the views of both
+releases passed beside the sign-offs, and the run ended after 106 minutes
+with::
+
+   === eco-checks (build/signoff_logs/eco-checks.log)
+   SPARES PASS: 368 unused spare cells in 34 groups after 6 used, 0.95% of the functional cells, none farther than 37.7 um
+   === eco-views (build/signoff_logs/eco-views.log)
+   check-views: VIEWS PASS, ecr_top ecr_canceller in build/eco/views
+   signoff: every level and check passed
+
+Release 1.3.1's views read back in 14 of 14 sessions, its top LEF matched the
+port table of releases 1.2 and 1.3 (``PINS PASS: outline, pin names,
+directions, layers and port shapes equal the table``), and its spare list
+marks the six used spares (column ``used``). signoff/pending stayed empty.
+What was not run: a recording run of the whole sign-off of release 1.3.1, so
+that its record rows come from r131-5 and release 1.3's power (88.794 mW,
+against 88.796 mW measured here), and gate-level runs with the assertion,
+which netlists lack.
