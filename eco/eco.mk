@@ -115,7 +115,8 @@ ECO_SPARES_LIST = eco/$(ECO)/spares.csv
 ECO_SPARES_DIR  = $(ECO_BUILD)/spares
 ECO_ALL_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ECO_LEFS)
 ECO_SPARES_ENV  = ECO_OUT=$(ECO_SPARES_DIR) ECO_LEFS="$(ECO_ALL_LEFS)" ECO_THREADS=$(THREADS) \
-                  ECO_SPARES=$(ECO_SPARES_LIST) ECO_START_DEF=$(ECO_START)/6_final.def ECO_WINDOW_UM=10
+                  ECO_SPARES=$(ECO_SPARES_LIST) ECO_START_DEF=$(ECO_START)/6_final.def ECO_WINDOW_UM=10 \
+                  ECO_ROUTE_HOOKS=tools/eco_route.tcl
 
 eco-spares:
 	$(eco_named)

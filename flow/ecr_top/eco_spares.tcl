@@ -13,6 +13,7 @@ set margin  [expr {double($::env(ECO_WINDOW_UM))}]
 set layers_low  M2
 set layers_high M4
 
+source $::env(ECO_ROUTE_HOOKS)
 foreach lef $::env(ECO_LEFS) { read_lef $lef }
 read_def $::env(ECO_START_DEF)
 set block [ord::get_db_block]
@@ -222,8 +223,7 @@ puts "ECO held nets $held, $copied of them in the window as fixed wiring, routed
 
 set_routing_layers -signal $layers_low-$layers_high
 global_route -verbose
-detailed_route -bottom_routing_layer $layers_low -top_routing_layer $layers_high -no_timing \
-    -bridge_antennas -output_drc $out_dir/eco_route_drc.rpt -verbose 1
+eco_detailed_route $layers_low $layers_high $out_dir/eco_route_drc.rpt
 
 set drc_count 0
 if {[file exists $out_dir/eco_route_drc.rpt]} {
