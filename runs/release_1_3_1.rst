@@ -69,9 +69,8 @@ r131-4   obstructions; gaining nets keep their wiring as it stands   6          
 r131-5   fixed special wiring; gaining nets keep their wiring        0          0
 =======  ==========================================================  =========  ========
 
-In r131-1 the router reported the old pin of a stub walled in
-(``DRT-9911 ... remap18577/C``), because the net's own via on that pin was an
-obstruction. r131-2 and r131-3 left spacing and end-of-line violations
+In r131-1 the router reported the old pin of a stub (``remap18577/C``)
+walled in, because the net's own via on that pin was an obstruction. r131-2 and r131-3 left spacing and end-of-line violations
 between the touched nets and the obstructions, because the obstructions cut
 every via into separate boxes on three layers, which the real layout merges.
 In r131-4 the router loads a net's existing wiring as it stands and adds the
