@@ -134,10 +134,10 @@ section 10.3 from the clocks, pipelines and handshakes that it must clear.
      - 40 ns
      - all core state, windows, taps and configuration
    * - ``ds_rst_n``
-     - 10 ns
+     - 20 ns
      - the downstream capture and its FIFO
    * - ``us_rst_n``
-     - 10 ns
+     - 20 ns
      - the upstream capture, its FIFO and its offsets
    * - ``reg_rst_n``
      - 40 ns
@@ -643,13 +643,19 @@ is partly overwritten and the report is dropped.
 A typical sequence after reset is:
 
 1. write the taps and ``MU[c]`` where the defaults do not serve,
-2. set ``CTRL.capture_en``, and wait for ``START_DELTA.valid``,
+2. set ``CTRL.capture_en``, wait until ``STATUS.us_running`` reads 1, and then
+   wait for ``START_DELTA.valid``,
 3. write ``OFFSET[c]`` for the pairing that occurred, and wait for
    ``STATUS.offset_busy`` to clear,
 4. on a report, read ``STATUS.frozen``, then write ``CMD.replay`` for the frozen
    channels,
 5. take the 512 cancelled samples of each channel from the replay link, then write
    ``CMD.release``.
+
+Step 2 also serves a restart by a new ``CTRL.capture_en``. ``START_DELTA`` can
+still show the last start at first (interface description, section 4.4), and a
+value read after ``STATUS.us_running`` has read 1 following the new write belongs
+to the new start.
 
 Firmware that polls ``STATUS.pass_ended`` must first read ``ID.version`` and
 poll that bit only at version 3 or more, because it reads 0 in release 1.3 and
@@ -759,14 +765,14 @@ Pass counter
 ------------
 
 These gaps came with ``PASS_DONE`` in release 1.2 and stay in releases 1.3 and
-1.3.1, whose RTL keeps the counter as it was. The replay link takes one sample
-a cycle and a pass ends with its last one, so at most one pass ends in a cycle,
-and the counter's steps of 2 to 4 cannot be reached from the ports. A mutant that
-replaces the sum by an OR of the four ``pass_done``, or one that drops a pulse
-in the cycle of a clear, would survive (none was drawn in release-1.2). The
-bench cannot place a clear on a chosen ``core_clk`` cycle, so it accepts every
-outcome that the interface allows and checks their order only. Saturation at
-0xFFFF is not simulated.
+1.3.1, whose RTL keeps the counter as it was. The replay merge takes one output
+a cycle and a pass ends when it takes the pass's last, so at most one pass ends
+in a cycle, and the counter's steps of 2 to 4 cannot be reached from the ports.
+A mutant that replaces the sum by an OR of the four ``pass_done``, or one that
+drops a pulse in the cycle of a clear, would survive (none was drawn in
+release-1.2). The bench cannot place a clear on a chosen ``core_clk`` cycle, so
+it accepts every outcome that the interface allows and checks their order only.
+Saturation at 0xFFFF is not simulated.
 
 Release 1.2's ECO adds two gaps of its own. Its cone stops only at nets of the
 same structure, so it is 326 cells for about 60 cells of RTL. Its walk of the

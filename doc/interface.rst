@@ -236,15 +236,17 @@ The register port uses a four-phase handshake on ``reg_clk``:
    stable, and holds them until step 3,
 2. the block raises ``csr_ack``, with ``csr_rdata`` valid for a read,
 3. the master drops ``csr_req``,
-4. the block drops ``csr_ack``.
+4. the block drops ``csr_ack`` within six ``reg_clk`` cycles of the fall of
+   ``csr_req``.
 
 A new request may start only after ``csr_ack`` has fallen. A write to a register in
 ``core_clk`` takes effect at one ``core_clk`` edge between the rise of ``csr_req``
 and the rise of ``csr_ack``, and a read samples its register at one such edge.
 ``csr_rdata`` holds its value while ``csr_ack`` is high and is undefined otherwise.
-An access to a partition (section 5.10) may wait for a pass to end. Any other access
-completes, with ``csr_ack`` high, within 20 ``reg_clk`` cycles of the rise of
-``csr_req``.
+An access to a partition (section 5.10) that meets a pass on its channel waits for
+the pass to end. Every other access, an access to a partition on which no pass runs
+included, completes, with ``csr_ack`` high, within 20 ``reg_clk`` cycles of the rise
+of ``csr_req``.
 
 Register map
 ============
@@ -470,10 +472,12 @@ synchronized into ``core_clk`` and lag the streams by a few cycles.
      - Meaning
    * - 0
      - ``ds_running``
-     - the downstream stream runs
+     - the downstream stream has started, at its first channel-0 sample, and
+       has not stopped since
    * - 1
      - ``us_running``
-     - the upstream stream runs
+     - the upstream stream has started, at its first channel-0 sample after the
+       downstream start, and has not stopped since
    * - 7:4
      - ``frozen``
      - bit ``c`` set while channel ``c`` holds a window
@@ -491,9 +495,8 @@ synchronized into ``core_clk`` and lag the streams by a few cycles.
      - an offset transfer is in flight or a channel is marked dirty
    * - 21
      - ``pass_ended``
-     - ``PASS_DONE`` is not 0, that is, at least one pass has ended since the
-       last write to ``PASS_DONE`` or ``core_rst_n``. The bit exists from
-       register map version 3 on and reads 0 in earlier versions.
+     - ``PASS_DONE`` is not 0 (section 4.8). The bit exists from register map
+       version 3 on and reads 0 in earlier versions.
 
 ``pass_ended`` rises in the cycle in which ``PASS_DONE`` leaves 0 and falls in
 the cycle in which it is cleared, so a read of ``STATUS`` shows it exactly as
@@ -521,7 +524,12 @@ START_DELTA (0x003)
    * - 31
      - ``valid``
      - 0
-     - both first words have been seen since the last capture start
+     - set with ``delta`` when the upstream first word of channel 0 reaches the
+       ring write stage, after the downstream one or in the same cycle, and
+       cleared when the downstream first word of channel 0 reaches it again.
+       ``valid`` and ``delta`` are kept through a capture stop and a new
+       ``capture_en`` until the downstream stream starts again. ``core_rst_n``
+       clears both.
 
 The upstream path has one ``us_clk`` stage more than the downstream path, for its
 alignment adder. With ``t`` the time in ns from the ``ds_clk`` edge that took
@@ -626,13 +634,16 @@ that firmware sees passes that ended between two reads of ``STATUS``. It is part
 of register map versions 2 and 3, the maps of releases 1.2, 1.3 and 1.3.1, and
 reads 0 in earlier releases, where 0x00E is unmapped. In version 3
 ``STATUS.pass_ended`` (section 4.3) shows whether it is 0. A pass ends when the
-partition raises ``pass_done`` after its last cancelled sample has left. The
-counter adds every pass that ended at one ``core_clk`` edge, up to 4, one cycle
-after the ``pass_done`` pulses. The replay link takes one cancelled sample a cycle and a
-pass ends with its last one, so passes of the four channels end in different
-cycles even when they run together. A write of any value and ``core_rst_n`` clear
-the counter. A reset of ``ds_clk``, ``us_clk`` or ``reg_clk`` alone leaves it as
-it is.
+replay merge takes its last cancelled sample from the partition, which then
+raises ``pass_done`` (the specification, section 6.6). The merge takes one output
+a cycle, so passes of the four channels end in different cycles even when they
+run together. The pass's ``pass_running`` bit clears, and a release that waited
+for the pass takes effect, at the ``core_clk`` edge that takes the ``pass_done``
+pulse. The counter adds the passes of one such edge, up to 4, one cycle later,
+and ``pass_ended`` follows it in version 3. For that cycle a read of ``STATUS``
+can show the pass over and its release done while ``pass_ended`` still reads 0.
+A write of any value and ``core_rst_n`` clear the counter. A reset of
+``ds_clk``, ``us_clk`` or ``reg_clk`` alone leaves it as it is.
 
 .. list-table::
    :header-rows: 1
@@ -847,8 +858,9 @@ TAP_RE (0x041)
 --------------
 
 A read of ``TAP_RE`` reads the real part of the selected tap from its partition. A
-write only stages the real part for the next write of ``TAP_IM`` and does not reach
-the partition.
+write only stages the real part and does not reach the partition. The staged
+value stays until the next write of ``TAP_RE`` or ``core_rst_n``, and every write
+of ``TAP_IM`` uses it.
 
 .. list-table::
    :header-rows: 1
@@ -997,11 +1009,23 @@ A tap access during a pass
 
 A read of ``TAP_RE``, ``TAP_IM`` or ``MU[c]``, and a write of ``TAP_IM`` or ``MU[c]``,
 reaches the partition, which serves it only while no pass runs. During a pass on
-that channel the access completes after the pass ends, up to about 29 us later, and
-the register port serves no other request until then. A read then returns the taps
-as the pass left them, and a write takes effect for the next pass. A write of
-``TAP_RE`` or ``TAP_SEL`` stays in ``ecr_regs`` and completes at once, and so does
-any tap access with an index of ``TAPS`` or above.
+that channel the access completes after the pass ends, and the register port serves
+no other request until then. A read then returns the taps as the pass left them,
+and a write takes effect for the next pass. A write of ``TAP_RE`` or ``TAP_SEL``
+stays in ``ecr_regs`` and completes at once, and so does any tap access with an
+index of ``TAPS`` or above.
+
+A pass stalls while ``rp_ready`` is low (section 2.4), and the access waits with
+it. The wait is up to about 29 us while ``rp_ready`` stays high and has no bound
+while it is low. Where the consumer of the replay link holds ``rp_ready`` low
+until firmware acts, firmware must therefore make no such access to a channel
+whose pass runs or waits to start (``STATUS.pass_running`` and
+``STATUS.replay_pending``), because the register port and the link would then
+wait for each other.
+
+In releases 1.3 and 1.3.1 ``reg_rst_n`` does not end the wait. The cut access
+still completes when the pass ends, and the first request after the reset is
+served after it.
 
 An offset write while a transfer is in flight
 ---------------------------------------------
@@ -1009,7 +1033,10 @@ An offset write while a transfer is in flight
 ``OFFSET[c]`` reads back the newest value at once. A transfer in flight completes
 with the value it holds, and a channel written meanwhile stays dirty and is sent
 again with its newest value. The upstream stream therefore ends with the newest
-value, and a value overwritten before it was sent may never be applied. Each
+value, and a value overwritten before it was sent may never be applied. The
+newest value of a channel is applied within 150 ns of its write, unless ``us_clk``
+is in reset. After a reset of ``us_clk`` or ``core_clk`` the values held in
+``OFFSET`` are applied again within 600 ns of the end of the reset. Each
 applied value that differs from the channel's previous one sets the channel's
 upstream bound, so reports reaching words aligned under the old value are dropped
 as ``DROP_STALE``. An applied value that differs from the offset of an open window
@@ -1044,12 +1071,16 @@ the next request after the reset is served normally and returns its own result.
    * - Reset
      - Outcome
    * - ``reg_rst_n``
-     - The handshake is aborted and ``csr_ack`` is low while the reset lasts. A cut
-       write may or may not have been applied. A cut read's result is discarded,
-       and the core side never completes a later request with it.
+     - The handshake is aborted, and ``csr_ack`` is low from the third
+       ``reg_clk`` edge after ``reg_rst_n`` falls until a request after the
+       reset is acknowledged. A cut write may or may not have been applied. A
+       cut read's result is discarded, and the core side never completes a
+       later request with it. A cut access that waits for a pass ends as
+       section 5.10 gives.
    * - ``core_rst_n``
-     - ``csr_ack`` is low while the core side is in reset, also where it was
-       already high, and the request waits. A master that has seen the
+     - ``csr_ack`` is low from the third ``reg_clk`` edge after ``core_rst_n``
+       falls until the core side is out of reset, also where it was already
+       high, and the request waits. A master that has seen the
        acknowledge has its result. A request still pending is served after the
        reset ends. A read completes either with its value before the reset or
        with its value after it, never with any other. A write is either

@@ -429,10 +429,11 @@ write stage in the cycle of a cancel, that stream's bound is the word's own coun
 because a cancel drops no word. In the cycle of a release that is not a cancel it
 is one past the word, because the window may still drop it.
 
-The word count counts the channel's words of that stream at the write stage. At
-2048 the bound retires and is no longer compared, because every address of the
-ring has then been rewritten since it was set. A bound is therefore never compared
-across the wrap of the count.
+The word count counts the channel's words of that stream that reach the write stage
+after the cycle in which the bound is set. A bound is therefore still compared 2047
+words later and retires with the 2048th, because every address of the ring has then
+been rewritten since it was set. A bound is never compared across the wrap of the
+count.
 
 Write suppression
 -----------------
@@ -579,11 +580,14 @@ the channel. Each word is decoded, and its tag is compared with the expected tag
 ``(O + i)[18:11]`` of window word ``i``. Each mismatching word, downstream and
 upstream separately, counts in ``TAG_MISMATCH``. The pairs ``{ref, rx}``, the
 downstream sample as ``ref`` and the upstream sample as ``rx``, go in order to the
-channel's partition on ``smp_``, after a ``pass_start`` pulse. The partition
-accepts exactly ``L`` pairs and sends exactly 512 outputs on ``out_``. The pass
-ends when the partition pulses ``pass_done``, after its last output has been
-accepted. The window stays frozen after the pass. It can be read back or replayed
-again until it is released.
+channel's partition on ``smp_``, after a ``pass_start`` pulse. The partition accepts
+exactly ``L`` pairs and sends exactly 512 outputs on ``out_``. The pass ends when
+the replay merge takes the partition's last output, and the partition then pulses
+``pass_done``. While ``rp_ready`` is low, up to two samples of the pass can still
+wait in the merge's output stage (section 8) after the pass has ended, its
+``pass_running`` bit has cleared, ``PASS_DONE`` has counted it and a release that
+waited for it has taken effect. The window stays frozen after the pass. It can be
+read back or replayed again until it is released.
 
 The canceller
 =============
@@ -798,9 +802,15 @@ The second plain flop drives ``srst_n``, the synchronous reset of every function
 flop of the domain. No functional flop sees the asynchronous edge, so a reset
 asserted at any point of a cycle reaches all of a domain's state at one edge.
 ``srst_n`` falls at most two edges after the reset input falls and rises four or
-five edges after it rises. A domain that must know that another domain is in reset
-has its own ``ecr_reset_sync`` of that reset. Functional flops have synchronous
-resets only, because no ASAP7 scan flop has an asynchronous reset.
+five edges after it rises. ``core_clk`` has its own ``ecr_reset_sync`` of each of
+the other three resets, and ``ds_clk``, ``us_clk`` and ``reg_clk`` each have one
+of ``core_rst_n``. The two stream domains have no synchronizer of each other's
+reset. ``ds_clk`` learns of ``us_rst_n`` from the synchronized reset of ``us_clk``
+(``us_srst_n``) through a two-flop data synchronizer, and ``us_clk`` learns of
+``ds_rst_n`` from the fall of ``ds_started``. Both stream domains also take the
+synchronized reset of ``core_clk`` (``core_srst_n``) into their run condition
+through a two-flop data synchronizer. Functional flops have synchronous resets
+only, because no ASAP7 scan flop has an asynchronous reset.
 
 A reset of one domain alone
 ---------------------------
@@ -816,16 +826,17 @@ The effect of each reset asserted alone is listed below.
    * - ``ds_rst_n``
      - Capture stops in both streams, because the upstream stream follows
        ``ds_started``. Both sides of the downstream FIFO are flushed, the core side
-       from the core's copy of the reset. ``present`` is cleared in both streams
-       and every channel. Frozen windows survive, and a running pass
+       from the core's copy of the reset. Words that the core side had already
+       popped from the FIFO are still written. ``present`` is cleared in both
+       streams and every channel. Frozen windows survive, and a running pass
        continues. When the reset ends with ``capture_en`` still set, capture
        restarts with a new start event and counts from 0.
    * - ``us_rst_n``
      - Capture stops in both streams, because the downstream run condition
        includes the upstream reset state. Both sides of the upstream FIFO are
-       flushed, ``present`` is cleared in both streams, and the upstream offsets
-       are lost. Every channel is marked dirty, and the offsets are sent
-       again. Frozen windows survive. Capture restarts as above.
+       flushed as for ``ds_rst_n``, ``present`` is cleared in both streams, and
+       the upstream offsets are lost. Every channel is marked dirty, and the
+       offsets are sent again. Frozen windows survive. Capture restarts as above.
    * - ``reg_rst_n``
      - The register handshake in flight is aborted. Configuration held in
        ``core_clk`` survives. The core side discards the result of the request
@@ -849,13 +860,19 @@ A reset must stay asserted until every domain that acts on it has its
 FIFO and handshake are in reset together. Each observing domain needs four edges
 while the input is still low: two for the plain flops to take the asserted level,
 one at which its flops reset, and one for the recovery of the first synchronizer
-stage. The edges of the release are not counted, so the lengths hold even when the
-first stage resolves late. In ``core_clk`` the reset must also pass the gate enable
-register and the first gated edge to reach the partitions (six edges), and sixteen
-are asked to cover the partitions' reset distribution.
+stage. A stream domain that learns of a reset through a data synchronizer (section
+10.1) needs the edges of the source domain first, three for that domain's
+``srst_n`` to fall and in ``ds_clk`` one more for ``ds_started`` to fall. It then needs four edges of
+its own, two for the synchronizer, one at which its stream stops and one for a
+level that changes just before an edge. The edges of the release are not counted,
+so the lengths hold even when the first stage resolves late. In ``core_clk`` the
+reset must also pass the gate enable register and the first gated edge to reach
+the partitions (six edges), and sixteen are asked to cover the partitions' reset
+distribution.
 
-The lengths follow in the table below. The binding term is the slowest clock that
-observes each reset.
+The lengths follow in the table below. The binding term is the longest entry of
+each reset, which for the stream resets is the path through the other stream
+domain.
 
 .. list-table::
    :header-rows: 1
@@ -866,18 +883,21 @@ observes each reset.
      - Longest
      - Minimum length
    * - ``core_rst_n``
-     - ``core_clk`` 16 (16 ns), ``ds_clk`` 4 (9.8 ns), ``us_clk`` 4 (9.8 ns),
-       ``reg_clk`` 4 (40 ns)
+     - ``core_clk`` 16 (16 ns), ``ds_clk`` 4 (9.8 ns) and through
+       ``core_srst_n`` ``core_clk`` 3 + ``ds_clk`` 4 (12.8 ns), ``us_clk`` the
+       same as ``ds_clk``, ``reg_clk`` 4 (40 ns)
      - 40 ns
      - 40 ns
    * - ``ds_rst_n``
-     - ``ds_clk`` 4 (9.8 ns), ``core_clk`` 4 (4 ns), ``us_clk`` 4 (9.8 ns)
-     - 9.8 ns
-     - 10 ns
+     - ``ds_clk`` 4 (9.8 ns), ``core_clk`` 4 (4 ns), ``us_clk`` through
+       ``ds_started`` ``ds_clk`` 4 + ``us_clk`` 4 (19.5 ns)
+     - 19.5 ns
+     - 20 ns
    * - ``us_rst_n``
-     - ``us_clk`` 4 (9.8 ns), ``core_clk`` 4 (4 ns), ``ds_clk`` 4 (9.8 ns)
-     - 9.8 ns
-     - 10 ns
+     - ``us_clk`` 4 (9.8 ns), ``core_clk`` 4 (4 ns), ``ds_clk`` through
+       ``us_srst_n`` ``us_clk`` 3 + ``ds_clk`` 4 (17.1 ns)
+     - 17.1 ns
+     - 20 ns
    * - ``reg_rst_n``
      - ``reg_clk`` 4 (40 ns), ``core_clk`` 4 (4 ns)
      - 40 ns
@@ -954,6 +974,15 @@ in the sign-off configuration.
    * - ``ds_started``
      - ``ds_clk`` to ``us_clk``
      - level, two-flop synchronizer
+   * - ``us_srst_n`` (``u_rst_us.srst_n``)
+     - ``us_clk`` to ``ds_clk``
+     - level, two-flop synchronizer into the downstream run condition
+   * - ``core_srst_n`` (``u_rst_core.srst_n``)
+     - ``core_clk`` to ``ds_clk``
+     - level, two-flop synchronizer into the downstream run condition
+   * - ``core_srst_n`` (``u_rst_core.srst_n``)
+     - ``core_clk`` to ``us_clk``
+     - level, two-flop synchronizer into the upstream run condition
    * - ``ds_running``, ``us_running``
      - stream clocks to ``core_clk``
      - levels, two-flop synchronizers, status only
@@ -966,9 +995,9 @@ in the sign-off configuration.
    * - register acknowledge
      - ``core_clk`` to ``reg_clk``
      - four-phase level, read data held in an unreset holding register
-   * - reset states
-     - each reset to each observing domain
-     - ``ecr_reset_sync`` in the observing domain
+   * - reset inputs
+     - each reset to each domain that synchronizes it (section 10.1)
+     - ``ecr_reset_sync`` in that domain
 
 Scan
 ====
@@ -1770,9 +1799,8 @@ The counter takes the four ``pass_done`` outputs of the partitions, which alread
 run to the controller. Their sum is registered once (``pass_step``, 3 bits) before
 it is added to the 16-bit count, so that the wires from the partitions end at a
 flop and the adder and its saturation stay inside the register block. A pass is
-therefore counted one cycle after its ``pass_done`` pulse, which no register read
-can tell apart. A clear by write wins over a count in the same cycle, as for the
-other counters.
+therefore counted one cycle after its ``pass_done`` pulse. A clear by write wins
+over a count in the same cycle, as for the other counters.
 
 Synthesis of the patched RTL restructures logic far from the change, so the ECO
 did not take the difference of the two netlists. An equivalence check paired the
@@ -1802,9 +1830,9 @@ and the scan chains are balanced (section 12).
 Release 1.2's patches of the RTL and testbench are folded in unchanged.
 Release 1.3 must take release 1.2's place, so its register behaviour stays
 exactly release 1.2's, and the fold is the only change of the RTL. The replay
-link takes one sample a cycle and a pass ends with its last one, so at most one
-pass ends in a cycle, and a counter that adds one would show the same counts at
-the ports. It would still be a further change of the RTL, so ``PASS_DONE``
+merge takes one output a cycle and a pass ends when it takes the pass's last, so
+at most one pass ends in a cycle, and a counter that adds one would show the same
+counts at the ports. It would still be a further change of the RTL, so ``PASS_DONE``
 keeps the registered 3-bit sum of the four ``pass_done`` pulses of section
 14.2, and a pass is still counted one cycle after its pulse. The steps of 2 to
 4 therefore cannot be reached from the ports, and a mutant that replaces the
