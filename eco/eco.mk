@@ -9,7 +9,8 @@
 # and runs the ECO on the routed top.
 ECO         ?=
 ECO_PATCHES  = $(wildcard $(addprefix eco/$(ECO)/,rtl.patch ref.patch tb.patch))
-ECO_BUILD    = $(ECR_BUILD)/eco
+ECO_BUILD    = $(ECR_BUILD)/eco/$(ECO)
+ECO_FLOW     = eco_$(ECO)
 ECO_SRC      = $(ECO_BUILD)/src
 ECO_SYNTH    = $(ECO_BUILD)/synth
 ECO_TOP_RTL  = $(subst rtl/,$(ECO_SRC)/rtl/,$(TOP_RTL))
@@ -22,17 +23,21 @@ eco_named = $(if $(ECO),,$(error the ECO targets need ECO=NAME, a folder under e
 # Patched sources
 # ----------------------------------------------------------------------------
 
-# A copy of rtl/ and tb/ with every patch that exists applied, and the design
-# description with its paths moved to the copy
+# A copy of rtl/ and tb/ in $(1) with the patches $(2) applied, and the
+# design description with its paths moved to the copy
+define patched_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb design.json $(1)/
+	for patch in $(2); do \
+	    patch -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+	done
+	sed -i -e 's|"rtl/|"$(1)/rtl/|g' -e 's|"tb/|"$(1)/tb/|g' -e 's|"tb"|"$(1)/tb"|g' $(1)/design.json
+endef
+
 $(ECO_SRC)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*) design.json
 	$(eco_named)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|g' -e 's|"tb/|"$(ECO_SRC)/tb/|g' -e 's|"tb"|"$(ECO_SRC)/tb"|g' $@
+	$(call patched_sources,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-sources: $(ECO_SRC)/design.json
 
@@ -76,9 +81,9 @@ eco-cone: $(ECO_CONE)/cone.tcl
 
 # The ECO is a variant of the top's flow, eco, beside base. Its stages read
 # the base layout's final database and never change it.
-ECO_RESULTS = $(TOP_WORK)/results/asap7/ecr_top/eco
+ECO_RESULTS = $(TOP_WORK)/results/asap7/ecr_top/$(ECO_FLOW)
 ECO_START   = $(TOP_WORK)/results/asap7/ecr_top/base
-ECO_ORFS    = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS) FLOW_VARIANT=eco
+ECO_ORFS    = $(ORFS) DESIGN_CONFIG=flow/ecr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_VIEWS) FLOW_VARIANT=$(ECO_FLOW)
 
 # Cone, dead gates, placement, clock, scan and global routing
 eco-place: $(ECO_CONE)/cone.tcl
@@ -98,7 +103,7 @@ eco-route:
 # Routed timing at both corners as for the base layout, and the paths into
 # the new and changed registers, whose name prefixes eco/NAME/endpoints lists
 eco-report:
-	$(MAKE) --no-print-directory top-report-route TOP_FLOW_VARIANT=eco
+	$(MAKE) --no-print-directory top-report-route TOP_FLOW_VARIANT=$(ECO_FLOW)
 	$(ECO_ORFS) RUN_SCRIPT=flow/ecr_top/eco_report.tcl RUN_LOG_NAME_STEM=7_5_eco_report \
 	    ECO_ENDPOINTS="$$(cat eco/$(ECO)/endpoints)" run
 
@@ -173,7 +178,7 @@ eco-report-start:
 # description. The clock
 # report, the own checks and the hand-off views run on the ECO's layout, each
 # into a folder of its own beside the base layout's.
-ECO_VARIANT = TOP_FLOW_VARIANT=eco CHECKS_DIR=$(ECO_BUILD)/checks
+ECO_VARIANT = TOP_FLOW_VARIANT=$(ECO_FLOW) CHECKS_DIR=$(ECO_BUILD)/checks
 
 eco-signoff:
 	$(eco_named)

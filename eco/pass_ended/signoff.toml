@@ -10,7 +10,7 @@ design  = "$design"
 # testbench patched in the build folder
 [vars]
 build   = "build"
-design  = "build/eco/src/design.json"
+design  = "build/eco/pass_ended/src/design.json"
 
 # ----------------------------------------------------------------------------
 # Ring macro
@@ -44,9 +44,9 @@ sdc  = ["constraints/ecr_top_shift.sdc"]
 # The top after the ECO, and the netlist that synthesis gives for the
 # patched RTL
 [files]
-synth = "$build/eco/synth/netlist.v"
-def   = "$build/ecr_top/flow/results/asap7/ecr_top/eco/6_final.def"
-gds   = "$build/ecr_top/flow/results/asap7/ecr_top/eco/6_final.gds"
+synth = "$build/eco/pass_ended/synth/netlist.v"
+def   = "$build/ecr_top/flow/results/asap7/ecr_top/eco_pass_ended/6_final.def"
+gds   = "$build/ecr_top/flow/results/asap7/ecr_top/eco_pass_ended/6_final.gds"
 
 # Release 1.3's routed top. The ECO adds, removes and moves no cell, so base
 # layers, placement and the clock tree stay as they were, but for the spare

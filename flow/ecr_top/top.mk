@@ -5,8 +5,8 @@
 # Included by the root Makefile after tools/tools.mk, which gives $(ORFS) and
 # the rule for $(TOP_SYNTH)/netlist.v.
 
-# TOP_FLOW_VARIANT=eco points the reports, checks and views at the layout of
-# the functional ECO, which stands beside the base layout in the same flow.
+# TOP_FLOW_VARIANT=eco_NAME points the reports, checks and views at the layout
+# of the ECO NAME, which stands beside the base layout in the same flow.
 TOP_FLOW_VARIANT ?= base
 TOP_WORK     = $(TOP_BUILD)/flow
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/ecr_top/$(TOP_FLOW_VARIANT)
