@@ -136,19 +136,16 @@ signoff-top:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from their RTL to GDS, then release 1.3.1's metal-only ECO on
-# the routed top, then the sign-off of each level, the partition's first
-# because the top's levels check reads its report. The sign-off of the ECO'd
-# top runs beside that of release 1.3's top, and the clock report, the own
-# checks, the area use of the top and the hand-off views of both releases
-# run beside them, with their output in logs of their own. Every step runs
-# even when an earlier check fails, and the target fails if any did.
+# Both levels from their RTL to GDS, the top from release 1.4's patched
+# sources, then the sign-off of each level, the partition's first because
+# the top's levels check reads its report. The clock report, the own checks,
+# the area use of the top's die and the hand-off views run beside the top's
+# sign-off, with their output in logs of their own. Every step runs even
+# when an earlier check fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--release runs each sign-off with the release bars, and
 # VIEWS_RUN names the run in the views.
-SIGNOFF_ECO    := pass_ended
-SIGNOFF_LAYOUT := layout-canceller place-top route-top
-SIGNOFF_CHECKS := top-clock-report checks area-use views
-SIGNOFF_EXTRA  := eco-clock-report eco-checks eco-area-use eco-views
+SIGNOFF_LAYOUT := layout-canceller respin-layout
+SIGNOFF_CHECKS := respin-clock-report respin-checks respin-area-use respin-views
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LOGS    = $(ECR_BUILD)/signoff_logs
 
@@ -156,26 +153,17 @@ signoff:
 	@for step in $(SIGNOFF_LAYOUT); do \
 	    $(MAKE) --no-print-directory $$step FROM= || exit 1; \
 	done
-	@for step in eco-synth eco-layout; do \
-	    $(MAKE) --no-print-directory $$step ECO=$(SIGNOFF_ECO) || exit 1; \
-	done
 	@rm -rf $(SIGNOFF_LOGS); \
 	mkdir -p $(SIGNOFF_LOGS); \
 	failed=""; \
 	$(MAKE) --no-print-directory signoff-canceller || failed=" signoff-canceller"; \
-	$(MAKE) --no-print-directory eco-signoff ECO=$(SIGNOFF_ECO) > $(SIGNOFF_LOGS)/eco-signoff.log 2>&1 \
-	    || echo eco-signoff >> $(SIGNOFF_LOGS)/failed & \
 	( for step in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
 	        || echo $$step >> $(SIGNOFF_LOGS)/failed; \
-	done; \
-	for step in $(SIGNOFF_EXTRA); do \
-	    $(MAKE) --no-print-directory $$step ECO=$(SIGNOFF_ECO) > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
-	        || echo $$step >> $(SIGNOFF_LOGS)/failed; \
 	done ) & \
-	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory respin-signoff || failed="$$failed respin-signoff"; \
 	wait; \
-	for step in eco-signoff $(SIGNOFF_CHECKS) $(SIGNOFF_EXTRA); do \
+	for step in $(SIGNOFF_CHECKS); do \
 	    echo "=== $$step ($(SIGNOFF_LOGS)/$$step.log)"; \
 	    grep -h "^SIGNOFF \|PASS\|FAIL" $(SIGNOFF_LOGS)/$$step.log | tail -4; \
 	done; \
@@ -219,6 +207,7 @@ ci-flow:
 	$(MAKE) check-floorplan-spare-fails
 	$(MAKE) check-spares-fails
 	$(MAKE) early-top
+	$(MAKE) respin-early
 
 # ----------------------------------------------------------------------------
 # Own checks and CI
@@ -235,7 +224,8 @@ include ci.mk
 include views.mk
 
 # ----------------------------------------------------------------------------
-# ECOs on the routed top
+# ECOs on the routed top and the respin of release 1.4
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk
+include respin/respin.mk

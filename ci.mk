@@ -5,7 +5,7 @@
 CI_OUT := build/ci
 
 # Each step runs even when an earlier one fails, and the summary counts them.
-CI_STEPS := ci-top-function ci-canceller-function ci-eco-function ci-release-bound ci-flow
+CI_STEPS := ci-top-function ci-canceller-function ci-respin-function ci-release-bound ci-flow
 
 .PHONY: ci $(CI_STEPS)
 
@@ -29,11 +29,11 @@ ci:
 ci-top-function:
 	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ecr_top
 
-# Release 1.3.1's patches applied to a copy, and the patched bench with
+# Release 1.4's patches applied to a copy, and the patched bench with
 # coverage of the patched RTL
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-sources ECO=pass_ended
-	signoff run eco/pass_ended/signoff.toml --only lock,design,bench,coverage --out $(CI_OUT)/ecr_top_1_3_1
+ci-respin-function:
+	$(MAKE) --no-print-directory respin-sources
+	signoff run respin/signoff.toml --only lock,design,bench,coverage --out $(CI_OUT)/ecr_top_1_4
 
 # The release and cancel bound monitor on the RTL, its failing cases, and
 # the assertion guards' arming and failing cases
