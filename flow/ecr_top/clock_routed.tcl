@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/ecr_top/clock_regions.tcl
+source flow/ecr_top/leaves_routed.tcl
 
 # clock_even.tcl leaves the region means within a few ps on the global routes,
 # but extraction moved them 5 to 12 ps apart. This step runs after detailed
