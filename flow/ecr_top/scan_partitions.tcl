@@ -96,8 +96,34 @@ foreach pair [lsort -integer -index 0 $pairs] {
   dict set piece_used $piece 1
 }
 
+# Whether a net reaches a pin of the instance, directly or through buffers
+# and inverters
+proc reaches_instance {net target} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $target} { return 1 }
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+        }
+      }
+    }
+    set nets $further
+  }
+  return 0
+}
+
 # A segment runs from the port's buffer to the partition pin, in the
-# serpentine direction that ends nearer the pin.
+# serpentine direction that ends nearer the pin. Its last flop must not also
+# drive a functional pin of the same partition (u_regs.cfg_sel did so in one
+# layout), because the partition's timing model then sees two of its pins
+# switch as one and a chip's timing reports it. The nearest flop before it
+# that drives none takes the end.
 set ::scan_stitched {}
 set units [[$block getDataBase] getDbuPerMicron]
 for {set pin 0} {$pin < [llength $pins]} {incr pin} {
@@ -112,6 +138,17 @@ for {set pin 0} {$pin < [llength $pins]} {incr pin} {
       set best $distance
       set chosen $order
     }
+  }
+
+  set partition [$iterm getInst]
+  for {set last [expr {[llength $chosen] - 1}]} {$last >= 0} {incr last -1} {
+    if {![reaches_instance [output_net $block [lindex $chosen $last] QN] $partition]} break
+  }
+  if {$last < 0} { error "scan: every flop of the segment ahead of [$partition getName] drives it" }
+  if {$last != [llength $chosen] - 1} {
+    set end [lindex $chosen $last]
+    set chosen [concat [lreplace $chosen $last $last] [list $end]]
+    puts "scan: [$end getName] ends the segment ahead of [$partition getName] in place of a flop that drives it"
   }
 
   set previous [$iterm getNet]
