@@ -159,7 +159,7 @@ check-fourstate-netlists-fails: checks-cells checks-export-canceller checks-expo
 # the monitor.
 CHECKS_RELEASE       = $(CHECKS_DIR)/release_bound
 CHECKS_RELEASE_RUNS  = freeze,3 release,4 alignment,5 acceptance,10 cancel,12
-CHECKS_RELEASE_BENCH = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_release_check.sv tb/ecr_tb.sv \
+CHECKS_RELEASE_BENCH = -I$(abspath $(CHECKS_TB)) $(abspath $(CHECKS_TB)/ecr_ref_pkg.sv tb/ecr_release_check.sv $(CHECKS_TB)/ecr_tb.sv \
     models/fakeram7_2048x39.sv)
 
 # The cancel run must check cancels of every cause, and some that meet a word
@@ -246,7 +246,7 @@ check-cancel-bound-fails: checks-cells
 # run of the testbench with PASS_DONE reaches that access 90 ns later than
 # the one before it did (1,663.75 ns).
 CHECKS_GUARD_BAD   = $(CHECKS_DIR)/guard_bad
-CHECKS_GUARD_BENCH = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_tb.sv models/fakeram7_2048x39.sv) \
+CHECKS_GUARD_BENCH = -I$(abspath $(CHECKS_TB)) $(abspath $(CHECKS_TB)/ecr_ref_pkg.sv $(CHECKS_TB)/ecr_tb.sv models/fakeram7_2048x39.sv) \
     +test=$(CHECKS_GUARD_TEST) +seed=1 +period_ns=1.0
 CHECKS_GUARD_TEST  = registers
 
@@ -272,7 +272,7 @@ check-guard-fails: checks-cells
 # the second edge of reset must be refused.
 CHECKS_ARMING          = $(CHECKS_DIR)/guard_arming
 CHECKS_ARMING_EXPECTED = tests/cases/guard_arming/expected.txt
-CHECKS_ARMING_BENCH    = -I$(abspath tb) $(abspath tb/ecr_ref_pkg.sv tb/ecr_tb.sv models/fakeram7_2048x39.sv \
+CHECKS_ARMING_BENCH    = -I$(abspath $(CHECKS_TB)) $(abspath $(CHECKS_TB)/ecr_ref_pkg.sv $(CHECKS_TB)/ecr_tb.sv models/fakeram7_2048x39.sv \
     scripts/guard_arming.sv) +test=$(CHECKS_GUARD_TEST) +seed=1 +period_ns=1.0
 
 # $(1) run folder, $(2) RTL files
