@@ -17,7 +17,7 @@ ecr_canceller,setup_slack_ns,0.085653
 ecr_canceller,synth_cells,19295
 ecr_canceller,timed_endpoints,18928
 ecr_canceller,utilization,0.585002
-ecr_canceller,wire_length_um,95346.0
+ecr_canceller,wire_length_um,95346
 ecr_canceller-compact,bench_full_from_ns,28322
 ecr_canceller-compact,bench_full_to_ns,56632
 ecr_canceller-compact,bench_idle_from_ns,24025
@@ -44,7 +44,7 @@ ecr_top,bench_idle_to_ns,28025
 ecr_top,bench_pass_cycles,28790
 ecr_top,bench_taps,56
 ecr_top,cell_area_um2,5290.66
-ecr_top,core_area_um2,81365.0
+ecr_top,core_area_um2,81365
 ecr_top,die_area_um2,83899.3
 ecr_top,excepted_endpoints,928
 ecr_top,exceptions,20
@@ -56,7 +56,7 @@ ecr_top,power_mw,88.7942
 ecr_top,setup_slack_ns,0.118448
 ecr_top,synth_cells,22276
 ecr_top,timed_endpoints,23454
-ecr_top,wire_length_um,623163.0
+ecr_top,wire_length_um,623163
 ecr_top-compact,bench_full_from_ns,28322
 ecr_top-compact,bench_full_to_ns,56632
 ecr_top-compact,bench_idle_from_ns,24025
@@ -104,7 +104,7 @@ ecr_top_1_3_1,bench_idle_to_ns,28025
 ecr_top_1_3_1,bench_pass_cycles,28790
 ecr_top_1_3_1,bench_taps,56
 ecr_top_1_3_1,cell_area_um2,5290.66
-ecr_top_1_3_1,core_area_um2,81365.0
+ecr_top_1_3_1,core_area_um2,81365
 ecr_top_1_3_1,die_area_um2,83899.3
 ecr_top_1_3_1,excepted_endpoints,928
 ecr_top_1_3_1,exceptions,20
@@ -116,4 +116,24 @@ ecr_top_1_3_1,power_mw,88.7942
 ecr_top_1_3_1,setup_slack_ns,0.118448
 ecr_top_1_3_1,synth_cells,22297
 ecr_top_1_3_1,timed_endpoints,23456
-ecr_top_1_3_1,wire_length_um,623253.0
+ecr_top_1_3_1,wire_length_um,623253
+ecr_top_1_4,bench_full_from_ns,28322
+ecr_top_1_4,bench_full_to_ns,56632
+ecr_top_1_4,bench_idle_from_ns,24025
+ecr_top_1_4,bench_idle_to_ns,28025
+ecr_top_1_4,bench_pass_cycles,28790
+ecr_top_1_4,bench_taps,56
+ecr_top_1_4,cell_area_um2,5211.75
+ecr_top_1_4,core_area_um2,81365
+ecr_top_1_4,die_area_um2,83899.3
+ecr_top_1_4,excepted_endpoints,928
+ecr_top_1_4,exceptions,20
+ecr_top_1_4,hold_slack_ns,0.019321
+ecr_top_1_4,max_delays_ns,13.4414
+ecr_top_1_4,pass_cycles_per_tap_sample,1.00412
+ecr_top_1_4,period_ns,1
+ecr_top_1_4,power_mw,88.5577
+ecr_top_1_4,setup_slack_ns,0.137298
+ecr_top_1_4,synth_cells,22446
+ecr_top_1_4,timed_endpoints,23466
+ecr_top_1_4,wire_length_um,597597
