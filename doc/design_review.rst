@@ -15,7 +15,8 @@ description alone. Each finding gives a failing case worked through that
 architecture. The architecture was then fixed, and the specification carries the
 fixes. A second review of the architecture added five cases. The compact
 outline, the respin of release 1.3 and the metal-only ECO of release 1.3.1 were
-later reviewed in the same way.
+later reviewed in the same way, and the mends of release 1.4 after their RTL
+was written.
 Each row below names the failing case, its severity, the fix or the reason for
 none, and the test or run in this repository that covers it. The testbench runs
 each test once with a seed of its own, and a row names the test by its argument
@@ -467,3 +468,60 @@ hunted faults before that section was filed, and found the rows below.
        against a pass end) and ``test=pass_ended`` (passes on all four
        channels between two ``STATUS`` reads, ``core_rst_n`` during a write
        to ``PASS_DONE``)
+
+Review of the mends of release 1.4
+==================================
+
+Release 1.4 mends two faults of the RTL of releases 1.3 and 1.3.1 in a new
+layout of the top (specification, section 14.5). One reviewer with the
+requirements, the architecture, the specification's sections on report
+acceptance, tap access, gate enables and resets, and the patch of the RTL
+worked cases through the mends after the patch was written, and ran some of
+them in a simulation of the changed units of its own. It found no fault in
+the mends' logic and the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 30 22
+
+   * - ID
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - The testbench patch of release 1.4 was still release 1.3.1's, so
+       nothing reached the new wait of the sequencer, its two exits on a
+       cut or the reset history of the report decision.
+     - The patch gains a case for each fault, each seen to fail on release
+       1.3.1's RTL.
+     - ``test=reset_alone`` (``reg_rst_n`` while a ``TAP_IM`` read waits
+       for a pass, with ``rp_ready`` low and high) and ``test=start_reset``
+       (a report one edge before ``ds_rst_n`` and one before ``us_rst_n``
+       falls, replayed after the restart)
+   * - F2
+     - minor
+     - With a cut ``TAP_IM`` read outstanding on channel 0, a read of
+       ``MU[1]``, whose channel runs no pass, waits until channel 0's pass
+       ends, while the interface gave every access to a partition without a
+       pass 20 ``reg_clk`` cycles and the next request after a reset normal
+       service.
+     - The interface, sections 2.5 and 5.14, and the specification, section
+       10.2, give the wait of a partition access behind a cut one.
+     - ``test=reset_alone``
+   * - F3
+     - minor
+     - The copy of the channel's presence ANDed the stream state of one cycle
+       back, and the decision ANDs that of two cycles back. The copy is made
+       only in the cycle before the decision, so both terms stand for the
+       same cycle and the first gate served no function.
+     - The copy takes the presence alone.
+     - equivalence and the rtl check in the sign-off of release 1.4
+   * - F4
+     - minor
+     - The specification said the second mend alone fits one spare set, but
+       a set holds one flop and the mend needs two.
+     - It names two sets in two groups.
+     - none, a figure of the text
+

@@ -474,7 +474,11 @@ Report acceptance
 
 At most one report is taken per ``core_clk`` cycle. It is checked in the cycle in
 which it is taken, against the state at the start of that cycle, by the rules
-below in this order. The word at the write stage in that cycle counts as passed,
+below in this order. That cycle begins two edges after the edge that samples
+``bf_valid``. From release 1.4 on the reset state of the streams (the core's
+copies of ``ds_rst_n`` and ``us_rst_n``) counts as it stood in the cycle that
+begins at the sampling edge, and ``capture_en`` as it stands in the checking
+cycle (section 14.5). The word at the write stage in that cycle counts as passed,
 with the presence and bound that it sets, because the freeze reaches only the
 words after it. The first rule that matches drops the report and counts it in its
 counter.
@@ -801,7 +805,7 @@ low and asserted asynchronously. Each is released in its own domain by
 The second plain flop drives ``srst_n``, the synchronous reset of every functional
 flop of the domain. No functional flop sees the asynchronous edge, so a reset
 asserted at any point of a cycle reaches all of a domain's state at one edge.
-``srst_n`` falls at most two edges after the reset input falls and rises four or
+``srst_n`` falls at the second edge after the reset input falls and rises four or
 five edges after it rises. ``core_clk`` has its own ``ecr_reset_sync`` of each of
 the other three resets, and ``ds_clk``, ``us_clk`` and ``reg_clk`` each have one
 of ``core_rst_n``. The two stream domains have no synchronizer of each other's
@@ -841,7 +845,10 @@ The effect of each reset asserted alone is listed below.
      - The register handshake in flight is aborted. Configuration held in
        ``core_clk`` survives. The core side discards the result of the request
        that the reset cut, and never completes a later request with it. No request
-       is served while either side of the handshake is in reset.
+       is served while either side of the handshake is in reset. From release 1.4
+       on a cut partition access that waits for a pass is left to its partition,
+       and the core side serves the next request at once unless it is a partition
+       access, which waits until the cut one is answered (section 14.5).
    * - ``core_rst_n``
      - Every core register, counter, tap and step size takes its reset value, every
        window is released and ``capture_en`` clears, so capture stops and both FIFOs
@@ -1044,7 +1051,11 @@ port 16. The other 2,656 are halved along the longer side of their spread
 until 16 groups of 166 remain, and each group goes to the nearest free
 partition chain input, the closest pairs first. A segment runs through its
 flops in bands of four rows, in the direction that ends nearer the partition
-pin. Most of the top's flops lie in the band under the ring bank, so a
+pin. Its last flop drives no functional pin of the partition that it enters,
+directly or through buffers and inverters, because the partition's timing
+model would then see two of its pins switch as one. Where the order gives
+such a flop, the nearest flop before it that drives none takes the end.
+Most of the top's flops lie in the band under the ring bank, so a
 segment may end far from its pin (up to 283 um in run release-1.3). In shift
 that wire has the whole 10 ns period, and the flow repairs its slew like any
 other net. The chains are mapped with their stitched lengths in the integration notes,
@@ -1975,6 +1986,72 @@ again byte for byte.
      - +489.8 ps and +45.0 ps
    * - ``u_regs.plain_data_q[8]``, setup and hold
      - +217.8 ps and +60.8 ps
+
+Top respin of release 1.4
+-------------------------
+
+Release 1.4 lays the top out again with register map version 3 of release 1.3.1
+and two mends of the RTL. Its outline, pins, ports, limits and goals are release
+1.3's, and the partition is release 1.3's, with the same views and GDS. A chip
+that takes release 1.4 needs new masks of every layer of the top.
+
+The head's RTL and testbench stay release 1.3's, because the testbench is
+locked. Release 1.4's changes of the RTL, the reference package and the
+testbench are patches in ``respin/``, cumulative against the head, which the
+build applies to a copy. They hold release 1.3.1's change of section 14.4 as
+written in its patch, and the two mends below. ``ID.version`` stays 0x03,
+because neither mend changes the register map.
+
+The first mend frees the register sequencer from a partition access that
+``reg_rst_n`` has cut (section 10.2). A partition holds its ``cfg_`` request
+until the pass ends, and in releases 1.3 and 1.3.1 the sequencer waits for the
+acknowledge however long that takes, so no register can be reached after the
+reset until the pass ends. From release 1.4 on the sequencer goes back to idle
+as soon as the cut flag is set while it waits for a partition. The partition's
+port rules stay as they are: ``cfg_req`` stays high until ``cfg_ack``, and the
+partition's gate enable follows ``cfg_req`` itself, so that the partition is
+clocked to answer the cut request when its pass ends. The answer is dropped.
+Because the partition reads ``cfg_we``, ``cfg_sel``, ``cfg_addr`` and
+``cfg_wdata`` until it acknowledges, a later partition access waits with its
+gate open until no ``cfg_req`` is high, and only then loads these registers and
+raises its own request. It too goes back to idle if a reset cuts it while it
+waits. Every other access is served at once.
+
+The second mend judges a report against the streams' reset state as it stood
+in the cycle in which the report was taken (section 6.2). A report passes three
+registers (``rep_``, ``sel_`` and ``acc_``) and is decided two cycles after the
+edge that takes it, while the core's copy of ``ds_rst_n`` or ``us_rst_n`` falls
+at most two edges after the reset input. In releases 1.3 and 1.3.1 the decision
+read the live ``capture_live``, so a report taken just before a stream reset
+was dropped as stale. From release 1.4 on the controller keeps the AND of both
+stream reset states for two cycles. The channel's presence is copied without it,
+and the decision takes the value of two cycles back, the cycle in which the
+report was taken. ``capture_en`` is still taken live, so that a report decided
+in or after the cycle in which capture stops finds no stream present and no
+open window outlives the stop. A window that a report freezes while a stream reset begins
+is cancelled at the restart unless both streams have closed it (section 6.3).
+
+A metal-only ECO on release 1.3.1 was weighed and not taken. The second mend
+alone takes two flops, a NOR2 and a NAND2, from two spare sets, since a set
+holds one flop. The first changes the
+sequencer's next state in two states, the load enable of 44 configuration
+registers, the set condition of four request flops and the gate enables of four
+partitions. In the spare mix, whose sets hold one AO22 each, that is about 20
+gates from five or more groups around the register bank, and the bank's own
+group was used by release 1.3.1.
+
+The layout follows release 1.3's scripts with two changes. A leaf buffer of
+the tree whose registers lie in two regions of the band, and which lies more
+than 40 um from their centre, is moved to that centre on the routed layout
+(a leaf of ``ds_clk`` at 53.8 um broke the slew limit at the typical
+corner), and a scan segment no longer ends at a flop that drives its
+partition (section 12.1).
+
+Release 1.4 has a sign-off configuration of its own with the same limits and
+goals as release 1.3, run on the patched copy. The top's margins must stay at
+or above release 1.0's. At the head ``make signoff`` builds the partition and
+release 1.4's top and signs both off. Releases 1.3 and 1.3.1 are built at their
+own commit.
 
 Protocol model results
 ======================
