@@ -954,3 +954,102 @@ with free tracks.
      - 0 scratch, 0 spliced, 0 deck
      - 5,291
      - release_1_3_1.rst
+   * - r14-1
+     - ecr_top, 1.4
+     - before 1f2b49b
+     - GDS
+     - +118.4
+     - 0
+     - +16.2
+     - n/r
+     - n/r
+     - n/r
+     - release_1_4.rst
+   * - r14-2
+     - ecr_top, 1.4
+     - 1f2b49b
+     - GDS, sign-off
+     - +72.4
+     - 0
+     - +20.2
+     - 12 tracks
+     - n/r
+     - 5,343
+     - release_1_4.rst
+   * - r14-3
+     - ecr_top, 1.4
+     - before 38abd2f
+     - GDS
+     - +16.5
+     - 0
+     - +25.0
+     - n/r
+     - n/r
+     - n/r
+     - release_1_4.rst
+   * - r14-4
+     - ecr_top, 1.4
+     - before 38abd2f
+     - GDS
+     - +24.6
+     - 0
+     - +22.1
+     - n/r
+     - n/r
+     - n/r
+     - release_1_4.rst
+   * - r14-5
+     - ecr_top, 1.4
+     - 38abd2f
+     - GDS, sign-off checks
+     - +72.5
+     - 0
+     - +19.5
+     - 12 tracks
+     - n/r
+     - 5,343
+     - release_1_4.rst
+   * - r14-6
+     - ecr_top, 1.4
+     - before 6a5640f
+     - GDS
+     - +72.5
+     - 0
+     - +19.5
+     - 12 tracks
+     - n/r
+     - 5,343
+     - release_1_4.rst
+   * - r14-7
+     - ecr_top, 1.4
+     - 6a5640f
+     - GDS, sign-off checks
+     - +131.8
+     - 0
+     - +19.6
+     - 8 tracks
+     - 0 router
+     - 5,212
+     - release_1_4.rst
+   * - release-1.4
+     - ecr_canceller
+     - 4163a2a
+     - GDS, release bars, empty build
+     - +74.3
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 3,399
+     - release_1_4.rst
+   * - release-1.4
+     - ecr_top, 1.4
+     - 4163a2a
+     - GDS, release bars, empty build
+     - +131.8
+     - 0
+     - +19.6
+     - 8 tracks
+     - 0 router, 0 deck
+     - 5,212
+     - release_1_4.rst
