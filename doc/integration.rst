@@ -61,7 +61,7 @@ checkout of its commit, and the head of the repository builds release 1.4.
        adds ``STATUS.pass_ended`` and register map version 3 (specification,
        section 14.4)
    * - 1.4
-     - the head
+     - 4163a2a
      - compact
      - a new layout of the top with release 1.3.1's register map and two mends
        of the RTL (specification, section 14.5), with release 1.3's partition
