@@ -136,7 +136,7 @@ signoff-top:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from their RTL to GDS, the top from release 1.4's patched
+# Both levels from their RTL to GDS, the top from release 1.5's patched
 # sources, then the sign-off of each level, the partition's first because
 # the top's levels check reads its report. The clock report, the own checks,
 # the area use of the top's die and the hand-off views run beside the top's
@@ -224,7 +224,7 @@ include ci.mk
 include views.mk
 
 # ----------------------------------------------------------------------------
-# ECOs on the routed top and the respin of release 1.4
+# ECOs on the routed top and the respin of release 1.5
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk

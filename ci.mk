@@ -29,11 +29,11 @@ ci:
 ci-top-function:
 	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ecr_top
 
-# Release 1.4's patches applied to a copy, and the patched bench with
+# Release 1.5's patches applied to a copy, and the patched bench with
 # coverage of the patched RTL
 ci-respin-function:
 	$(MAKE) --no-print-directory respin-sources
-	signoff run respin/signoff.toml --only lock,design,bench,coverage --out $(CI_OUT)/ecr_top_1_4
+	signoff run respin/signoff.toml --only lock,design,bench,coverage --out $(CI_OUT)/ecr_top_1_5
 
 # The release and cancel bound monitor on the RTL, its failing cases, and
 # the assertion guards' arming and failing cases

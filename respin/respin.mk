@@ -1,17 +1,17 @@
 # ============================================================================
-# respin.mk : release 1.4, the top laid out again from patched sources
+# respin.mk : release 1.5, the top laid out again from patched sources
 # ============================================================================
 
 # The head's rtl/ and tb/ stay release 1.3's, whose testbench is locked.
-# Release 1.4 applies respin/rtl.patch, ref.patch and tb.patch to a copy in
+# Release 1.5 applies respin/rtl.patch, ref.patch and tb.patch to a copy in
 # its own build folder, and lays out, checks and signs off the top from that
 # copy. The partition is release 1.3's.
-RESPIN_BUILD   = $(ECR_BUILD)/ecr_top_1_4
+RESPIN_BUILD   = $(ECR_BUILD)/ecr_top_1_5
 RESPIN_SRC     = $(RESPIN_BUILD)/src
 RESPIN_PATCHES = $(wildcard $(addprefix respin/,rtl.patch ref.patch tb.patch))
 RESPIN_RTL    := $(patsubst rtl/%,$(RESPIN_SRC)/rtl/%,rtl/ecr_pkg.sv $(filter-out rtl/ecr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-# Every top target, given these, acts on release 1.4's sources and layout
+# Every top target, given these, acts on release 1.5's sources and layout
 RESPIN_VARS = TOP_BUILD=$(RESPIN_BUILD) TOP_RTL="$(RESPIN_RTL)" CHECKS_DIR=$(RESPIN_BUILD)/checks \
               CHECKS_RTL="$(RESPIN_RTL)" CHECKS_TB=$(RESPIN_SRC)/tb VIEWS_DIR=$(RESPIN_BUILD)/views \
               VIEWS_WORK=$(RESPIN_BUILD)/views_work
