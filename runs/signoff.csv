@@ -137,3 +137,23 @@ ecr_top_1_4,setup_slack_ns,0.137298
 ecr_top_1_4,synth_cells,22446
 ecr_top_1_4,timed_endpoints,23466
 ecr_top_1_4,wire_length_um,597597
+ecr_top_1_5,bench_full_from_ns,28322
+ecr_top_1_5,bench_full_to_ns,56632
+ecr_top_1_5,bench_idle_from_ns,24025
+ecr_top_1_5,bench_idle_to_ns,28025
+ecr_top_1_5,bench_pass_cycles,28790
+ecr_top_1_5,bench_taps,56
+ecr_top_1_5,cell_area_um2,5401.64
+ecr_top_1_5,core_area_um2,81365
+ecr_top_1_5,die_area_um2,83899.3
+ecr_top_1_5,excepted_endpoints,928
+ecr_top_1_5,exceptions,20
+ecr_top_1_5,hold_slack_ns,0.009424
+ecr_top_1_5,max_delays_ns,13.4414
+ecr_top_1_5,pass_cycles_per_tap_sample,1.00412
+ecr_top_1_5,period_ns,1
+ecr_top_1_5,power_mw,88.9264
+ecr_top_1_5,setup_slack_ns,0.111799
+ecr_top_1_5,synth_cells,23063
+ecr_top_1_5,timed_endpoints,23994
+ecr_top_1_5,wire_length_um,647764
