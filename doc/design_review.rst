@@ -507,9 +507,10 @@ the mends' logic and the rows below.
        ends, while the interface gave every access to a partition without a
        pass 20 ``reg_clk`` cycles and the next request after a reset normal
        service.
-     - The interface, sections 2.5 and 5.14, and the specification, section
-       10.2, give the wait of a partition access behind a cut one.
-     - ``test=reset_alone``
+     - Release 1.4 gave the wait in its documents. Release 1.5 gives each
+       partition its own request registers (specification, section 14.6),
+       so only an access to the partition that holds the cut one waits.
+     - ``test=reset_alone`` (``test_tap_wait_others``) from release 1.5 on
    * - F3
      - minor
      - The copy of the channel's presence ANDed the stream state of one cycle
@@ -525,3 +526,44 @@ the mends' logic and the rows below.
      - It names two sets in two groups.
      - none, a figure of the text
 
+Review of the mend of release 1.5
+=================================
+
+Release 1.5 gives each partition its own set of request registers
+(specification, section 14.6). One reviewer with the requirements, the
+architecture, the interface's sections on the register port, partition
+accesses and resets, the specification's sections 10.2, 14.5 and 14.6 and the
+patch of the RTL worked cases through the mend after it was written. It ran
+them in a testbench of its own around ``ecr_regs`` and four partitions, which
+checks the partition's port rules in every cycle: cuts held on three
+partitions at once, cuts in both wait states, an access to the held
+partition swept across its pass end, ``core_rst_n`` among the cuts, and eight
+random runs of 1,500 accesses. It found no fault in the mend's logic and the
+rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 32 30 22
+
+   * - ID
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by
+   * - F5
+     - minor
+     - The testbench patch had no case that fails on release 1.4's RTL. Its
+       20-cycle check skips every partition access, so a return to the
+       shared registers would pass the bench.
+     - The patch gains a case with a bound on each access to another
+       channel after the cut, seen to fail on release 1.4's RTL.
+     - ``test=reset_alone`` (``test_tap_wait_others``)
+   * - F6
+     - minor
+     - The specification said that after the cut an access to any other
+       partition is served at once, which is false where that partition
+       runs a pass of its own (a read of ``MU[3]`` waited 2,858 ``reg_clk``
+       cycles in a random run).
+     - Section 14.6 says such an access is served as if the cut request
+       were not there, as the interface does.
+     - none, a sentence of the text

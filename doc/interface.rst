@@ -244,11 +244,9 @@ A new request may start only after ``csr_ack`` has fallen. A write to a register
 and the rise of ``csr_ack``, and a read samples its register at one such edge.
 ``csr_rdata`` holds its value while ``csr_ack`` is high and is undefined otherwise.
 An access to a partition (section 5.10) that meets a pass on its channel waits for
-the pass to end. From release 1.4 on, so does a partition access after a
-``reg_rst_n`` that cut a waiting one, until that one is answered (section 5.10).
-Every other access, an access to a partition on which no pass runs included,
-completes, with ``csr_ack`` high, within 20 ``reg_clk`` cycles of the rise of
-``csr_req``.
+the pass to end. Every other access, an access to a partition on which no pass
+runs included, completes, with ``csr_ack`` high, within 20 ``reg_clk`` cycles of
+the rise of ``csr_req``.
 
 Register map
 ============
@@ -398,13 +396,14 @@ releases as listed below. The ``ID`` values are given at 56 taps.
      - 0x0EC70238
      - adds ``PASS_DONE`` (0x00E)
    * - 3
-     - 1.3.1, 1.4
+     - 1.3.1, 1.4, 1.5
      - 0x0EC70338
      - adds ``STATUS.pass_ended`` (bit 21)
 
 Firmware tells the versions apart by ``ID`` bits 15:8 alone and reads them
-before it relies on a later field. Releases 1.3.1 and 1.4 share version 3 and
-differ only in the two cases of sections 5.8 and 5.10, which ``ID`` does not show. In version 1, 0x00E is unmapped and reads 0.
+before it relies on a later field. Releases 1.3.1, 1.4 and 1.5 share version 3
+and differ only in the cases of sections 5.8 and 5.10, which ``ID`` does not
+show. In version 1, 0x00E is unmapped and reads 0.
 In versions 1 and 2, ``STATUS`` bit 21 always reads 0, so firmware must not
 poll it unless the version is 3 or more, or it will never see a pass end.
 Firmware that serves every version from 2 on can read ``PASS_DONE`` instead,
@@ -1037,14 +1036,16 @@ whose pass runs or waits to start (``STATUS.pass_running`` and
 ``STATUS.replay_pending``), because the register port and the link would then
 wait for each other.
 
-In releases 1.3 and 1.3.1 ``reg_rst_n`` does not end the wait. The cut access
-still completes when the pass ends, and the first request after the reset is
-served after it. From release 1.4 on ``reg_rst_n`` ends the wait. The cut access
-stays with its partition, which serves it when the pass ends, and its result is
-discarded. A request after the reset to any register outside the partitions is
-served at once, within the bound of section 2.5. A partition access after the
-reset, to any channel, waits until the partition has answered the cut access,
-and then completes as above.
+From release 1.5 on ``reg_rst_n`` ends the wait. The cut access stays with its
+partition, which serves it when the pass ends, and its result is discarded.
+Every request after the reset is served as if the cut access were not there,
+within the bound of section 2.5, except an access to the partition that still
+holds the cut access. That access waits until the partition has answered the
+cut access after its pass, and then completes as above. In releases 1.3 and
+1.3.1 ``reg_rst_n`` does not end the wait, and the first request after the
+reset is served after the pass. In release 1.4 a request to a register outside
+the partitions is served at once, but a partition access to any channel waits
+for the partition that holds the cut access.
 
 An offset write while a transfer is in flight
 ---------------------------------------------
@@ -1081,8 +1082,7 @@ Register access against a reset
 -------------------------------
 
 The outcome of a register request that a reset meets is listed below. In every case
-the next request after the reset is served normally and returns its own result,
-after the wait of section 5.10 where it applies.
+the next request after the reset is served normally and returns its own result.
 
 .. list-table::
    :header-rows: 1

@@ -845,10 +845,11 @@ The effect of each reset asserted alone is listed below.
      - The register handshake in flight is aborted. Configuration held in
        ``core_clk`` survives. The core side discards the result of the request
        that the reset cut, and never completes a later request with it. No request
-       is served while either side of the handshake is in reset. From release 1.4
-       on a cut partition access that waits for a pass is left to its partition,
-       and the core side serves the next request at once unless it is a partition
-       access, which waits until the cut one is answered (section 14.5).
+       is served while either side of the handshake is in reset. A cut partition
+       access that waits for a pass is left to its partition, and from release
+       1.5 on the core side serves every later request as if it were not there,
+       except an access to that partition, which waits until the cut one is
+       answered (sections 14.5 and 14.6).
    * - ``core_rst_n``
      - Every core register, counter, tap and step size takes its reset value, every
        window is released and ``capture_en`` clears, so capture stops and both FIFOs
@@ -1026,11 +1027,12 @@ Chains
 ------
 
 Each partition has four chains of its own, balanced to one flop, so its 4,715
-scan flops give chains of 1,178 or 1,179 flops. The top has 4,003 scan flops on
-``core_clk``, the 19 of ``PASS_DONE`` included, 540 on ``ds_clk``, 758 on
-``us_clk`` and 70 on ``reg_clk``. The 24,231 scan flops of the block average
-1,212 a port, and shift time per pattern is set by the longest chain, which
-must hold at most 1,400 flops.
+scan flops give chains of 1,178 or 1,179 flops. In release 1.5 the top has
+4,138 scan flops on ``core_clk``, the 19 of ``PASS_DONE`` and the 176 partition
+request registers included, 540 on ``ds_clk``, 758 on ``us_clk`` and 70 on
+``reg_clk``. The 24,366 scan flops of the block average 1,218 a port, and
+shift time per pattern is set by the longest chain, which must hold at most
+1,400 flops.
 
 The top's ``core_clk`` flops are shared out by location. Port ``k`` (0 to 15)
 runs from ``scan_in[k]`` through a segment of ``s`` top flops to the
@@ -1039,16 +1041,16 @@ runs from ``scan_in[k]`` through a segment of ``s`` top flops to the
 top's ``core_clk`` flops form the chain of port 16. The segment balances the
 partition ports against port 16::
 
-   1,179 + s = 4,003 - 16 s      s = 2,824 / 17 = 166.1
+   1,179 + s = 4,138 - 16 s      s = 2,959 / 17 = 174.1
 
-With ``s`` = 166 the partition ports hold 1,344 or 1,345 flops and port 16
-holds 4,003 - 16 x 166 = 1,347, the longest chain, 53 flops under the limit.
+With ``s`` = 174 the partition ports hold 1,352 or 1,353 flops and port 16
+holds 4,138 - 16 x 174 = 1,354, the longest chain, 46 flops under the limit.
 Ports 17, 18 and 19 hold the ``ds_clk``, ``us_clk`` and ``reg_clk`` flops, one
 chain each.
 
-The 1,347 westmost ``core_clk`` flops, farthest from the partitions, stay on
-port 16. The other 2,656 are halved along the longer side of their spread
-until 16 groups of 166 remain, and each group goes to the nearest free
+The 1,354 westmost ``core_clk`` flops, farthest from the partitions, stay on
+port 16. The other 2,784 are halved along the longer side of their spread
+until 16 groups of 174 remain, and each group goes to the nearest free
 partition chain input, the closest pairs first. A segment runs through its
 flops in bands of four rows, in the direction that ends nearer the partition
 pin. Its last flop drives no functional pin of the partition that it enters,
@@ -1056,7 +1058,7 @@ directly or through buffers and inverters, because the partition's timing
 model would then see two of its pins switch as one. Where the order gives
 such a flop, the nearest flop before it that drives none takes the end.
 Most of the top's flops lie in the band under the ring bank, so a
-segment may end far from its pin (up to 283 um in run release-1.3). In shift
+segment may end far from its pin (up to 289 um in run release-1.5). In shift
 that wire has the whole 10 ns period, and the flow repairs its slew like any
 other net. The chains are mapped with their stitched lengths in the integration notes,
 section 7.
@@ -1997,9 +1999,9 @@ that takes release 1.4 needs new masks of every layer of the top.
 
 The head's RTL and testbench stay release 1.3's, because the testbench is
 locked. Release 1.4's changes of the RTL, the reference package and the
-testbench are patches in ``respin/``, cumulative against the head, which the
-build applies to a copy. They hold release 1.3.1's change of section 14.4 as
-written in its patch, and the two mends below. ``ID.version`` stays 0x03,
+testbench are patches in ``respin/`` at its commit, cumulative against the
+head, which the build applies to a copy. They hold release 1.3.1's change of
+section 14.4 as written in its patch, and the two mends below. ``ID.version`` stays 0x03,
 because neither mend changes the register map.
 
 The first mend frees the register sequencer from a partition access that
@@ -2011,11 +2013,10 @@ as soon as the cut flag is set while it waits for a partition. The partition's
 port rules stay as they are: ``cfg_req`` stays high until ``cfg_ack``, and the
 partition's gate enable follows ``cfg_req`` itself, so that the partition is
 clocked to answer the cut request when its pass ends. The answer is dropped.
-Because the partition reads ``cfg_we``, ``cfg_sel``, ``cfg_addr`` and
-``cfg_wdata`` until it acknowledges, a later partition access waits with its
-gate open until no ``cfg_req`` is high, and only then loads these registers and
-raises its own request. It too goes back to idle if a reset cuts it while it
-waits. Every other access is served at once.
+In release 1.4 the four partitions share one set of ``cfg_we``, ``cfg_sel``,
+``cfg_addr`` and ``cfg_wdata``, which a partition reads until it acknowledges,
+so a later partition access to any channel waits until no ``cfg_req`` is high.
+Release 1.5 mends this (section 14.6).
 
 The second mend judges a report against the streams' reset state as it stood
 in the cycle in which the report was taken (section 6.2). A report passes three
@@ -2049,9 +2050,34 @@ partition (section 12.1).
 
 Release 1.4 has a sign-off configuration of its own with the same limits and
 goals as release 1.3, run on the patched copy. The top's margins must stay at
+or above release 1.0's. Release 1.4 is built at its own commit, as are
+releases 1.3 and 1.3.1.
+
+Top respin of release 1.5
+-------------------------
+
+Release 1.5 is release 1.4 with one more change of the RTL, laid out again
+with release 1.4's scripts. Its register map, outline, pins, ports, limits and
+goals are release 1.4's, the partition is release 1.3's, and ``ID.version``
+stays 0x03. A chip that takes release 1.5 needs new masks of every layer of
+the top. Its patches in ``respin/`` replace release 1.4's and hold every
+change of sections 14.4 and 14.5.
+
+Each partition has its own set of request registers (``cfg_we``, ``cfg_sel``,
+``cfg_addr`` and ``cfg_wdata``), 44 flops, so the top holds 176 where release
+1.4 held 44. A partition access loads only its target's set, in the cycle in
+which it raises that partition's ``cfg_req``, and waits in ``S_CFG_WAKE`` only
+while its own partition's ``cfg_req`` is high. A request that ``reg_rst_n``
+cut therefore holds only its own partition's set, which that partition reads
+until it acknowledges after its pass, and an access to any other partition is
+served as if the cut request were not there. An access to the partition that
+holds the cut request waits for it, as any access to a partition during its
+pass does. The partition's port and its rules do not change.
+
+Release 1.5 has a sign-off configuration of its own with the same limits and
+goals as release 1.3, run on the patched copy. The top's margins must stay at
 or above release 1.0's. At the head ``make signoff`` builds the partition and
-release 1.4's top and signs both off. Releases 1.3 and 1.3.1 are built at their
-own commit.
+release 1.5's top and signs both off.
 
 Protocol model results
 ======================
