@@ -17,7 +17,7 @@ provide and what it receives. The ports and registers are specified in the
 interface description, and the design in the specification.
 
 The block has been released as listed below. Each release is built from a clean
-checkout of its commit, and the head of the repository builds release 1.4.
+checkout of its commit, and the head of the repository builds release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +65,12 @@ checkout of its commit, and the head of the repository builds release 1.4.
      - compact
      - a new layout of the top with release 1.3.1's register map and two mends
        of the RTL (specification, section 14.5), with release 1.3's partition
+   * - 1.5
+     - c20319c
+     - compact
+     - a new layout of the top, release 1.4 with a request register set for
+       each partition (specification, section 14.6), with release 1.3's
+       partition
 
 All releases have the same ports, clocks, budgets and supply, and releases 1.2
 and 1.3 the same registers. Release 1.3.1 adds one status bit to them
@@ -75,7 +81,10 @@ V1 to V3 differ, and its LEF, pins and outline are release 1.3's. Release 1.4
 takes the place of release 1.3.1 with new masks of every layer of the top, and
 its LEF outline and pins are release 1.3's. It differs from release 1.3.1 only
 where ``reg_rst_n`` cuts a tap access that waits for a pass and where a report
-meets a stream reset (interface description, sections 5.10 and 5.8). Where
+meets a stream reset (interface description, sections 5.10 and 5.8). Release
+1.5 takes the place of release 1.4 in the same way. It differs from release
+1.4 only in that a partition access after such a cut waits only where it goes
+to the partition that holds the cut access (section 5.10). Where
 this note gives a figure of one release alone, it names the run that measured
 it.
 
@@ -365,12 +374,12 @@ Scan ports
 
 The block has 20 scan chains, shifted at 100 MHz with ``scan_en`` high, and
 every chain stays on one clock. Port ``4p + i`` (0 to 15) holds a segment of
-166 top flops on ``core_clk``, chosen by location, then chain ``i`` (0 to 3)
+174 top flops on ``core_clk``, chosen by location, then chain ``i`` (0 to 3)
 of partition ``p`` (0 to 3). The top's
 other ``core_clk`` flops form the chain of port 16, as derived in the
-specification, section 12.1. The chains of release 1.3 are listed below with
+specification, section 12.1. The chains of release 1.5 are listed below with
 their lengths from the stitched netlist, as ``make check-scan`` counts them in
-run release-1.3.
+run release-1.5.
 
 .. list-table::
    :header-rows: 1
@@ -383,23 +392,23 @@ run release-1.3.
    * - 0 to 3
      - ``core_clk``
      - top segment and a chain of partition 0
-     - 1,344 or 1,345
+     - 1,352 or 1,353
    * - 4 to 7
      - ``core_clk``
      - top segment and a chain of partition 1
-     - 1,344 or 1,345
+     - 1,352 or 1,353
    * - 8 to 11
      - ``core_clk``
      - top segment and a chain of partition 2
-     - 1,344 or 1,345
+     - 1,352 or 1,353
    * - 12 to 15
      - ``core_clk``
      - top segment and a chain of partition 3
-     - 1,344 or 1,345
+     - 1,352 or 1,353
    * - 16
      - ``core_clk``
      - the rest of the top's flops, always-on region and read side
-     - 1,347
+     - 1,354
    * - 17
      - ``ds_clk``
      - the top's ``ds_clk`` flops
@@ -423,10 +432,12 @@ at the fast corner in shift (specification, section 12.2).
 In functional mode ``scan_en`` must be held low. The reset synchronizers, the
 first stages of the data synchronizers, the rings and the spare flops are on no
 chain. Release 1.3.1 keeps release 1.3's chains. Its ``pass_ended`` register is
-the spare flop ``spare_g07_sdfh_0``, which stays off every chain. Release 1.4
-stitches its chains in the same way from its own layout, with its three new
-registers on them. Its ports 0 to 15 hold 1,344 or 1,345 flops, port 16 holds
-1,350 and ports 17 to 19 as above (run release-1.4).
+the spare flop ``spare_g07_sdfh_0``, which stays off every chain. Releases
+1.3 and 1.3.1 have segments of 166 flops, ports 0 to 15 of 1,344 or 1,345
+flops and port 16 of 1,347 (run release-1.3). Releases 1.4 and 1.5 stitch
+their chains in the same way from their own layouts, with their new
+registers on them. Release 1.4 has segments of 166 and port 16 of 1,350
+(run release-1.4).
 
 Placement and keep-outs
 =======================
@@ -452,7 +463,7 @@ lower left corner. Each pin group lies along its edge within the span given.
    * - Item
      - Release 1.0.1 (and 1.0)
      - Releases 1.1 and 1.2
-     - Releases 1.3, 1.3.1 and 1.4
+     - Releases 1.3 to 1.5
    * - die, width x height
      - 383.184 x 255.42
      - 353.916 x 237.06
@@ -496,8 +507,8 @@ lower left corner. Each pin group lies along its edge within the span given.
 
 The pin positions are those of the placed layouts of runs release-1.0.1,
 release-1.1c (the same as release-1 and release-1.1b) and release-1.3. The ECOs
-of releases 1.2 and 1.3.1 moved no pin, and release 1.4 places every port from
-the same table as release 1.3. The hand-off LEF of each release gives
+of releases 1.2 and 1.3.1 moved no pin, and releases 1.4 and 1.5 place every
+port from the same table as release 1.3. The hand-off LEF of each release gives
 them exactly.
 
 Views handed over
@@ -507,8 +518,9 @@ Views handed over
 from their routed databases, and ``make signoff`` ends with it. Releases 1.1
 and 1.2 wrote theirs at their own commits, into ``build/compact/views`` and
 ``build/compact/eco/views``. Release 1.3.1 wrote its own beside release 1.3's,
-into ``build/eco/views`` at its commit. Release 1.4 writes its own into
-``build/ecr_top_1_4/views``. The partition's files describe
+into ``build/eco/views`` at its commit. Release 1.4 wrote its own into
+``build/ecr_top_1_4/views`` at its commit, and release 1.5 writes its own into
+``build/ecr_top_1_5/views``. The partition's files describe
 ``ecr_canceller`` as placed four times inside the top, for a chip that times
 or checks the block flat. The files are listed below, with ``LEVEL``
 standing for ``ecr_top`` and ``ecr_canceller``.
@@ -582,9 +594,10 @@ are written again from the ECO's layout. The top's spare list marks the six
 spares that the ECO used. The partition's files describe the same layout as
 release 1.3's, since the ECO does not touch the partition.
 
-Release 1.4 is a new layout of the top, so every file of the top differs from
-release 1.3.1's but the top LEF's outline and ports, which ``top_pins.txt``
-shows equal to release 1.2's. The partition's files are release 1.3's.
+Releases 1.4 and 1.5 are new layouts of the top, so every file of the top
+differs from the release before but the top LEF's outline and ports, which
+``top_pins.txt`` shows equal to release 1.2's. The partition's files are
+release 1.3's.
 
 Each view is read back once in a fresh tool session by ``make check-views``.
 The LEF is loaded with the three Liberty views, and their pins, directions,
@@ -648,8 +661,9 @@ block changes the masks of M1 to M4 and V1 to V3, and keeps V0 and M5 up. The
 cells, their placement and their own M1 shapes do not change. The kit has no
 multiplexer cell, so a two-input multiplexer is built from an ``AO22x1`` and
 one of the group's inverters. Release 1.3.1 took six spares of group g07 in
-the top's control region (specification, section 14.4). Release 1.4's top has
-spares of its own, placed by the same script, and none of them is used.
+the top's control region (specification, section 14.4). The tops of releases
+1.4 and 1.5 have spares of their own, placed by the same script, and none of
+them is used.
 
 Using the block
 ===============
@@ -861,38 +875,38 @@ Release 1.3.1
   the whole sign-off. Run release-1.3.1 measured them within the record's
   bounds.
 
-Release 1.4
------------
+Releases 1.4 and 1.5
+--------------------
 
 - The head's RTL and testbench stay release 1.3's, because the testbench is
-  locked, and release 1.4's changes are patches that the build applies to a
+  locked, and release 1.5's changes are patches that the build applies to a
   copy. CI runs the patched bench with its coverage but without mutants,
-  which run in the sign-off of release 1.4 only.
-- The locked testbench holds ``ds_rst_n`` and ``us_rst_n`` low for 10 ns,
-  half their minimum length of 20 ns (specification, section 10.3). The reset
-  tests pass at that length, and no test holds a stream reset for exactly
-  20 ns.
-- ``ID`` reads 0x0EC70338 in releases 1.3.1 and 1.4, so firmware cannot tell
-  from it whether ``reg_rst_n`` frees a waiting tap access.
-- ``reg_rst_n`` cuts a waiting ``TAP_IM`` read at two points of the wait,
-  1 us and 3 us into the pass. No test cuts a waiting ``MU`` or ``TAP_RE``
-  read, and no out-of-range tap access follows a cut one. A ``TAP_IM`` write
-  cut while it waits behind a cut read may or may not be applied, and the
-  bench accepts either, as the interface description does.
-- No mutant of the sign-off's draw fell in the new logic. Faults planted by
-  hand in a scratch copy of the patched RTL, outside the project, were caught
-  for the request wait (``cfg_busy``), both exits on a cut, the gate enable
-  term and the load conditions of ``cfg_req`` and the ``cfg_`` registers,
-  and for a decision that reads the live stream state. A decision without the
-  two-cycle history of the stream reset state, with it forced to 1, or
-  without the first-word term of the copied presence survived the whole
-  bench. These terms act only on a stream's first word at the write stage
-  in the two cycles after a report is taken, which no test drives.
-- The top's setup at sign-off, +81.7 ps, lies 36.7 ps under release 1.3's.
-  Its worst path runs from ``rp_ready`` into ``u_replay_out.spare_data``
-  through five hold buffers, and in the flow's routed report it moved by up
-  to 56 ps between layouts that differ only after the clock tree (runs r14-2
-  to r14-5, record of run release-1.4).
-- The rows of release 1.4 in the sign-off record come from a recording run of
-  the checks that give them on the layout of development run r14-5, not from
-  a recording run of the whole sign-off.
+  which run in the sign-off of release 1.5 only.
+- ``ID`` reads 0x0EC70338 in releases 1.3.1, 1.4 and 1.5, so firmware cannot
+  tell from it whether ``reg_rst_n`` frees a waiting tap access, or whether a
+  partition access to another channel waits behind a cut one.
+- ``reg_rst_n`` cuts a waiting ``TAP_IM`` read of channel 0 only, at two
+  points of the wait, 1 us and 3 us into the pass, and in one run a
+  ``TAP_IM`` write of channel 0 that waits behind that read. No test cuts a
+  waiting ``MU`` or ``TAP_RE`` read. The accesses to the other channels
+  after the cut meet no pass of their own, and none is an ``MU`` write, a
+  tap access with an index of ``TAPS`` or above, or an access in the first
+  ``reg_clk`` cycle after the reset. The cut write may or may not be
+  applied, and the bench accepts either, as the interface description
+  does.
+- No mutant of the sign-off's draw fell in the logic of either respin.
+  Faults planted by hand in scratch copies of the patched RTL, outside the
+  project, were caught by the bench: for release 1.4 the request wait, both
+  exits on a cut, the gate enable term, the load conditions of ``cfg_req``
+  and the request registers, and a decision that reads the live stream
+  state; for release 1.5 a wait on any ``cfg_req`` and shared request
+  registers. A decision without the two-cycle history of the stream reset
+  state, with it forced to 1, or without the first-word term of the copied
+  presence survived the whole bench. These terms act only on a stream's
+  first word at the write stage in the two cycles after a report is taken,
+  which no test drives.
+- The top's margins at sign-off are +111.8 ps of setup and +9.4 ps of hold.
+  The hold lies 1.3 ps above release 1.0's, and its worst path runs from
+  ``u_ring_write.ring_ce[3]`` into the ring ``u_ring_ds_3``. The balancing
+  of the ring clock leaves after routing makes the rings' clock later, after
+  the last repair of hold (record of run release-1.5).
