@@ -1053,3 +1053,36 @@ with free tracks.
      - 0 router, 0 deck
      - 5,212
      - release_1_4.rst
+   * - r15-1
+     - ecr_top, 1.5
+     - f1c3b19
+     - GDS, sign-off
+     - +102.9
+     - 0
+     - +9.5
+     - 129 tracks
+     - 0 router, 0 deck
+     - 5,402
+     - release_1_5.rst
+   * - release-1.5
+     - ecr_canceller
+     - c20319c
+     - GDS, release bars, empty build
+     - +74.3
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 3,399
+     - release_1_5.rst
+   * - release-1.5
+     - ecr_top, 1.5
+     - c20319c
+     - GDS, release bars, empty build
+     - +102.9
+     - 0
+     - +9.5
+     - 129 tracks
+     - 0 router, 0 deck
+     - 5,402
+     - release_1_5.rst
