@@ -891,9 +891,8 @@ Releases 1.4 and 1.5
   waiting ``MU`` or ``TAP_RE`` read. The accesses to the other channels
   after the cut meet no pass of their own, and none is an ``MU`` write, a
   tap access with an index of ``TAPS`` or above, or an access in the first
-  ``reg_clk`` cycle after the reset. The cut write may or may not be
-  applied, and the bench accepts either, as the interface description
-  does.
+  ``reg_clk`` cycle after the reset. The cut write is not applied, but the
+  bench accepts it applied or not.
 - No mutant of the sign-off's draw fell in the logic of either respin.
   Faults planted by hand in scratch copies of the patched RTL, outside the
   project, were caught by the bench: for release 1.4 the request wait, both

@@ -1038,6 +1038,8 @@ wait for each other.
 
 From release 1.5 on ``reg_rst_n`` ends the wait. The cut access stays with its
 partition, which serves it when the pass ends, and its result is discarded.
+An access that still waits for an earlier cut access of its partition when
+``reg_rst_n`` cuts it is dropped. A write so cut is not applied.
 Every request after the reset is served as if the cut access were not there,
 within the bound of section 2.5, except an access to the partition that still
 holds the cut access. That access waits until the partition has answered the

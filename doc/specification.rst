@@ -2067,7 +2067,8 @@ Each partition has its own set of request registers (``cfg_we``, ``cfg_sel``,
 ``cfg_addr`` and ``cfg_wdata``), 44 flops, so the top holds 176 where release
 1.4 held 44. A partition access loads only its target's set, in the cycle in
 which it raises that partition's ``cfg_req``, and waits in ``S_CFG_WAKE`` only
-while its own partition's ``cfg_req`` is high. A request that ``reg_rst_n``
+while its own partition's ``cfg_req`` is high. A cut during that wait returns
+the sequencer to idle without raising the request. A request that ``reg_rst_n``
 cut therefore holds only its own partition's set, which that partition reads
 until it acknowledges after its pass, and an access to any other partition is
 served as if the cut request were not there. An access to the partition that
